@@ -1,0 +1,151 @@
+=========================
+Navsari-DWP Design Review
+=========================
+
+The plan of the Specification was reviewed twice before design work, from
+the Requirements and the plan alone. Each fault below was shown with a
+concrete case worked through the plan. The first pass gave DR-1 to DR-10
+and the second SR-1 to SR-5. Each fix is written into the Specification or
+Ports and Registers. The last column names the testbench run (+test=NAME)
+or the layout run that covers the case. Whether it passes is recorded with
+the runs and the sign-off results, not here.
+
+The findings are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 34 18
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-1
+     - After the last cell of frame f, the head is the first cell of f+1 at
+       src_y 523, below the rows in the ring, so no slot is released and
+       the later rows, including those that f+1 needs, are dropped.
+     - High
+     - A row is released when the head cell's (frame, src_y) is later than
+       the row's (frame, row).
+     - frames
+   * - DR-2
+     - Each ring bank serves one word a cycle, so a far-field group rarely
+       fills four lanes. A hand count gives 2.61 samples a cycle at four
+       lanes and 2.62 at five, and the size rule could pick five lanes
+       (0.52 a lane) or three.
+     - High
+     - Peak is the smaller of N_LANES and four. N_LANES is chosen only among
+       counts that the reference model shows meeting 0.625 a lane with no
+       dropped row, and the issue rules widen first if four lanes fall
+       short.
+     - workload, reference model throughput estimate
+   * - DR-3
+     - A pixel reset 150 words into row 500 leaves rows 501 to 959 neither
+       received nor dropped, so the head cell never issues and cell_tready
+       stays low until a core reset.
+     - High
+     - An early frame end passes and drops all rows not yet received and
+       counts them. The ingress writes a frame-start mark and waits for
+       pix_frame_valid low after its reset.
+     - rst_pix, dropped
+   * - DR-4
+     - A core reset alone returns the FIFO read pointer to 0 while the write
+       pointer stands at 21, so the core reads 21 words from a 16-word FIFO
+       and replays a stale row and frame mark.
+     - High
+     - The FIFO is cleared as one unit by either reset and stays clear until
+       both resets end. The core then discards words until a frame start.
+     - rst_core, rst_pix
+   * - DR-5
+     - With the ring address registered beside the macros, fixed hazard
+       delays let the drain read {slot, 0} in the cycle of the last write,
+       and a new row's first write meet the old row's last read.
+     - Medium
+     - Slot ready at t+L+1 and row overwrite at t+R+1, with L and R derived
+       from the stage count.
+     - SRAM wrapper assertion, in every run
+   * - DR-6
+     - With 64 tiles open, a victim chosen by slot number is the tile just
+       opened in the freed slot, so each new tile drains with one byte and
+       its other 127 cells become orphans.
+     - Medium
+     - The victim is the oldest open slot by opening order.
+     - forced
+   * - DR-7
+     - A core reset after 17 beats of tile A lets a receiver that was not
+       reset take the 32 beats of tile B as the rest of A, 49 beats in one
+       packet.
+     - Medium
+     - tile_tuser[12] marks the first beat of each tile, and the receiver
+       discards a fragment that a new first beat interrupts.
+     - rst_core
+   * - DR-8
+     - Port 1's pins lie on three macro edges, so the outer west ring
+       macro's read address runs about 2.1 mm round the pair, and the
+       stated bands added up to 1,413 um in a 1,410 um outline.
+     - Medium
+     - A channel on both sides of each macro (60 um inside a pair, 30 um at
+       the die edge), read address and enable registered at the addr1
+       corner, and band heights derived inside the outline.
+     - floorplan check in CI, placed runs under runs/
+   * - DR-9
+     - A frozen design with 4% of its cell area in delay cells would need
+       about 10,600 drive-1 buffers after the ban, 8.9% of cell area and
+       about 12,400 changed instances, which fails both ECO limits.
+     - High
+     - The frozen hold repair and clock tree do not use delay cells or
+       clock delay buffers. Each run records banned instances and the
+       projected change count.
+     - runs table banned-instance and ECO-change columns
+   * - DR-10
+     - The tree builder puts the 16 SRAM clock pins on a separate macro
+       tree, which can clock the SRAMs well ahead of their flops and lose
+       the cycle-1 address and capture paths.
+     - Medium
+     - A placed trunk, leaf trees on the tap nets, and the macro clock pins
+       moved onto the register tree after the tree is built. A further
+       claim that the tree builder has no skew bound did not hold.
+     - sign-off clocks check (not yet run)
+   * - SR-1
+     - When issue runs a row late at a frame end, the next table's first
+       beat is accepted after frame N+1 has started, so the table binds to
+       N+2 and a whole ground view is lost with no counter showing it.
+     - High
+     - A later table binds to the successor frame even if it has started.
+       A frame is skipped only once it has lost a row or ended, and
+       SKIPPED_FRAMES counts it.
+     - backpressure, frames
+   * - SR-2
+     - A reset of one domain clears the FIFO pointer flops of the other
+       asynchronously, beside running flops of that domain that can then
+       capture a mix of old and new values.
+     - High
+     - The other domain's reset is brought over through a two-flop
+       synchronizer, and the local FIFO side is cleared synchronously.
+     - rst_pix, rst_core, sign-off crossing check (not yet run)
+   * - SR-3
+     - After a core reset in mid-table, the rest of the table arrives
+       without cell_tuser, belongs to no frame, and either hangs the cell
+       stream or produces orphans.
+     - High
+     - After a core reset the cell ingress accepts and discards beats,
+       uncounted, until one with cell_tuser high.
+     - rst_core
+   * - SR-4
+     - After two configuration updates the toggles agree again, so a reset
+       of one side leaves no copy pending and the core runs on values that
+       differ from the registers.
+     - Medium
+     - The core takes a fresh copy at every frame start whatever the
+       toggles, and the handshake completes after a reset of either side.
+     - rst_reg, rst_core, each with two updates before the reset
+   * - SR-5
+     - Once a table's last cell has issued there is no head cell, so rows
+       are never released and up to 54 rows a frame are counted as dropped
+       with no data lost.
+     - Medium
+     - Rows of a frame are released once its table's last cell has issued,
+       and rows of frames that no table can bind to are discarded
+       uncounted.
+     - frames, dropped

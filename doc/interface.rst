@@ -1,0 +1,450 @@
+===============================
+Navsari-DWP Ports and Registers
+===============================
+
+1. Overview
+===========
+
+Navsari-DWP takes luma rows on the pixel port and ground cells on the cell
+stream, and returns finished 16x8 ground tiles on the tile stream. A
+register port sets the source geometry and reads the counters. The three
+clock domains are asynchronous, and each has a separate reset. This document
+gives what is seen at the ports and registers. The internal structure is
+given in the Specification.
+
+2. Ports
+========
+
+The ports are listed below. Each data input is registered at the boundary
+before any logic, and each data output is driven straight from a flop.
+
+================  ===  =====  ========  ==================================================
+Port              Dir  Width  Clock     Description
+================  ===  =====  ========  ==================================================
+clk_core          in   1                Core clock, 81 MHz
+rst_core_n        in   1                Core reset, asserted low asynchronously
+clk_pix           in   1                Pixel clock, 40.5 MHz
+rst_pix_n         in   1                Pixel reset, asserted low asynchronously
+clk_reg           in   1                Register clock, 25 MHz
+rst_reg_n         in   1                Register reset, asserted low asynchronously
+pix_data          in   8      clk_pix   Luma sample
+pix_line_valid    in   1      clk_pix   High for each pixel of a row
+pix_frame_valid   in   1      clk_pix   High from the first row of a frame to the last
+reg_req           in   1      clk_reg   Request, held until reg_ack
+reg_we            in   1      clk_reg   1 for a write, 0 for a read, held with reg_req
+reg_addr          in   12     clk_reg   Byte address, bits 1:0 ignored
+reg_wdata         in   32     clk_reg   Write data, held with reg_req
+reg_ack           out  1      clk_reg   One-cycle acknowledge
+reg_rdata         out  32     clk_reg   Read data in the ack cycle, zero otherwise
+cell_tdata        in   256    clk_core  Four 64-bit cells, cell 0 in bits 63:0
+cell_tvalid       in   1      clk_core  Beat valid
+cell_tready       out  1      clk_core  Beat accepted, low in core reset
+cell_tlast        in   1      clk_core  Last beat of a cell table
+cell_tuser        in   1      clk_core  First beat of a cell table
+tile_tdata        out  32     clk_core  Four pixels, lowest x in bits 7:0
+tile_tvalid       out  1      clk_core  Beat valid, low in core reset
+tile_tready       in   1      clk_core  Beat accepted
+tile_tlast        out  1      clk_core  Beat 31 of a tile
+tile_tuser        out  13     clk_core  Tile index [10:0], partial [11], first beat [12]
+scan_en           in   1                Scan shift enable, 0 in functional use
+scan_mode         in   1                Test mode, 0 in functional use
+scan_in           in   8                Scan chain inputs (chains 0 to 5 clk_core, 6 clk_pix, 7 clk_reg)
+scan_out          out  8                Scan chain outputs, 0 in the RTL
+================  ===  =====  ========  ==================================================
+
+Both streams follow AXI4-Stream. A beat is transferred in a cycle in which
+tvalid and tready are both high. tvalid does not wait on tready, and the
+payload is held while tvalid is high and tready is low. cell_tready may fall
+in any cycle, whether or not a beat is offered.
+
+3. Cell Stream
+==============
+
+3.1 Cell Format
+---------------
+
+A beat carries four cells, and cell k of a beat occupies bits 64k+63 to 64k.
+Cells are taken in stream order, cell 0 of a beat first. The fields of a
+cell are listed below.
+
+=======  ========  ================================================================
+Bits     Field     Meaning
+=======  ========  ================================================================
+10:0     tile      Destination tile, tile_row x 32 + tile_col (tile_row 0 to 63, tile_col 0 to 31)
+17:11    offset    {y[2:0], x[3:0]} inside the 16x8 tile
+32:18    src_x     Unsigned 11.4 fixed point, integer xi in bits 32:22, fraction fx in bits 21:18
+42:33    src_y     Integer source row y
+46:43    src_fy    Row fraction fy
+47       open      First cell of its tile in table order
+48       close     Last cell of its tile in table order
+49       valid     0 for a padding cell, which is ignored
+63:50    reserved  Zero, ignored
+=======  ========  ================================================================
+
+A cell is legal only with xi < SRC_WIDTH and FIRST_ROW <= y < SRC_HEIGHT.
+The result of an illegal cell is undefined.
+
+3.2 Tables
+----------
+
+A cell table starts with a beat that has cell_tuser high and ends with the
+beat that has cell_tlast high. A one-beat table has both. The source must
+obey the rules below, and the result is undefined where it does not.
+
+* Cells are sorted by src_y, nondecreasing.
+* The first cell of a tile in table order carries open, and the last carries
+  close. A one-cell tile carries both.
+* A tile that a table opens receives exactly one cell for each of its 128
+  pixels. A full table covers all 2,048 tiles of the ground view.
+* A table contains at least one valid cell.
+* A new table starts only after the cell_tlast beat of the previous one, and
+  the beat after a cell_tlast beat has cell_tuser high.
+
+Within one source row, the order of cells changes only the timing and the
+order of tiles on the tile stream, forced closes aside. The calibration uses
+ground raster order there (the Specification, section 5).
+
+3.3 Resolve
+-----------
+
+The neighbourhood of a cell is A = P(xi, y), B = P(x1, y), C = P(xi, y1) and
+D = P(x1, y1), with x1 = min(xi + 1, SRC_WIDTH - 1) and
+y1 = min(y + 1, SRC_HEIGHT - 1), where P is a pixel of the frame that the
+table is bound to (section 10). The sample is
+
+    (A (16 - fx)(16 - fy) + B fx (16 - fy) + C (16 - fx) fy + D fx fy + 128) >> 8.
+
+A pixel of a dropped row reads as zero. The sample is written to byte
+x = offset[3:0] of row y = offset[6:4] of its tile.
+
+4. Tile Stream
+==============
+
+A tile leaves as 32 beats in raster order, four pixels to a beat. Tiles are
+not interleaved. The beat fields are listed below.
+
+====================  ==============================================================
+Field                 Value on beat k (0 to 31)
+====================  ==============================================================
+tile_tdata[8i+7:8i]   Pixel x = 4 (k & 3) + i of tile row k >> 2
+tile_tuser[10:0]      Tile index, on every beat
+tile_tuser[11]        Partial flag, on every beat of a tile that was forced closed
+tile_tuser[12]        First-beat flag, high on beat 0 only
+tile_tlast            High on beat 31 only
+====================  ==============================================================
+
+Tiles leave in the order in which they closed, by their close cells or by
+a forced close (section 11). In a tile that is not partial, each byte is
+the sample of its cell. In a partial tile the bytes that no cell wrote
+before the force are unspecified. While tile_tvalid is low, the other tile
+outputs carry no meaning.
+
+5. Pixel Input
+==============
+
+pix_data is sampled at each rising edge of clk_pix at which pix_line_valid
+is high. pix_line_valid must be low while pix_frame_valid is low. The rules
+below define frames and rows.
+
+* A frame starts at the rising edge of pix_frame_valid and ends at its
+  falling edge.
+* A row is a run of pixels with pix_line_valid high. Rows are numbered from
+  0 at the start of their frame.
+* Rows below FIRST_ROW or at or above SRC_HEIGHT are discarded uncounted.
+* Pixels past SRC_WIDTH in a row are ignored. A row shorter than SRC_WIDTH
+  leaves the missing pixels unspecified.
+* A frame that ends with fewer than SRC_HEIGHT rows ends early (section 9).
+* After a pixel reset, the pixel logic waits for pix_frame_valid low before
+  it accepts a frame.
+
+Blanking of any length is allowed. The throughput target assumes a row
+period of 1,406 pixel clocks and no vertical blanking. The pixel port has no
+back-pressure, and the FIFO behind it cannot overflow at 40.5 MHz as long as
+the register reset rule of section 13 is kept.
+
+A frame starts for the core when the core reads its frame-start mark from
+the FIFO. This moment is called the frame start below.
+
+6. Register Map
+===============
+
+The registers are listed below. Addresses are byte addresses. Reads of
+unmapped addresses return zero. Writes to read-only or unmapped addresses
+are ignored and still acknowledged. Bits outside the listed fields read as
+zero and ignore writes.
+
+=====  ==============  ======  ==========  ===========================================
+Addr   Name            Access  Reset       Fields
+=====  ==============  ======  ==========  ===========================================
+0x000  ID              RO      0x44575001  Constant
+0x004  CONTROL         RW      0x0         [0] enable
+0x008  SRC_WIDTH       RW      1280        [10:0] source width in pixels, a multiple of 4 from 8 to 1280
+0x00C  SRC_HEIGHT      RW      960         [9:0] source height in rows, 2 to 960
+0x010  FIRST_ROW       RW      0           [9:0] first source row stored in the ring
+0x014  STATUS          RO      0x0         [0] core in reset, [1] a table is bound, [2] enable in use by the core
+0x020  DROPPED_ROWS    RO      0           Rows dropped (section 9)
+0x024  OVERFLOW_TILES  RO      0           Forced closes (section 11)
+0x028  ORPHAN_CELLS    RO      0           Orphan cells (section 11)
+0x02C  STALL_CYCLES    RO      0           Cycles in which the head cell was held by the slot-full stall
+0x030  SKIPPED_FRAMES  RO      0           Pixel frames passed over at binding (section 10)
+0x034  ISSUED_SAMPLES  RO      0           Issued cells that resolve a sample, orphans excluded
+0x038  ACTIVE_CYCLES   RO      0           Core cycles in which the head cell is bound and both its rows are passed
+=====  ==============  ======  ==========  ===========================================
+
+STATUS[0] reads 1 while the core is in reset, as seen in the clk_reg domain.
+STATUS[1] is high from the binding of a table until its last cell has
+issued. STATUS[2] is the enable in the configuration copy that the core
+took at its last frame start. Values of SRC_WIDTH, SRC_HEIGHT and FIRST_ROW
+outside the listed ranges are stored as written, and the block's behaviour
+with them is undefined.
+
+7. Register Protocol and Latency
+================================
+
+The master raises reg_req with reg_we, reg_addr and reg_wdata, and holds all
+four until reg_ack. reg_ack is high for exactly one clk_reg cycle, and
+reg_rdata carries the read data in that cycle and zero in all other cycles. The
+master lowers reg_req in the cycle after reg_ack and keeps it low for at
+least one cycle before the next request. Only one request is outstanding at
+a time.
+
+The latency is counted in clk_reg cycles from the first rising edge at
+which reg_req is high (edge 0). The bounds are listed below.
+
+=================================================  ===============================
+Access                                             reg_ack in the cycle starting at
+=================================================  ===============================
+Any write                                          edge 1, 2 or 3
+Read of ID, CONTROL, geometry or unmapped          edge 1, 2 or 3
+Read of STATUS or a counter                        edge 64 at the latest
+=================================================  ===============================
+
+A read of STATUS or a counter takes a snapshot from the core (section 12).
+The handshake crosses two synchronizers each way and takes about eight
+clk_reg cycles at the nominal clocks. While the core is in reset, the read
+is answered without a snapshot, within a few cycles.
+
+8. Configuration Copy
+=====================
+
+The configuration (CONTROL, SRC_WIDTH, SRC_HEIGHT and FIRST_ROW) is held in
+the clk_reg domain. At every frame start the core requests a fresh copy,
+whatever happened before. The register side captures all four registers in
+one clk_reg cycle and answers, and the core loads the copy and then goes on
+reading the FIFO. The copy takes at most about 24 core cycles while the
+register side is out of reset. The frame whose start asked for the copy is
+received with it.
+
+A frame that starts while the copied enable is 0 is ignored. None of its
+rows is stored or counted, and no table binds to it.
+
+A write that lands in the clk_reg cycle of the capture is in that copy or
+in the next one (the order is free). A sequence of writes can therefore be
+split between two frames. The geometry also applies to the cells of a
+table that is still issuing against an earlier frame, so results are
+undefined when it changes while a table is bound. To change the geometry,
+software holds the cell source at a table boundary, waits until STATUS[1]
+reads 0, writes enable 0, waits until STATUS[2] reads 0, writes the
+geometry, writes enable 1 last and then releases the cell source.
+
+A request that reaches the register side while it is in reset is answered
+once the reset ends, and then carries the reset values. The handshake
+completes after a reset of either side, so no reset leaves the core on a
+stale configuration after its next frame start.
+
+9. Rows
+=======
+
+A row of an enabled frame f with number r, FIRST_ROW <= r < SRC_HEIGHT, is
+written to ring slot r mod 6 if that slot is free or released. Otherwise
+the row is dropped whole. The choice is made once per row, before its first
+word is written.
+
+A stored row (f, r) is released once no read of it is in flight and one of
+the conditions below holds.
+
+* The head cell's (bound frame, src_y) is later than (f, r), meaning its
+  frame is later than f, or it is f and src_y > r.
+* The table bound to f has issued its last cell.
+* f is older than the frame being received, and no table is or can be bound
+  to f (f is not the successor of the last bound frame).
+
+A row (f, y) is passed once the core has received it completely or f has
+ended. A cell issues only when both its rows are passed, and a passed row
+that is not in the ring reads as zero.
+
+A dropped row is counted in DROPPED_ROWS only if its frame is bound to a
+table or is the successor of the last bound frame, since a table can still
+bind to that frame. Rows of other frames are discarded uncounted.
+
+A frame ends early when its frame-end mark comes before SRC_HEIGHT rows, or
+when a pixel reset or a FIFO clear interrupts it. Each row from the first
+one not completely received up to SRC_HEIGHT - 1, rows below FIRST_ROW
+excepted, is then passed and dropped, and counted under the rule above. The
+cells bound to that frame issue and read zeros for those rows.
+
+10. Frame Binding
+=================
+
+Each enabled pixel frame receives a tag at its frame start. A table is
+bound to one frame when its first valid cell reaches the head of the issue
+window, and its cells read rows of that frame only. The binding rules are
+listed below.
+
+* The first table after a core reset binds to the first frame whose frame
+  start comes after the binding moment.
+* A later table binds to the successor of the frame that the previous table
+  was bound to, even if that frame has already started.
+* If the successor has already lost a row (a counted drop) or has already
+  ended, the table binds instead to the first frame that starts after the
+  binding moment. SKIPPED_FRAMES counts each frame passed over.
+
+The successor of a frame is the next frame that receives a tag. Frames
+ignored because enable was 0 receive no tag and are not counted as
+skipped. A table that waits for its frame holds its cells, so the beat
+queue fills and cell_tready falls until the frame starts.
+
+11. Slots, Forced Close and Orphans
+===================================
+
+The block keeps up to 64 tiles open. A cell with the open flag allocates a
+free slot for its tile. If its tile already has an open slot, it uses that
+slot, which legal tables do not need. A cell without the open flag must find
+an open slot of its tile. If it does not, it is an orphan, which is
+discarded at issue, produces no sample and is counted in ORPHAN_CELLS. A
+cell with the close flag closes the slot, and the tile is sent once its
+writes have landed.
+
+When a cell needs a new slot and none is free, no later cell issues in that
+cycle. If that cell is the head, the issue stage is held and STALL_CYCLES
+counts the cycle, including cycles of a forced close.
+
+A forced close takes place when the head cell needs a new slot and every
+slot is open, with none closing, ready or draining. The oldest open slot,
+by the order in which the slots were opened, is then closed. Its tile is
+sent with tile_tuser[11] set and takes its place in the tile order at the
+cycle of the force. OVERFLOW_TILES counts it. Later cells of that tile
+without the open flag become orphans.
+
+12. Counters and Snapshot
+=========================
+
+The seven counters live in the core domain. They are 32 bits wide, wrap
+around, ignore writes and are cleared only by a core reset. The events are
+listed below.
+
+==============  =========================================================  =============
+Counter         Event                                                      Most a cycle
+==============  =========================================================  =============
+DROPPED_ROWS    A counted dropped row (section 9)                          960
+OVERFLOW_TILES  A forced close                                             1
+ORPHAN_CELLS    An orphan discarded at issue                               N_LANES
+STALL_CYCLES    A cycle in which the head is held by the slot-full stall   1
+SKIPPED_FRAMES  A frame passed over at binding                             1
+ISSUED_SAMPLES  An issued cell that resolves a sample                      N_LANES
+ACTIVE_CYCLES   A cycle with the head bound and both its rows passed       1
+==============  =========================================================  =============
+
+A read of a counter or of STATUS copies all counters and STATUS[2:1] in one
+core cycle, so the values of one read, and of reads served by one snapshot,
+belong to a single core cycle. An event in the same core cycle as the
+snapshot may be in the value or not (the order is free). While the core is
+in reset, STATUS[0] reads 1 and all counters and STATUS[2:1] read zero
+without a snapshot.
+
+13. Resets
+==========
+
+Each reset acts on its domain, except at the pixel FIFO, which is
+cleared as one unit by either reset. No port accepts a transfer while the
+logic behind it is in reset. The effect of each reset alone is listed
+below.
+
+===========  ======================================  ============================================
+Reset        During the reset                        After it ends
+===========  ======================================  ============================================
+rst_core_n   cell_tready and tile_tvalid low. Ring,  cell_tready rises after the core leaves
+             slots, window, queues, FIFO and         reset. Cell beats are accepted and
+             counters cleared, bindings lost.        discarded, uncounted, until one with
+             A tile in progress is abandoned.        cell_tuser high. FIFO words are discarded
+                                                     until a frame start, which also takes a
+                                                     fresh configuration copy. The next tile
+                                                     starts with tile_tuser[12].
+rst_pix_n    Pixel inputs ignored. FIFO cleared.     The core ends the frame in progress early
+                                                     (section 9) and discards FIFO words until
+                                                     a frame start. The pixel logic waits for
+                                                     pix_frame_valid low, then takes the next
+                                                     frame.
+rst_reg_n    reg_ack low. Configuration returns      A request held across the end of the reset
+             to its reset values. Counters and the   is acknowledged after it. The core takes
+             core's copy are kept.                   the reset values, with enable 0, at its
+                                                     next frame start.
+===========  ======================================  ============================================
+
+The other ports keep working during a reset of one domain. Cells bound to
+a frame that a pixel reset ends finish with zero rows. A frame whose
+pix_frame_valid rises within four clk_pix cycles after rst_pix_n rises
+may be received or ignored (the order is free), and a later one is
+received. A counter read that is waiting for its snapshot when the core
+enters reset returns either zero or a snapshot taken before the reset.
+
+The core stops reading the FIFO during a configuration copy, and the copy
+waits while the register side is in reset. The FIFO holds 16 words, about
+1.5 us of pixel data, so rst_reg_n must not be held low across a frame start
+for longer than 1 us (25 clk_reg cycles). A longer reset there overflows the
+FIFO, the result is undefined, and an assertion fires in simulation.
+
+rst_core_n and rst_pix_n must be held low for at least two clk_pix cycles
+(50 ns), and rst_reg_n for at least two clk_reg cycles. A shorter core reset
+can be missed by the pixel side of the FIFO, which would then keep writing
+while the core side was cleared.
+
+With scan_mode high, all reset synchronizers are bypassed and the reset
+ports drive the flops directly. In functional use scan_mode and scan_en are
+low.
+
+14. Shared Resources and Order
+==============================
+
+The outcome where requests meet on one address or resource is listed below.
+Where the order is free, either outcome is correct.
+
+=========================================  =================================================
+Meeting                                    Outcome
+=========================================  =================================================
+Two lanes, one ring bank, different words  The later cell in stream order waits for a later cycle
+Two lanes, one ring bank, one word         One read serves both
+Two lanes, one staging word                Bytes merged into one masked write
+Two cells, one staging byte                Not in a legal table, undefined
+More new slots needed than free            The group ends before the first cell that finds no free slot
+Two cells of one tile in one group         The later cell uses the slot the earlier one allocates
+Drain read and write of one slot           Not in one cycle, the slot is read from t + 9
+Ring write and read of one row             Not in one cycle, the row is overwritten from t + 3
+Counter event and snapshot, one cycle      Free
+Configuration write and capture            This copy or the next, free
+Table binding and frame start, one cycle   Binds to that frame or the next, free
+Row choice and slot release, one cycle     Row stored or dropped, free
+Successor's first drop and binding         Bound or skipped, free
+Counter read and core reset                Zero or a snapshot from before the reset, free
+Register request and end of rst_reg_n      Acknowledged after the reset
+=========================================  =================================================
+
+The cycle figures t + 9 and t + 3 count from the issue of the last cell that
+writes the slot or reads the row.
+
+15. Receiver Rules
+==================
+
+The tile receiver must keep the rules below.
+
+* A beat with tile_tuser[12] high starts a tile. If it arrives before the
+  tile_tlast beat of the previous tile, the receiver discards that fragment.
+  A core reset alone cuts a tile short in this way.
+* A tile with tile_tuser[11] set is partial, and the bytes that no cell
+  wrote are unspecified.
+* The tile index is on every beat, so a receiver can check each beat.
+
+After a core reset alone, the frame in progress is lost, because the core
+waits for the next frame start. The cell source may go on with its table,
+whose remaining beats are accepted and discarded up to the next cell_tuser
+beat, or it may start the next table at once.

@@ -1,0 +1,563 @@
+=========================
+Navsari-DWP Specification
+=========================
+
+1. Function
+===========
+
+Navsari-DWP remaps the 1280x960 8-bit luma plane of the front camera into
+the 512x512 ground view used by lane and free-space detection. The ISP
+streams the source plane at 30 frames/s on the pixel clock. The camera DMA
+sends a table of ground cells, one for each ground pixel, sorted by source
+row. For each cell the block reads the 2x2 source neighbourhood from a ring
+that holds the six latest source rows, interpolates it with 1/16-pixel
+weights and writes the result into a 16x8 destination tile. A tile leaves on
+the tile stream to the vision DMA as soon as its last cell has been written.
+
+The block is implemented flat on sky130hd with eight
+sky130_sram_2kbyte_1rw1r_32x512_8 macros, four for the source ring and four
+for tile staging. The core clock runs at 81 MHz, twice the 40.5 MHz pixel
+rate. Ports, formats, registers and the behaviour seen at them are given in
+Ports and Registers.
+
+The fixed names of the design are listed below.
+
+===================  ==================================================
+Item                 Name
+===================  ==================================================
+Top module           navsari_dwp
+ECO configuration    navsari_dwp_eco
+Clocks               clk_core (12.345 ns), clk_pix (24.691 ns), clk_reg (40.0 ns)
+Resets               rst_core_n, rst_pix_n, rst_reg_n (asserted low, asynchronously)
+Modes                func, shift
+Parameters           N_LANES = 4 (3 to 5 legal), SCAN_CHAINS = 8
+===================  ==================================================
+
+2. Units
+========
+
+Each unit is one module. SRAMs, clock gates and synchronizers sit behind
+the wrappers dwp_sram_512x32, dwp_clock_gate, dwp_sync and dwp_reset_sync.
+The units are listed below.
+
+=================  ==========  ================================================
+Unit               Clock       Function
+=================  ==========  ================================================
+dwp_pix_ingress    clk_pix     Registers the pixel port, packs four pixels to a word, writes row and frame marks
+dwp_pix_fifo       both        16-word asynchronous FIFO with Gray pointers, reset as one unit
+dwp_ring           clk_core    Writes rows into the ring through port 0, keeps a row tag per slot, releases and drops rows
+dwp_cell_ingress   clk_core    Registers the 256-bit beat at the pins, queues beats, splits cells, precomputes addresses
+dwp_issue          clk_core    Issue window of N_LANES cells, bank arbiter, row presence, slot-full stall
+dwp_slot_cam       clk_core    64-entry tile-slot CAM, free list, slot states, opening order, drain order queue
+dwp_lane           clk_core    Neighbourhood assembly from the captured bank words and the bilinear resolve
+dwp_staging        clk_core    Merges same-word writes and drives the staging macros through port 0
+dwp_drain          clk_core    Reads ready tiles through port 1 and sends them on the tile stream
+dwp_regs           both        Register port and configuration (clk_reg), counters and handshakes (clk_core)
+=================  ==========  ================================================
+
+3. Data Flow
+============
+
+Pixels are packed four to a word in the pixel domain and cross to the core
+through the FIFO together with row-end, frame-start and frame-end marks. The
+core reads one FIFO word a cycle and writes each stored row into the ring on
+port 0 of the ring macros. Cell beats are registered at the pins, queued and
+split into cells, and the ring and staging addresses of each cell are
+computed before it enters the issue window. An issued cell reads its
+neighbourhood on port 1 of the ring macros, one of the N_LANES lanes
+interpolates it, and the byte is merged into a staging word and written on
+port 0 of a staging macro. The drain reads a ready tile on port 1 of the
+staging macros and sends it as 32 beats. The register port holds the
+configuration, which the core copies at each frame start, and reads the
+core's counters through a snapshot.
+
+The core reads a FIFO word each cycle except during the configuration copy
+at a frame start, which takes at most about 24 cycles. A pixel word arrives
+at most every eight core cycles, so the 16-word FIFO does not fill in
+operation, and an assertion fires if a write finds it full.
+
+3.1 Source Ring
+---------------
+
+The ring holds six rows in four macros, banked by row parity and word
+parity. A row has 320 words at full width, four pixels to a word with the
+lowest column in bits 7:0. The map is given below.
+
+==================  ====================================================
+Item                Rule
+==================  ====================================================
+Slot of row r       s = r mod 6
+Bank of word w      {r[0], w[0]}, so bank 2 r[0] + w[0]
+Address             (s >> 1) x 160 + (w >> 1)
+Words used          480 of 512 in each bank
+Unused words        w >= SRC_WIDTH / 4 are not written
+==================  ====================================================
+
+A 2x2 neighbourhood uses two rows of opposite parity and one word or two
+adjacent words of each, so one sample never needs two words of one bank.
+Column x+1 and row y+1 are clamped to the last column and row.
+
+3.2 Staging
+-----------
+
+The staging memory holds 64 slots of one 16x8 tile each. The map is given
+below.
+
+==================  ====================================================
+Item                Rule
+==================  ====================================================
+Bank of column x    b = x >> 2, so bank b holds x = 4b to 4b+3
+Address             {slot[5:0], y[2:0]}
+Byte lane           x & 3, written under the macro's byte mask
+Drain beat k        bank k & 3, address {slot, k >> 2}
+==================  ====================================================
+
+Each sample is computed as the bilinear sum given in Ports and Registers,
+section 3.3. The weights add to 256, so the rounded result fits in eight
+bits without saturation.
+
+4. Pipeline
+===========
+
+One pipeline runs from issue to the staging write with a fixed latency and
+no stall after issue. Its stages are listed below.
+
+=====  =============  ==========================================================
+Cycle  Stage          Work
+=====  =============  ==========================================================
+0      Issue          Compares, CAM look-up, stall, CAM and free-list update
+1      Ring address   Address and enable flops beside each ring macro drive port 1
+2      Ring read      Macros read (data after the falling edge), captured beside each macro
+3      Crossbar       Captured words go to all lanes, slot number encoded from the match vector
+4      Resolve H      Horizontal interpolation
+5      Resolve V      Vertical interpolation and rounding
+6      Merge          Same-word bytes merged and routed to the staging bank
+7      Write          Write flops beside each staging macro drive its pins
+=====  =============  ==========================================================
+
+The staging macro writes at the edge that ends cycle 7, so the pipeline
+depth is L = 8. The ring is read in cycle R = 2. Two hazard delays follow
+from these, for a cell issued in cycle t:
+
+* The drain may read the slot of a close cell from cycle t + L + 1 = t + 9,
+  one cycle after the last write has landed.
+* A ring row may be overwritten from cycle t + R + 1 = t + 3 after the last
+  cell that reads it, one cycle after its last read.
+
+L and R are RTL parameters derived from the stage count, and the two delays
+are computed from them. A port-1 read and a port-0 write of one address in
+one cycle give undefined read data on this macro, so an assertion in
+dwp_sram_512x32 fails on any such pair.
+
+5. Issue Rules
+==============
+
+The issue stage looks at the oldest N_LANES cells of the window and issues
+the longest prefix, in stream order, whose members:
+
+* agree on one word for each ring bank they use,
+* agree on one address for each staging bank they use,
+* have both source rows present or passed (Ports and Registers, section 9),
+* need no more new slots than are free.
+
+A later cell of the same tile in one group takes the slot that an earlier
+lane allocates in that cycle. An orphan (a cell without the open flag whose
+tile has no open slot) is part of the prefix, uses no bank and is discarded
+at issue. Invalid cells are removed before the window.
+
+The slot-full stall looks up each lane's tile in the CAM and holds their
+issue and the ring read enables (the D inputs of the cycle-1 enable flops)
+in the same cycle. Address arithmetic is done before the window, so the
+issue cycle holds only compares, the CAM and the stall. The stall drives the
+window registers, the CAM and free-list updates and the ring enables only.
+The window registers sit behind clock gates whose enable is driven from the
+stall, so the net drives tens of gates rather than the window flops themselves.
+
+Within one source row the calibration orders cells in ground raster order
+(ground row, then ground column), so consecutive cells mostly share a tile
+and lie in nearby source words.
+
+6. Slots, Rows and Frames
+=========================
+
+A slot moves through the states listed below.
+
+=========  ==========================================  ======================================
+State      Entered when                                Left when
+=========  ==========================================  ======================================
+free       reset, or the last beat of its tile leaves  an open-flagged cell allocates it
+open       allocated                                   its close cell issues, or it is forced closed
+closing    close cell issued (or forced close)         L + 1 cycles later
+ready      L + 1 cycles after closing                  the drain starts it
+draining   the drain sends its first beat              its last beat is accepted
+=========  ==========================================  ======================================
+
+The CAM keeps the slots in opening order, so the victim of a forced close is
+the oldest open slot. A forced slot follows the same L + 1 rule as a closed
+one, since writes of its tile may still be in flight. Tiles enter the drain
+queue in the order in which they close.
+
+Each ring slot carries the frame tag and row number of the row it holds.
+Rows are stored whole or dropped whole, and a stored row may be overwritten
+only after the R + 1 delay of section 4. The rules that release, drop and
+count rows and that bind cell tables to pixel frames are visible at the
+registers and are given in Ports and Registers, sections 9 and 10.
+
+7. Throughput
+=============
+
+Peak throughput is the smaller of N_LANES and four samples a cycle, since a
+beat carries four cells and the drain moves four bytes a beat. The sustained
+target follows from the source timing below.
+
+=========================================  =================================
+Quantity                                   Value
+=========================================  =================================
+Row period, 30 frames/s, 960 rows          34.72 us
+Row period in pixel clocks                 1,406 (1,280 active, 126 blank)
+Row period in core cycles                  2,812
+Samples a row period at 2.5 a cycle        7,030
+Sustained figure per lane (4 lanes)        0.625 samples a cycle
+Backlog the ring absorbs                   4 row periods (11,248 core cycles)
+=========================================  =================================
+
+The backlog follows from the ring size. Cells of source row y need rows y
+and y+1, so they can start once row y+1 is complete and must finish before
+row y+6 claims the slot of row y. That leaves four row periods.
+
+The far-field workload is a ground-plane homography whose densest six
+source rows are streamed at the row rate above. The testbench measures the
+sustained figure as ISSUED_SAMPLES over ACTIVE_CYCLES across those rows and
+prints it as FIGURE sustained_samples_per_cycle, together with FIGURE
+resolve_lanes and FIGURE dropped_rows. The limits require at least 0.625
+samples a cycle per lane and no dropped row.
+
+Each ring bank serves one word a cycle, so an issue group fits in two
+adjacent words of each row. On a far-field row whose cells lie two or more
+source pixels apart a fifth lane adds little. A hand count of these rules on
+one far-field geometry gives about 2.61 samples a cycle at four lanes and
+2.62 at five, so the margin at four lanes is thin and five lanes miss the
+per-lane figure. These are estimates. The reference model measures the
+figure on the project's far-field geometry before the issue RTL is written.
+If four lanes fall short, the issue rules are widened first, either with a
+window deeper than the lane count or by using the idle ring port 0 as a
+second read port.
+
+8. Size
+=======
+
+The cell estimate by unit for N_LANES = 4 is given below.
+
+==========================================  ========
+Unit                                        Cells
+==========================================  ========
+Pixel ingress and asynchronous FIFO            2,000
+Ring control                                   1,500
+Cell ingress, beat queue and precompute        6,000
+Issue and bank arbiter                         2,500
+Slot CAM, free list and drain queue            7,000
+Lanes and crossbar (4)                        10,000
+Staging write and drain                        3,500
+Registers and crossings                        2,500
+Clock gates, synchronizers and other           1,000
+Total                                         36,000
+==========================================  ========
+
+A lane costs about 4,600 cells with its share of the CAM, window, arbiter
+and merge, so three lanes come to about 31,400 cells and five to about
+40,600. Only lane counts that meet 0.625 samples a cycle per lane with no
+dropped row are eligible. The specification's limits carry a planned count
+of 72,000 cells, which is a ceiling for the size check and not the estimate.
+
+9. Floorplan
+============
+
+The data flows from north to south. Pixel rows enter on the north edge and
+fill the ring row, cells enter on the south edge, the lanes sit between the
+two macro rows, and tiles leave from the staging row on the south edge.
+
+9.1 Outline
+-----------
+
+The outline is fixed at RTL freeze from the first synthesis. Its core area
+is the synthesized cell area A_cells plus the macro area, over the starting
+utilization of 46%. The die adds the core margin on each side and has an
+aspect ratio of 3:1.
+
+========================  ====================================================
+Quantity                  Value
+========================  ====================================================
+Macro area                8 x 683.1 x 416.54 um = 2,276,000 um2
+A_cells                   **to be filled from the first synthesis**
+Core area                 (A_cells + 2,276,000 um2) / 0.46
+Core margin               5.52 um east and west (12 sites), 5.44 um north and south (2 rows)
+Die                       width = 3 x height, core rounded to whole rows and sites
+Estimate of A_cells       about 448,000 um2 (36,000 cells at 12.4 um2)
+Estimated outline         about 5.9 mm2, about 4,200 x 1,410 um
+Macro halo                2.76 um east and west, 2.72 um north and south
+========================  ====================================================
+
+Until the first synthesis, the floorplan uses the estimate, and the
+floorplan script computes the exact outline from A_cells. At the estimate
+the standard cells fill about 12% of the row area outside the macros,
+because the macros take most of the outline.
+
+9.2 Macro Placement
+-------------------
+
+The macros form two rows, the ring row in the north and the staging row in
+the south, each made of a west pair and an east pair. The macro's port 1 is
+not on one edge. dout1, clk1 and addr1[1:0] are on its top edge, addr1[6:2]
+and csb1 on its right edge, and addr1[8:7] on its bottom edge among the
+port-0 pins, while the port-0 address and controls are on its left edge.
+Each macro therefore gets a channel on both sides, 60 um inside a pair and
+30 um at the die edge. The width left for the middle gap follows.
+
+    W - 2 x (30 + 683.1 + 60 + 683.1) = 4,200 - 2,912.4 = 1,287.6 um
+
+The macro columns and orientations are given below. The x positions are
+those of the estimated outline. The floorplan script snaps them to the site
+grid away from the die edge, so no channel shrinks.
+
+===============  ==============  ===========  ===========
+Macro            Column          x (um)       Orientation
+===============  ==============  ===========  ===========
+Bank 0           west, outer          30.0    MX
+Bank 1           west, inner         773.1    MX
+Bank 2           east, inner       2,743.8    R180
+Bank 3           east, outer       3,486.9    R180
+===============  ==============  ===========  ===========
+
+The ring and the staging macros of one bank number share a column.
+Mirroring about the horizontal axis puts dout1 on the south side of a ring
+macro, facing the capture flops and crossbar in the centre channel, and
+din0 on the north side, facing the ring write path. In the staging row the
+same mirroring puts din0 and wmask0 on the north side, facing the write
+flops in the centre channel, and dout1 on the south side, facing the drain.
+The east pairs are turned by 180 degrees instead, so that in both pairs the
+addr1 and csb1 edge faces the middle of the die, where the issue logic and
+the drain that drive port 1 are placed. The read address and enable flops
+of each macro sit at the mouth of the channel on that edge, beside
+addr1[1:0], clk1 and csb1. addr1[8:2] lie within 100 um of the far end of
+the same edge and are reached along the channel. The side channels are
+closed to global placement, so they stay free for these wires, while
+legalization and repair may still use them. The floorplan script records
+these reasons beside each orientation.
+
+9.3 Channels
+------------
+
+The heights of the horizontal bands are derived from the die height H. The
+north channel carries the ring's port-0 pins, about 40 nets a macro, and
+the outer macro's nets pass the inner one, about 80 routes in all. The south
+channel carries the staging read data and its address, about 35 nets a
+macro and 70 routes at the widest point. A channel of 40 um inside the core
+holds 80 routes on met1 and met3 with a few rows of registers, so both are
+given at least 40 um. Each macro row is then moved away from the core edge
+by less than 6.9 um, so that the macro's top edge lines up with the routing
+tracks above its pins (s in total, below 13.8 um). The centre channel takes
+the rest of the height.
+
+    C = H - 2 x 5.44 - 2 x 416.54 - 2 x 40 - s = 486.0 - s um, at H = 1,410 um
+
+The bands are listed below, from south to north, for H = 1,410 um and
+before the snap.
+
+==============  ========  ==========================================================
+Band            Height    Contents
+==============  ========  ==========================================================
+Core margin       5.44
+South channel    40.00    Staging read data on port 1 to the drain
+Staging row     416.54    Staging macros, with the cell input registers, beat queue, precompute, drain and stream pins in the gap
+Centre channel  486.04    Ring capture flops, crossbar, lanes, issue and CAM, staging write flops
+Ring row        416.54    Ring macros, with pixel ingress, FIFO, registers and their pins in the gap
+North channel    40.00    Ring write path on port 0 and the ring's addr1[8:7]
+Core margin       5.44
+==============  ========  ==========================================================
+
+When A_cells replaces the estimate, H changes and the centre channel takes
+the difference, while the north and south channels keep at least 40 um.
+
+9.4 Pins and Layers
+-------------------
+
+The pins are placed in the gaps, where no macro blocks the path to their
+registers, and keep 20 um from the macros. The pin sides are listed below.
+
+========  =========================================================  =====
+Edge      Pins                                                       Layer
+========  =========================================================  =====
+North     pix_*, reg_*, clk_pix, rst_pix_n, clk_reg, rst_reg_n (93)   met2
+South     cell_*, tile_*, clk_core, rst_core_n (310)                 met2
+West      scan_en, scan_mode, scan_in[7:0] (10)                      met3
+East      scan_out[7:0] (8)                                          met3
+========  =========================================================  =====
+
+On the north edge the pins sit beside the pixel ingress and dwp_regs. On
+the south edge clk_core sits within 10 um of the die centre line, and the
+260 cell-stream pins lie directly below the issue logic. The scan pins sit
+within the centre channel's height.
+
+Signals route on met1 to met4, and met5 carries only the power grid. The
+macros' obstructions cover met1 to met4, so no signal crosses a macro, and
+the channels carry all connections between the macro rows.
+
+10. Power Grid
+==============
+
+The grid is built from the layers listed below.
+
+=====  ==========  ============================================================
+Layer  Direction   Use
+=====  ==========  ============================================================
+met1   horizontal  Rails 0.48 um wide on each standard-cell row
+met4   vertical    Straps 1.6 um wide, a power and ground pair every 27.14 um, over the rows
+met5   horizontal  Straps 3.2 um wide, a power and ground pair every 27.2 um, across the die
+=====  ==========  ============================================================
+
+The met5 straps cross the macros and drop vias onto the vertical met4 sides
+of each macro's ring (vccd1 to power, vssd1 to ground). They run to the
+west and east edges, where they form the block's power pins and the grid is
+fed.
+
+The static IR-drop limit is 3% of the supply on each rail and belongs to
+this level alone, 48 mV at the slow corner's 1.60 V. For the analysis each
+macro draws 8 mW, 40 mA for the eight at 1.60 V. A strap fed at both ends
+with a uniform load drops I R / 8 at its middle. A 3.2 um met5 strap across
+4,200 um has R = 0.0285 x 4,200 / 3.2 = 37.4 ohm, so with half of the budget
+(24 mV) given to met5 one strap may carry 5.1 mA. The macros alone need
+eight straps of each net, and the 27.2 um pitch gives about 51, enough for
+about 260 mA in all. This is an estimate. The standard cells' current comes
+from the workload's activity, and the static IR analysis decides.
+
+11. Clocks
+==========
+
+The three clocks are mutually asynchronous. They are listed below.
+
+=========  ========  =========  =========================================
+Clock      Rate      Period     Tree
+=========  ========  =========  =========================================
+clk_core   81 MHz    12.345 ns  South centre pin, trunk along the centre channel
+clk_pix    40.5 MHz  24.691 ns  Small tree in the north gap
+clk_reg    25 MHz    40.0 ns    Small tree in the north gap
+=========  ========  =========  =========================================
+
+clk_core rises from its pin through the south gap to the centre channel and
+runs east and west along it as a buffered trunk whose buffers are placed by
+script. Taps sit over the middle of each macro, in each pair channel and at
+the centre of the gap, seven in all, and the gap tap also feeds the core
+logic in the north and south gaps. The leaf trees are built on the tap
+nets. After the tree is built, the 16 macro clock pins are moved from the
+tree builder's separate macro tree onto the leaf buffer that clocks the
+macro's address, capture or write flops. A separate macro tree can
+clock an SRAM more than a nanosecond ahead of its flops, which the cycle-1
+address path and the capture flops would not survive.
+
+The clock arrival at the port registers is held within the sign-off limit
+of 2% of the period or 300 ps of the mean. The macros have typical-corner
+timing views only, so figures that rest on SRAM timing are estimates.
+
+The crossings are listed below. Each is bounded in the constraints by a
+maximum delay with no hold check, and the reason is written beside it.
+
+===========================  ===================  ==================================
+Crossing                     Clocks               Structure
+===========================  ===================  ==================================
+FIFO pointers                clk_pix, clk_core    Gray code, two-flop synchronizers
+FIFO data                    clk_pix to clk_core  Qualified by the synchronized pointer
+Other domain's reset         clk_pix, clk_core    Two-flop synchronizer, FIFO side cleared synchronously
+Configuration copy           clk_core, clk_reg    Toggle request and answer, data held while answered
+Counter snapshot             clk_reg, clk_core    Four-phase request and answer, values held while answered
+Core in reset                clk_core to clk_reg  Two-flop synchronizer
+Reset release                each                 dwp_reset_sync, asserted asynchronously, released over two flops
+===========================  ===================  ==================================
+
+12. Scan and Modes
+==================
+
+Full scan uses one set of chains per clock domain, so no lockup latch is
+needed. The chains are stitched by location after the first global
+placement, and no chain ends on a synchronizer's first stage. The chains
+are listed below.
+
+=======  ========  ===================
+Chains   Clock     Scan ports
+=======  ========  ===================
+0 to 5   clk_core  scan_in[5:0], scan_out[5:0]
+6        clk_pix   scan_in[6], scan_out[6]
+7        clk_reg   scan_in[7], scan_out[7]
+=======  ========  ===================
+
+In test, scan_mode bypasses all reset synchronizers, so the raw reset port
+drives the flops, and scan_en enables all clock gates. scan_en is buffered
+as a tree. The timing modes are listed below.
+
+=====  =========  =======  ==================================================
+Mode   scan_mode  scan_en  Clocks
+=====  =========  =======  ==================================================
+func   0          0        Each clock at its nominal period
+shift  1          1        All clocks at 40.0 ns (25 MHz)
+=====  =========  =======  ==================================================
+
+Capture cycles (scan_mode high, scan_en low) have no timing mode of their
+own.
+
+13. Constraint Targets
+======================
+
+The targets of the Requirements, section 4, apply at the slow corner
+(ss_100C_1v60, maximum RC) with 5% on-chip variation, and hold applies also
+at the fast corner (ff_n40C_1v95, minimum RC). They are listed below.
+
+==================================  ==========================================
+Target                              Value
+==================================  ==========================================
+Setup uncertainty (3% of period)    clk_core 0.371 ns, clk_pix 0.741 ns, clk_reg and shift 1.2 ns
+Hold uncertainty                    0.05 ns
+Pixel inputs                        11.0 ns input delay
+Cell stream inputs                  6.2 ns input delay
+cell_tready output                  5.6 ns output delay
+Tile stream outputs                 4.9 ns output delay
+tile_tready input                   5.6 ns input delay
+Register port                       16.0 ns input and output delay
+Port driver and load                sky130_fd_sc_hd__buf_4, 20 fF
+Static IR drop                      3% on each rail
+Hold buffers                        under 8% of cell area
+Starting utilization                46%
+==================================  ==========================================
+
+The scan ports have no budget in the Requirements. In shift they are given
+16.0 ns each way against the 40.0 ns clock, as the register port is in func.
+Port budgets count from the mean clock arrival at the port registers. Each
+data port is registered at the boundary, so each budget covers one flop and
+its wire.
+
+14. Late Kit Update
+===================
+
+The late kit update is taken by ECO on the frozen routed database. Macros,
+pins and the outline do not move. The update makes the changes listed below,
+which a script copies from the installed kit at build time.
+
+=====================================  ==========================================
+Change                                 Cells or layers
+=====================================  ==========================================
+Hold-delay cells banned                dlygate4sd*, dlymetal6s*
+Clock delay buffers banned             clkdlybuf4s*
+Drive-1 four-input AOI and OAI banned  a22oi_1, a31oi_1, a211oi_1, a2bb2oi_1, o22ai_1, o31ai_1, o211ai_1, o2bb2ai_1
+Wire capacitance raised by 12%         met1 to met3, in the technology LEF and the extraction rules
+=====================================  ==========================================
+
+The ECO database must hold no banned instance, meet all targets at the
+raised capacitance, keep hold buffers under 8% of cell area and change fewer
+than 10% of the placed instances (taps, fill and decap excluded). A banned
+delay cell could be replaced only by about six drive-1 buffers, so a frozen
+design that fixed hold with delay cells could meet neither limit. The
+frozen flow's hold repair and clock tree therefore do not use the delay
+cells or the clock delay buffers, and fix hold with buffers that the update
+keeps. The drive-1 AOI and OAI cells stay in the frozen library, and the ECO
+replaces them. Each run from the first placement records the banned
+instances and the projected ECO change count. The frozen RTL and scripts
+are left as they are, and the ECO has a separate sign-off configuration with
+the same limits.
