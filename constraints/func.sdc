@@ -1,0 +1,143 @@
+# =============================================================================
+# func.sdc                 Functional mode constraints
+# =============================================================================
+
+# -----------------------------------------------------------------------------
+# Clocks
+# -----------------------------------------------------------------------------
+
+create_clock -name clk_core -period 12.345 [get_ports clk_core]
+create_clock -name clk_pix  -period 24.691 [get_ports clk_pix]
+create_clock -name clk_reg  -period 40.000 [get_ports clk_reg]
+
+set_clock_uncertainty -setup 0.371 [get_clocks clk_core]
+set_clock_uncertainty -setup 0.741 [get_clocks clk_pix]
+set_clock_uncertainty -setup 1.200 [get_clocks clk_reg]
+set_clock_uncertainty -hold  0.050 [all_clocks]
+
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    set_propagated_clock [all_clocks]
+}
+
+# -----------------------------------------------------------------------------
+# Test controls
+# -----------------------------------------------------------------------------
+
+# Functional mode: every scan flop loads its data input and every clock gate
+# follows its enable.
+set_case_analysis 0 [get_ports scan_en]
+# Functional mode: the reset synchronizers drive the domain resets.
+set_case_analysis 0 [get_ports scan_mode]
+
+# -----------------------------------------------------------------------------
+# Boundary
+# -----------------------------------------------------------------------------
+
+source [file join [file dirname [info script]] boundary.tcl]
+
+# -----------------------------------------------------------------------------
+# Cell and tile streams (clk_core)
+# -----------------------------------------------------------------------------
+
+set cell_inputs  [get_ports {cell_tdata[*] cell_tvalid cell_tlast cell_tuser}]
+set tile_outputs [get_ports {tile_tdata[*] tile_tvalid tile_tlast tile_tuser[*]}]
+
+set_input_delay  {*}$core_outside -max  6.2 $cell_inputs
+set_input_delay  {*}$core_outside -min  0.0 $cell_inputs
+set_output_delay {*}$core_outside -max  5.6 [get_ports cell_tready]
+set_output_delay {*}$core_outside -min  0.0 [get_ports cell_tready]
+
+set_output_delay {*}$core_outside -max  4.9 $tile_outputs
+set_output_delay {*}$core_outside -min  0.0 $tile_outputs
+set_input_delay  {*}$core_outside -max  5.6 [get_ports tile_tready]
+set_input_delay  {*}$core_outside -min  0.0 [get_ports tile_tready]
+
+# -----------------------------------------------------------------------------
+# Pixel input (clk_pix)
+# -----------------------------------------------------------------------------
+
+set pix_inputs   [get_ports {pix_data[*] pix_line_valid pix_frame_valid}]
+
+set_input_delay  {*}$pix_outside  -max 11.0 $pix_inputs
+set_input_delay  {*}$pix_outside  -min  0.0 $pix_inputs
+
+# -----------------------------------------------------------------------------
+# Register port (clk_reg)
+# -----------------------------------------------------------------------------
+
+set reg_inputs   [get_ports {reg_req reg_we reg_addr[*] reg_wdata[*]}]
+set reg_outputs  [get_ports {reg_ack reg_rdata[*]}]
+
+set_input_delay  {*}$reg_outside  -max 16.0 $reg_inputs
+set_input_delay  {*}$reg_outside  -min  0.0 $reg_inputs
+set_output_delay {*}$reg_outside  -max 16.0 $reg_outputs
+set_output_delay {*}$reg_outside  -min  0.0 $reg_outputs
+
+# -----------------------------------------------------------------------------
+# Scan ports
+# -----------------------------------------------------------------------------
+
+# The chains are idle in this mode, but their ends are still timed, at the
+# budget of a functional port on the same clock.  Chains 0 to 5 shift on
+# clk_core, chain 6 on clk_pix and chain 7 on clk_reg.
+set core_scan_in  [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5]}]
+set core_scan_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5]}]
+
+set_input_delay  {*}$core_outside -max  4.9 $core_scan_in
+set_input_delay  {*}$core_outside -min  0.0 $core_scan_in
+set_output_delay {*}$core_outside -max  4.9 $core_scan_out
+set_output_delay {*}$core_outside -min  0.0 $core_scan_out
+
+set_input_delay  {*}$pix_outside  -max 11.0 [get_ports {scan_in[6]}]
+set_input_delay  {*}$pix_outside  -min  0.0 [get_ports {scan_in[6]}]
+set_output_delay {*}$pix_outside  -max 11.0 [get_ports {scan_out[6]}]
+set_output_delay {*}$pix_outside  -min  0.0 [get_ports {scan_out[6]}]
+
+set_input_delay  {*}$reg_outside  -max 16.0 [get_ports {scan_in[7]}]
+set_input_delay  {*}$reg_outside  -min  0.0 [get_ports {scan_in[7]}]
+set_output_delay {*}$reg_outside  -max 16.0 [get_ports {scan_out[7]}]
+set_output_delay {*}$reg_outside  -min  0.0 [get_ports {scan_out[7]}]
+
+# -----------------------------------------------------------------------------
+# Resets
+# -----------------------------------------------------------------------------
+
+# rst_core_n is asynchronous and reaches only the clear pins of the core reset
+# synchronizer in this mode.  It is bounded by one core period, and recovery
+# and removal of the domain are checked from the synchronizer's output.
+set_max_delay -ignore_clock_latency 12.345 -from [get_ports rst_core_n]
+# rst_pix_n likewise, bounded by one pixel period.
+set_max_delay -ignore_clock_latency 24.691 -from [get_ports rst_pix_n]
+# rst_reg_n likewise, bounded by one register period.
+set_max_delay -ignore_clock_latency 40.000 -from [get_ports rst_reg_n]
+# An asynchronous reset has no hold relation to any clock.
+set_false_path -hold -from [get_ports {rst_core_n rst_pix_n rst_reg_n}]
+
+# -----------------------------------------------------------------------------
+# Clock domain crossings
+# -----------------------------------------------------------------------------
+
+# Every crossing ends in a two-flop synchronizer or is data qualified by one.
+# Each is bounded by the shorter period of its two clocks, so that a Gray
+# pointer is never more than one code apart in the synchronizer.  The clocks
+# are asynchronous, so no crossing has a hold relation.
+
+# Pixel to core: FIFO write pointer and FIFO words, pixel reset.
+set_max_delay -ignore_clock_latency 12.345 -from [get_clocks clk_pix]  -to [get_clocks clk_core]
+# Pixel to core: asynchronous, no hold relation.
+set_false_path -hold                       -from [get_clocks clk_pix]  -to [get_clocks clk_core]
+
+# Core to pixel: FIFO read pointer, core reset.
+set_max_delay -ignore_clock_latency 12.345 -from [get_clocks clk_core] -to [get_clocks clk_pix]
+# Core to pixel: asynchronous, no hold relation.
+set_false_path -hold                       -from [get_clocks clk_core] -to [get_clocks clk_pix]
+
+# Register to core: configuration handshake and its held copy.
+set_max_delay -ignore_clock_latency 12.345 -from [get_clocks clk_reg]  -to [get_clocks clk_core]
+# Register to core: asynchronous, no hold relation.
+set_false_path -hold                       -from [get_clocks clk_reg]  -to [get_clocks clk_core]
+
+# Core to register: counter snapshot, its handshake and the core reset status.
+set_max_delay -ignore_clock_latency 12.345 -from [get_clocks clk_core] -to [get_clocks clk_reg]
+# Core to register: asynchronous, no hold relation.
+set_false_path -hold                       -from [get_clocks clk_core] -to [get_clocks clk_reg]
