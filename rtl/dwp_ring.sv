@@ -1,0 +1,428 @@
+// ============================================================================
+// dwp_ring.sv
+// Source row writer, row tags, release and frames
+// ============================================================================
+
+module dwp_ring
+    import dwp_pkg::*;
+(
+    input  logic                                    clk,
+    input  logic                                    rst_n,
+
+    // pixel FIFO read side
+    input  logic                                    rd_valid,
+    input  logic [33:0]                             rd_word,
+    output logic                                    rd_ready,
+    input  logic                                    rd_flush,
+
+    // configuration copy
+    output logic                                    cfg_load,
+    input  logic                                    cfg_busy,
+    input  logic                                    cfg_enable,
+    input  logic [10:0]                             cfg_width,
+    input  logic [9:0]                              cfg_height,
+    input  logic [9:0]                              cfg_first_row,
+
+    // binding state from issue
+    input  logic                                    bind_valid,
+    input  logic                                    bind_active,
+    input  logic [FRAME_TAG_BITS-1:0]               bind_frame,
+    input  logic                                    head_valid,
+    input  logic [9:0]                              head_row,
+    input  logic [RING_ROWS-1:0]                    read_slots,
+
+    // receive state to issue
+    output logic [FRAME_TAG_BITS-1:0]               receive_frame,
+    output logic                                    receive_ended,
+    output logic                                    receive_lost,
+    output logic [9:0]                              receive_row,
+    output logic                                    frame_start,
+    output logic [RING_ROWS-1:0]                    slot_present,
+    output logic [RING_ROWS-1:0][FRAME_TAG_BITS-1:0] slot_frame,
+    output logic [RING_ROWS-1:0][9:0]               slot_row,
+
+    // ring port 0, to the flops beside each macro
+    output logic [RING_BANKS-1:0]                   write_enable,
+    output logic [8:0]                              write_address,
+    output logic [31:0]                             write_data,
+
+    output logic [9:0]                              ev_dropped_rows,
+    output logic                                    st_enable
+);
+
+    typedef enum logic [1:0] {
+        MODE_DISCARD,
+        MODE_RUN,
+        MODE_REQUEST,
+        MODE_CONFIG
+    } mode_t;
+
+    // ------------------------------------------------------------------------
+    // FIFO word register
+    // ------------------------------------------------------------------------
+
+    logic                                   word_valid_q;
+    logic [1:0]                             word_kind_q;
+    logic [31:0]                            word_data_q;
+    logic                                   flush_seen_q;
+    logic                                   flush_rise;
+    mode_t                                  mode_q;
+
+    assign rd_ready   = ((mode_q == MODE_RUN) || (mode_q == MODE_DISCARD))
+                        && !(word_valid_q && (word_kind_q == KIND_FRAME_START));
+    assign flush_rise = rd_flush && !flush_seen_q;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            word_valid_q <= 1'b0;
+            word_kind_q  <= KIND_PIXELS;
+            word_data_q  <= 32'd0;
+            flush_seen_q <= 1'b0;
+        end else begin
+            word_valid_q <= rd_valid && rd_ready;
+            if (rd_valid && rd_ready) begin
+                word_kind_q <= rd_word[33:32];
+                word_data_q <= rd_word[31:0];
+            end
+            flush_seen_q <= rd_flush;
+        end
+    end
+
+    // ------------------------------------------------------------------------
+    // Receive state
+    // ------------------------------------------------------------------------
+
+    logic [FRAME_TAG_BITS-1:0]              receive_frame_q;
+    logic                                   receiving_q;
+    logic                                   receive_ended_q;
+    logic                                   receive_lost_q;
+    logic [9:0]                             receive_row_q;
+    logic [2:0]                             row_slot_q;
+    logic [8:0]                             word_index_q;
+    logic [8:0]                             row_address_q;
+    logic                                   row_store_q;
+    logic                                   row_counted_q;
+    logic [1:0]                             config_wait_q;
+    logic                                   cfg_load_q;
+    logic                                   frame_start_q;
+    logic                                   enable_q;
+
+    logic [RING_ROWS-1:0]                   slot_occupied_q;
+    logic [RING_ROWS-1:0]                   slot_complete_q;
+    logic [RING_ROWS-1:0][FRAME_TAG_BITS-1:0] slot_frame_q;
+    logic [RING_ROWS-1:0][9:0]              slot_row_q;
+    logic [RING_ROWS-1:0]                   released_q;
+
+    // ------------------------------------------------------------------------
+    // Row release
+    // ------------------------------------------------------------------------
+
+    // Registered, so it reflects the head of the previous cycle.  The head
+    // only moves forward, so a release seen late is never wrong.
+    logic [RING_ROWS-1:0]                   released;
+
+    always_comb begin
+        for (int s = 0; s < RING_ROWS; s++) begin
+            logic signed [FRAME_TAG_BITS-1:0] bind_lead;
+            logic signed [FRAME_TAG_BITS-1:0] receive_lead;
+            logic                             same_bound;
+            logic                             successor;
+
+            bind_lead    = bind_frame - slot_frame_q[s];
+            receive_lead = receive_frame_q - slot_frame_q[s];
+            same_bound   = bind_valid && (slot_frame_q[s] == bind_frame);
+            successor    = bind_valid && (bind_lead == -1);
+
+            released[s] = !slot_occupied_q[s]
+                          || (bind_valid && (bind_lead > 0))
+                          || (same_bound && (!bind_active || (head_valid && (head_row > slot_row_q[s]))))
+                          || ((receive_lead > 0) && !same_bound && !successor);
+        end
+    end
+
+    // reads issued in the last R-1 cycles block a new row in that slot
+    localparam int READ_HISTORY = (RING_READ > 1) ? RING_READ - 1 : 1;
+
+    logic [READ_HISTORY-1:0][RING_ROWS-1:0] read_history_q;
+    logic [RING_ROWS-1:0]                   in_flight;
+
+    always_comb begin
+        in_flight = read_slots;
+        for (int k = 0; k < READ_HISTORY; k++) begin
+            in_flight = in_flight | read_history_q[k];
+        end
+    end
+
+    // ------------------------------------------------------------------------
+    // Word decode
+    // ------------------------------------------------------------------------
+
+    logic                                   countable;
+    logic                                   in_range;
+    logic                                   pixel_word;
+    logic                                   row_end_word;
+    logic                                   frame_end_word;
+    logic                                   frame_start_word;
+    logic                                   row_first_word;
+    logic                                   store_now;
+    logic                                   storing;
+    logic                                   write_word;
+    logic                                   early_end;
+    logic [2:0]                             next_slot;
+    logic [RING_ROWS-1:0]                   slot_select;
+    logic [8:0]                             next_base;
+
+    assign countable        = bind_valid && ((receive_frame_q == bind_frame)
+                                             || (receive_frame_q == bind_frame + 1'b1));
+    assign in_range         = (receive_row_q >= cfg_first_row) && (receive_row_q < cfg_height);
+
+    assign pixel_word       = word_valid_q && (mode_q == MODE_RUN) && !flush_rise
+                              && receiving_q && (word_kind_q == KIND_PIXELS);
+    assign row_end_word     = word_valid_q && (mode_q == MODE_RUN) && !flush_rise
+                              && receiving_q && (word_kind_q == KIND_ROW_END);
+    assign frame_end_word   = word_valid_q && (mode_q == MODE_RUN) && !flush_rise
+                              && (word_kind_q == KIND_FRAME_END);
+    assign frame_start_word = word_valid_q && ((mode_q == MODE_RUN) || (mode_q == MODE_DISCARD))
+                              && !flush_rise && (word_kind_q == KIND_FRAME_START);
+
+    assign row_first_word   = pixel_word && (word_index_q == 9'd0);
+    assign store_now        = in_range && |(released_q & ~in_flight & slot_select);
+    assign storing          = row_first_word ? store_now : row_store_q;
+    assign write_word       = pixel_word && storing && ({word_index_q, 2'b00} < cfg_width);
+
+    // a frame that ends before its last row, by either route
+    assign early_end        = receiving_q && (frame_end_word || frame_start_word || flush_rise);
+
+    assign next_slot        = (row_slot_q == 3'd5) ? 3'd0 : row_slot_q + 3'd1;
+
+    always_comb begin
+        for (int s = 0; s < RING_ROWS; s++) begin
+            slot_select[s] = (row_slot_q == 3'(s));
+        end
+    end
+
+    always_comb begin
+        case (next_slot[2:1])
+            2'd1:    next_base = 9'd160;
+            2'd2:    next_base = 9'd320;
+            default: next_base = 9'd0;
+        endcase
+    end
+
+    // ------------------------------------------------------------------------
+    // Ring write
+    // ------------------------------------------------------------------------
+
+    always_comb begin
+        write_enable = '0;
+        write_enable[{receive_row_q[0], word_index_q[0]}] = write_word;
+    end
+
+    assign write_address = row_address_q;
+    assign write_data    = word_data_q;
+
+    // ------------------------------------------------------------------------
+    // Sequencing
+    // ------------------------------------------------------------------------
+
+    logic                                   row_drop;
+
+    assign row_drop = row_first_word && in_range && !store_now && countable;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            mode_q          <= MODE_DISCARD;
+            receive_frame_q <= '0;
+            receiving_q     <= 1'b0;
+            receive_ended_q <= 1'b1;
+            receive_lost_q  <= 1'b0;
+            receive_row_q   <= 10'd0;
+            row_slot_q      <= 3'd0;
+            word_index_q    <= 9'd0;
+            row_address_q   <= 9'd0;
+            row_store_q     <= 1'b0;
+            row_counted_q   <= 1'b0;
+            config_wait_q   <= 2'd0;
+            cfg_load_q      <= 1'b0;
+            frame_start_q   <= 1'b0;
+            enable_q        <= 1'b0;
+            slot_occupied_q <= '0;
+            slot_complete_q <= '0;
+            slot_frame_q    <= '0;
+            slot_row_q      <= '0;
+            released_q      <= '1;
+            read_history_q  <= '0;
+        end else begin
+            cfg_load_q     <= 1'b0;
+            frame_start_q  <= 1'b0;
+            released_q     <= released;
+            read_history_q[0] <= read_slots;
+            for (int k = 1; k < READ_HISTORY; k++) begin
+                read_history_q[k] <= read_history_q[k-1];
+            end
+
+            // pixels
+            if (pixel_word) begin
+                if (row_first_word) begin
+                    row_store_q   <= store_now;
+                    row_counted_q <= row_drop;
+                    if (store_now) begin
+                        slot_occupied_q[row_slot_q] <= 1'b1;
+                        slot_complete_q[row_slot_q] <= 1'b0;
+                        slot_frame_q[row_slot_q]    <= receive_frame_q;
+                        slot_row_q[row_slot_q]      <= receive_row_q;
+                    end
+                    if (row_drop) begin
+                        receive_lost_q <= 1'b1;
+                    end
+                end
+                if (word_index_q != 9'h1ff) begin
+                    word_index_q <= word_index_q + 9'd1;
+                end
+                if (word_index_q[0]) begin
+                    row_address_q <= row_address_q + 9'd1;
+                end
+            end
+
+            // row end
+            if (row_end_word) begin
+                if (row_store_q && (word_index_q != 9'd0)) begin
+                    slot_complete_q[row_slot_q] <= 1'b1;
+                end
+                if (receive_row_q != 10'h3ff) begin
+                    receive_row_q <= receive_row_q + 10'd1;
+                end
+                row_slot_q    <= next_slot;
+                row_address_q <= next_base;
+                word_index_q  <= 9'd0;
+                row_store_q   <= 1'b0;
+                row_counted_q <= 1'b0;
+            end
+
+            // frame end, early or not
+            if (early_end) begin
+                receiving_q     <= 1'b0;
+                receive_ended_q <= 1'b1;
+            end
+
+            // mode
+            case (mode_q)
+                MODE_DISCARD,
+                MODE_RUN: begin
+                    if (flush_rise) begin
+                        mode_q <= MODE_DISCARD;
+                    end else if (frame_start_word) begin
+                        mode_q <= MODE_REQUEST;
+                    end
+                end
+
+                // the previous copy must finish before a new one is asked for
+                MODE_REQUEST: begin
+                    if (flush_rise) begin
+                        mode_q <= MODE_DISCARD;
+                    end else if (!cfg_busy) begin
+                        cfg_load_q    <= 1'b1;
+                        config_wait_q <= 2'd3;
+                        mode_q        <= MODE_CONFIG;
+                    end
+                end
+
+                default: begin
+                    if (config_wait_q != 2'd0) begin
+                        config_wait_q <= config_wait_q - 2'd1;
+                    end
+                    if (flush_rise) begin
+                        mode_q <= MODE_DISCARD;
+                    end else if ((config_wait_q == 2'd0) && !cfg_busy) begin
+                        mode_q   <= MODE_RUN;
+                        enable_q <= cfg_enable;
+                        if (cfg_enable) begin
+                            receive_frame_q <= receive_frame_q + 1'b1;
+                            receiving_q     <= 1'b1;
+                            receive_ended_q <= 1'b0;
+                            receive_lost_q  <= 1'b0;
+                            receive_row_q   <= 10'd0;
+                            row_slot_q      <= 3'd0;
+                            word_index_q    <= 9'd0;
+                            row_address_q   <= 9'd0;
+                            row_store_q     <= 1'b0;
+                            row_counted_q   <= 1'b0;
+                            frame_start_q   <= 1'b1;
+                        end
+                    end
+                end
+            endcase
+        end
+    end
+
+    assign cfg_load = cfg_load_q;
+
+    // ------------------------------------------------------------------------
+    // Rows lost at an early end
+    // ------------------------------------------------------------------------
+
+    // Counted over three cycles: the first missing row, then the first that
+    // counts, then the rows from there to the last one.  No row starts in
+    // the meantime, since the frame has ended.
+    logic                                   end_from_valid_q;
+    logic [10:0]                            end_from_q;
+    logic                                   end_start_valid_q;
+    logic [10:0]                            end_start_q;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            end_from_valid_q  <= 1'b0;
+            end_from_q        <= 11'd0;
+            end_start_valid_q <= 1'b0;
+            end_start_q       <= 11'd0;
+            ev_dropped_rows   <= 10'd0;
+        end else begin
+            end_from_valid_q  <= early_end && countable;
+            end_from_q        <= {1'b0, receive_row_q} + {10'd0, row_counted_q};
+            end_start_valid_q <= end_from_valid_q && (end_from_q < {1'b0, cfg_height});
+            end_start_q       <= (end_from_q > {1'b0, cfg_first_row}) ? end_from_q : {1'b0, cfg_first_row};
+            if (end_start_valid_q && (end_start_q < {1'b0, cfg_height})) begin
+                ev_dropped_rows <= cfg_height - end_start_q[9:0];
+            end else begin
+                ev_dropped_rows <= {9'd0, row_drop};
+            end
+        end
+    end
+
+    // ------------------------------------------------------------------------
+    // Outputs
+    // ------------------------------------------------------------------------
+
+    assign receive_frame = receive_frame_q;
+    assign receive_ended = receive_ended_q;
+    assign receive_lost  = receive_lost_q;
+    assign receive_row   = receive_row_q;
+    assign frame_start   = frame_start_q;
+    assign slot_present  = slot_occupied_q & slot_complete_q;
+    assign slot_frame    = slot_frame_q;
+    assign slot_row      = slot_row_q;
+    assign st_enable     = enable_q;
+
+    // ------------------------------------------------------------------------
+    // Checks
+    // ------------------------------------------------------------------------
+
+    // A new row's first write reaches the pins one cycle after the store
+    // decision and must come R+1 cycles or more after the issue of the last
+    // read of the row it replaces.  A read issued k+1 cycles before the write
+    // shows in read_slots k cycles before it.
+    assert property (@(posedge clk) disable iff (!rst_n)
+                     !($past(row_first_word && store_now) && read_slots[$past(row_slot_q)]))
+    else $error("dwp_ring: row slot overwritten one cycle after a read");
+
+    for (genvar k = 1; k < RING_READ; k++) begin : g_overwrite_check
+        assert property (@(posedge clk) disable iff (!rst_n)
+                         !($past(row_first_word && store_now) && $past(read_slots, k)[$past(row_slot_q)]))
+        else $error("dwp_ring: row slot overwritten %0d cycles after a read", k + 1);
+    end
+
+    assert property (@(posedge clk) disable iff (!rst_n)
+                     !(word_valid_q && ((mode_q == MODE_CONFIG) || (mode_q == MODE_REQUEST))))
+    else $error("dwp_ring: FIFO word read during a configuration copy");
+
+endmodule
