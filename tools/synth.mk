@@ -4,7 +4,7 @@
 
 SYNTH_DIR   ?= build/synth
 EQ_DIR      ?= build/eq
-N_LANES     ?= 4
+N_LANES     ?= 3
 LANE_SWEEP  ?= 3 4 5
 
 SYNTH_FILES := $(shell cat rtl/files.f)

@@ -11,7 +11,7 @@ trap 'echo "prove.sh: failed at line $LINENO" >&2; exit 5' ERR
 
 netlist=${1:?netlist}
 stages=${2:?stages folder}
-lanes=${N_LANES:-4}
+lanes=${N_LANES:-3}
 cell_lib=$PDK_ROOT/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
 sram_lib=${SRAM_LIB:?run-time copy of the macro view}
 budget=${EQ_BUDGET_S:-3600}
