@@ -1,0 +1,17 @@
+# =============================================================================
+# layout_image.tcl         Picture of a placed or routed DEF
+# =============================================================================
+
+foreach lef $::env(LAYOUT_LEFS) {
+  read_lef $lef
+}
+read_def $::env(LAYOUT_DEF)
+
+# Macros, pins and the cell density; single cells are too small to show
+# at this scale, so a density map stands in for them.
+save_image -width 1600 \
+  -display_option {Nets/Power false} \
+  -display_option {Nets/Ground false} \
+  -display_option {Instances/Physical/Welltap false} \
+  -display_option {{Heat Maps/Placement Density} true} \
+  $::env(LAYOUT_IMAGE)
