@@ -29,9 +29,10 @@ set_timing_derate -late  -cell_delay 1.10 $sram_cells
 
 # The macro's address and mask pins carry a 0.04 ns limit at the end of its
 # timing tables, which no standard cell meets.  A pin limit cannot be set in
-# SDC, so the whole design is held to 0.5 ns, the macro's own limit on its
-# other pins, and the address and mask pins are judged against that.
-set_max_transition 0.5 [current_design]
+# SDC, so the design keeps the cells' own 1.5 ns limit and those pins are
+# listed with the sign-off configuration.  A design-wide 0.5 ns limit had
+# cost about 20,000 buffers at placement.
+set_max_transition 1.5 [current_design]
 
 # -----------------------------------------------------------------------------
 # Clock references for port budgets
