@@ -70,3 +70,18 @@ pnr-check: $(PNR_RESULTS)/3_place.def
 	  --lef $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef \
 	  --lef $(PNR_VIEWS)/sky130_sram_2kbyte_1rw1r_32x512_8.lef \
 	  --netlist $(PNR_RESULTS)/1_2_yosys.v
+
+# -----------------------------------------------------------------------------
+# Placed netlist and its equivalence with the RTL
+# -----------------------------------------------------------------------------
+
+.PHONY: pnr-netlist eqcheck-placed
+
+pnr-netlist: $(PNR_WORK)/placed.v
+
+$(PNR_WORK)/placed.v: $(PNR_RESULTS)/3_place.odb
+	LAYOUT_DB=$< NETLIST=$@ laypnr -exit tools/netlist.tcl > $(PNR_WORK)/netlist.log 2>&1 \
+	  || { tail -n 20 $(PNR_WORK)/netlist.log; exit 1; }
+
+eqcheck-placed: $(PNR_WORK)/placed.v
+	$(MAKE) --no-print-directory eqcheck EQ_NETLIST=$< EQ_DIR=build/eq_placed

@@ -21,12 +21,23 @@ read_liberty $sram_lib
 read_lef -tech $::env(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef
 
 # Hold-delay cells and clock delay buffers are kept out of the frozen design,
-# since the kit update bans them and the ECO could not replace them.  The rest
-# is what the platform already bars.
+# since the kit update bans them and the ECO could not replace them.  The
+# drive-1 four-input AOI and OAI cells are not mapped either: at three lanes
+# mapping chose 5,763 of them, 11% of the placed instances, which the ECO
+# would have to resize against its 10% change limit.  Repair may still use
+# them.  The rest is what the platform already bars.
 set_dont_use {
     sky130_fd_sc_hd__dlygate4sd*
     sky130_fd_sc_hd__dlymetal6s*
     sky130_fd_sc_hd__clkdlybuf4s*
+    sky130_fd_sc_hd__a22oi_1
+    sky130_fd_sc_hd__a31oi_1
+    sky130_fd_sc_hd__a211oi_1
+    sky130_fd_sc_hd__a2bb2oi_1
+    sky130_fd_sc_hd__o22ai_1
+    sky130_fd_sc_hd__o31ai_1
+    sky130_fd_sc_hd__o211ai_1
+    sky130_fd_sc_hd__o2bb2ai_1
     sky130_fd_sc_hd__probe_p_*
     sky130_fd_sc_hd__probec_p_*
     sky130_fd_sc_hd__lpflow_*
