@@ -64,6 +64,22 @@ modes     = ["shift"]
 input_ns  = [0.0, 16.0]
 
 # -----------------------------------------------------------------------------
+# Scan port budgets (own choice: the tightest functional budget in func, 40%
+# of the period in shift)
+# -----------------------------------------------------------------------------
+[[timing.port]]
+name      = "scan_*"
+modes     = ["func"]
+input_ns  = [0.0, 4.9]
+output_ns = [0.0, 4.9]
+
+[[timing.port]]
+name      = "scan_*"
+modes     = ["shift"]
+input_ns  = [0.0, 16.0]
+output_ns = [0.0, 16.0]
+
+# -----------------------------------------------------------------------------
 # SRAM pins whose 0.04 ns slew limit no cell of the kit can drive
 # -----------------------------------------------------------------------------
 [[timing.macro_pin]]
@@ -93,3 +109,10 @@ name   = [
   "g_ring_bank[3].u_ring_bank.u_sram.u_macro/wmask0*",
   "g_ring_bank[3].u_ring_bank.u_sram.u_macro/addr1*" ]
 reason = "the SRAM view limits address and mask slew to 0.04 ns, below any sky130hd driver; held to the SDC's 0.5 ns"
+
+# -----------------------------------------------------------------------------
+# Mutants
+# -----------------------------------------------------------------------------
+[[mutants.keep]]
+module = "sky130_sram_2kbyte_1rw1r_32x512_8"
+reason = "the kit's SRAM model writes and reads on the falling edge with delays that are its function"
