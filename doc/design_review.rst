@@ -5,8 +5,8 @@ Navsari-DWP Design Review
 The plan of the Specification was reviewed twice before design work, from
 the Requirements and the plan alone. Each fault below was shown with a
 concrete case worked through the plan. The first pass gave DR-1 to DR-10
-and the second SR-1 to SR-5. Each fix is written into the Specification or
-Ports and Registers. The last column names the testbench run (+test=NAME)
+and the second SR-1 to SR-5. DR-11 was found by a placed run. Each fix is
+written into the Specification or Ports and Registers. The last column names the testbench run (+test=NAME)
 or the layout run that covers the case. Whether it passes is recorded with
 the runs and the sign-off results, not here.
 
@@ -107,6 +107,15 @@ The findings are listed below.
        moved onto the register tree after the tree is built. A further
        claim that the tree builder has no skew bound did not hold.
      - sign-off clocks check (not yet run)
+   * - DR-11
+     - Synthesis mapped 5,284 drive-1 four-input AOI and OAI cells at three
+       lanes. Once buffers that only an over-tight slew limit asked for are
+       gone, they are 11% of the placed instances, and the ECO must resize
+       every one against its 10% change limit.
+     - High
+     - Synthesis does not map the eight cells that the kit update bans.
+       Each run records banned instances and the projected change count.
+     - placed runs under runs/ (P2, P3)
    * - SR-1
      - When issue runs a row late at a frame end, the next table's first
        beat is accepted after frame N+1 has started, so the table binds to

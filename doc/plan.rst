@@ -30,7 +30,7 @@ ECO configuration    navsari_dwp_eco
 Clocks               clk_core (12.345 ns), clk_pix (24.691 ns), clk_reg (40.0 ns)
 Resets               rst_core_n, rst_pix_n, rst_reg_n (asserted low, asynchronously)
 Modes                func, shift
-Parameters           N_LANES = 4 (3 to 5 legal), SCAN_CHAINS = 8
+Parameters           N_LANES = 3 (3 to 5 legal), SCAN_CHAINS = 8
 ===================  ==================================================
 
 2. Units
@@ -217,7 +217,7 @@ Row period, 30 frames/s, 960 rows          34.72 us
 Row period in pixel clocks                 1,406 (1,280 active, 126 blank)
 Row period in core cycles                  2,812
 Samples a row period at 2.5 a cycle        7,030
-Sustained figure per lane (4 lanes)        0.625 samples a cycle
+Sustained figure per lane                  0.625 samples a cycle
 Backlog the ring absorbs                   4 row periods (11,248 core cycles)
 =========================================  =================================
 
@@ -237,11 +237,24 @@ adjacent words of each row. On a far-field row whose cells lie two or more
 source pixels apart a fifth lane adds little. A hand count of these rules on
 one far-field geometry gives about 2.61 samples a cycle at four lanes and
 2.62 at five, so the margin at four lanes is thin and five lanes miss the
-per-lane figure. These are estimates. The reference model measures the
-figure on the project's far-field geometry before the issue RTL is written.
-If four lanes fall short, the issue rules are widened first, either with a
-window deeper than the lane count or by using the idle ring port 0 as a
-second read port.
+per-lane figure. These are estimates.
+
+The reference model (``model/throughput.py``) measured the figure on the
+project's far-field geometry before the issue logic was written, and the
+testbench's workload run measured the RTL at three and four lanes. The
+figures are given below, per lane from the bench where it ran.
+
+=======  ==================  ==================  ===========
+Lanes    Model (per cycle)   Bench (per cycle)   Per lane
+=======  ==================  ==================  ===========
+3        2.605               2.545               0.848
+4        2.610               2.609               0.652
+5        2.614               not run             0.523 (model)
+=======  ==================  ==================  ===========
+
+Three and four lanes meet 0.625 samples a cycle per lane with no dropped
+row, so the issue rules were not widened. Five lanes miss the per-lane
+figure.
 
 8. Size
 =======
@@ -264,10 +277,23 @@ Total                                         36,000
 ==========================================  ========
 
 A lane costs about 4,600 cells with its share of the CAM, window, arbiter
-and merge, so three lanes come to about 31,400 cells and five to about
-40,600. Only lane counts that meet 0.625 samples a cycle per lane with no
-dropped row are eligible. The specification's limits carry a planned count
-of 72,000 cells, which is a ceiling for the size check and not the estimate.
+and merge in this estimate. Only lane counts that meet 0.625 samples a cycle
+per lane with no dropped row are eligible, and among them N_LANES is the one
+whose first synthesis comes nearest 36,000 cells. The first synthesis gave
+the counts below.
+
+=======  ========  ========  ==================
+Lanes    Cells     Flops     Cell area (um2)
+=======  ========  ========  ==================
+3        43,767    9,106     481,860
+4        53,198    9,503     548,278
+5        63,930    9,900     626,669
+=======  ========  ========  ==================
+
+A lane costs about 9,400 cells in the synthesized netlist, and the slot CAM
+about 24,000, so three lanes come nearest the estimate and N_LANES is 3. The
+specification's limits carry a planned count of 72,000 cells, which is a
+ceiling for the size check and not the estimate.
 
 9. Floorplan
 ============

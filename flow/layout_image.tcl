@@ -9,7 +9,8 @@ read_def $::env(LAYOUT_DEF)
 
 # Macros, pins and the cell density; single cells are too small to show
 # at this scale, so a density map stands in for them.
-save_image -width 1600 \
+set width [expr {[info exists ::env(LAYOUT_WIDTH)] ? $::env(LAYOUT_WIDTH) : 1600}]
+save_image -width $width \
   -display_option {Nets/Power false} \
   -display_option {Nets/Ground false} \
   -display_option {Instances/Physical/Welltap false} \
