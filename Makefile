@@ -15,6 +15,7 @@ PLACED_DEF       = build/pnr/results/sky130hd/navsari_dwp/base/3_place.def
 
 include tools/synth.mk
 include tools/pnr.mk
+include tools/checks.mk
 
 .PHONY: test ci model-test cases-check function place early signoff clean
 
