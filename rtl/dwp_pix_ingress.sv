@@ -95,8 +95,12 @@ module dwp_pix_ingress (
                 count_q <= 2'd0;
                 pack_q  <= 24'd0;
             end else if (accept) begin
-                count_q                 <= count_q + 2'd1;
-                pack_q[count_q * 8 +: 8] <= data_q;
+                count_q <= count_q + 2'd1;
+                for (int k = 0; k < 3; k++) begin
+                    if (count_q == 2'(k)) begin
+                        pack_q[8*k +: 8] <= data_q;
+                    end
+                end
             end
         end
     end

@@ -43,10 +43,14 @@ module dwp_staging
             merge_data[b]    = 32'd0;
             for (int i = 0; i < N_LANES; i++) begin
                 if (result_valid[i] && (result_tile_x[i][3:2] == 2'(b))) begin
-                    merge_enable[b]                         = 1'b1;
-                    merge_address[b]                        = {result_slot[i], result_tile_y[i]};
-                    merge_mask[b][result_tile_x[i][1:0]]    = 1'b1;
-                    merge_data[b][8*result_tile_x[i][1:0] +: 8] = result_value[i];
+                    merge_enable[b]  = 1'b1;
+                    merge_address[b] = {result_slot[i], result_tile_y[i]};
+                    for (int k = 0; k < 4; k++) begin
+                        if (result_tile_x[i][1:0] == 2'(k)) begin
+                            merge_mask[b][k]        = 1'b1;
+                            merge_data[b][8*k +: 8] = result_value[i];
+                        end
+                    end
                 end
             end
         end
