@@ -370,10 +370,9 @@ rst_core_n   cell_tready and tile_tvalid low. Ring,  cell_tready rises after the
                                                      until a frame start, which also takes a
                                                      fresh configuration copy. The next tile
                                                      starts with tile_tuser[12].
-rst_pix_n    Pixel inputs ignored. FIFO cleared.     The core ends the frame in progress early
-                                                     (section 9) and discards FIFO words until
-                                                     a frame start. The pixel logic waits for
-                                                     pix_frame_valid low, then takes the next
+rst_pix_n    Pixel inputs ignored. FIFO cleared.     The core discards FIFO words until a
+             The core ends the frame in progress     frame start. The pixel logic waits for
+             early at once (section 9).              pix_frame_valid low, then takes the next
                                                      frame.
 rst_reg_n    reg_ack low. Configuration returns      A request held across the end of the reset
              to its reset values. Counters and the   is acknowledged after it. The core takes
