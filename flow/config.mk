@@ -17,6 +17,7 @@ CELL_LIB_DIR = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
 export MACRO_VIEWS ?= $(PROJECT_ROOT)/build/pnr/views
 
 export SDC_FILE        ?= $(PROJECT_ROOT)/constraints/func.sdc
+export FUNC_SDC        := $(SDC_FILE)
 export ADDITIONAL_LEFS  = $(MACRO_VIEWS)/$(SRAM).lef
 export ADDITIONAL_LIBS  = $(MACRO_VIEWS)/$(SRAM)_TT_1p8V_25C.lib
 export ADDITIONAL_GDS   = $(SRAM_KIT)/gds/$(SRAM).gds
@@ -66,8 +67,10 @@ export POST_DETAIL_PLACE_TCL         = $(FLOW_SETTINGS)placed_report.tcl
 export PLACE_DENSITY                 = 0.50
 
 # -----------------------------------------------------------------------------
-# Clock tree and routing
+# Later stages
 # -----------------------------------------------------------------------------
-export PRE_CTS_TCL          = $(FLOW_SETTINGS)padding.tcl
-export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SETTINGS)padding.tcl
-export HOLD_SLACK_MARGIN    = 0.15
+# Each stage's settings lie in a file of their own, so that a change reruns
+# that stage and those after it only.
+include $(FLOW_SETTINGS)clock.mk
+include $(FLOW_SETTINGS)route.mk
+include $(FLOW_SETTINGS)finish.mk
