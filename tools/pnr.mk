@@ -1,11 +1,15 @@
 # =============================================================================
-# pnr.mk                   Floorplan and placement targets with laypnr
+# pnr.mk                   Layout targets with laypnr, placement to GDS
 # =============================================================================
 
 PNR_DIR     ?= build/pnr
 PNR_NETLIST ?= build/synth/navsari_dwp.v
 PNR_SDC     ?= constraints/func.sdc
-PNR_THREADS ?= 4
+PNR_THREADS ?= 8
+
+# Options of the tree builder beyond the tap nets. Without a skew limit it
+# spends skew on timing.
+PNR_CTS_ARGS ?= -max_skew 0.15
 
 PNR_WORK    = $(abspath $(PNR_DIR))
 PNR_RESULTS = $(PNR_WORK)/results/sky130hd/navsari_dwp/base
@@ -22,6 +26,8 @@ PNR_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   SDC_FILE=$(abspath $(PNR_SDC)) \
   MACRO_VIEWS=$(PNR_VIEWS) \
   NUM_CORES=$(PNR_THREADS) \
+  KLAYOUT_TECH_FILE=$(PNR_WORK)/stream/sky130hd.lyt \
+  CTS_TREE_ARGS="$(PNR_CTS_ARGS)" \
   -o $(PNR_RESULTS)/1_2_yosys.v -o $(PNR_RESULTS)/1_2_yosys.sdc
 
 .PHONY: pnr-views pnr-floorplan pnr-place pnr-sdc-check pnr-image pnr-check
@@ -33,9 +39,17 @@ $(PNR_VIEWS)/sky130_sram_2kbyte_1rw1r_32x512_8.lef: flow/macro_views.py
 	  --lef $(PNR_SRAM)/lef/sky130_sram_2kbyte_1rw1r_32x512_8.lef \
 	  --lib $(PNR_SRAM)/lib/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib
 
-# A new netlist, new constraints or new settings start the layout afresh. The
-# constraints are read where they lie, since they source files beside them.
-PNR_INPUTS = $(PNR_NETLIST) $(PNR_SDC) flow/config.mk $(wildcard flow/*.tcl)
+# A new netlist, new constraints or new floorplan and placement settings
+# start the layout afresh; a later stage's settings rerun that stage and those
+# after it. The constraints are read where they lie, since they source files
+# beside them.
+PNR_INPUTS = $(PNR_NETLIST) $(PNR_SDC) constraints/boundary.tcl flow/config.mk \
+  $(addprefix flow/,outline.tcl scan_replace.tcl macro_place.tcl macro_halo.tcl \
+  tapcell.tcl pdn.tcl pdn_check.tcl pins.tcl scan_stitch.tcl placed_checks.tcl \
+  padding.tcl placed_report.tcl)
+PNR_CTS_INPUTS   = $(addprefix flow/,clock.mk clock_trunk.tcl clock_post.tcl stage_report.tcl)
+PNR_GRT_INPUTS   = $(addprefix flow/,route.mk route_setup.tcl route_antennas.tcl)
+PNR_FINAL_INPUTS = flow/finish.mk flow/final_summary.tcl flow/gds_top.py $(PNR_WORK)/stream/sky130hd.lyt
 
 $(PNR_RESULTS)/1_2_yosys.v: $(PNR_INPUTS)
 	rm -rf $(PNR_WORK)/results $(PNR_WORK)/logs $(PNR_WORK)/reports $(PNR_WORK)/objects
@@ -46,7 +60,9 @@ $(PNR_RESULTS)/1_2_yosys.v: $(PNR_INPUTS)
 pnr-floorplan: pnr-views $(PNR_RESULTS)/1_2_yosys.v
 	$(PNR_FLOW) floorplan
 
-pnr-place: pnr-views $(PNR_RESULTS)/1_2_yosys.v
+pnr-place: $(PNR_RESULTS)/3_place.odb
+
+$(PNR_RESULTS)/3_place.odb: $(PNR_VIEWS)/sky130_sram_2kbyte_1rw1r_32x512_8.lef $(PNR_RESULTS)/1_2_yosys.v
 	$(PNR_FLOW) place
 	$(MAKE) -f tools/pnr.mk pnr-sdc-check PNR_DIR=$(PNR_DIR)
 
@@ -72,10 +88,69 @@ pnr-check: $(PNR_RESULTS)/3_place.def
 	  --netlist $(PNR_RESULTS)/1_2_yosys.v
 
 # -----------------------------------------------------------------------------
+# Clock tree, routing and stream-out
+# -----------------------------------------------------------------------------
+
+.PHONY: pnr-cts pnr-grt pnr-route pnr-final pnr-pictures
+
+# The flow's own rules see only the database of the stage before, so each
+# stage is run by its do- target when its database or settings are newer.
+pnr-cts: $(PNR_RESULTS)/4_cts.odb
+
+$(PNR_RESULTS)/4_cts.odb: $(PNR_RESULTS)/3_place.odb $(PNR_CTS_INPUTS)
+	$(PNR_FLOW) do-cts
+
+pnr-grt: $(PNR_RESULTS)/5_1_grt.odb
+
+$(PNR_RESULTS)/5_1_grt.odb: $(PNR_RESULTS)/4_cts.odb $(PNR_GRT_INPUTS)
+	$(PNR_FLOW) do-5_1_grt
+
+pnr-route: $(PNR_RESULTS)/5_route.odb
+
+$(PNR_RESULTS)/5_route.odb: $(PNR_RESULTS)/5_1_grt.odb
+	$(PNR_FLOW) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+# Final DEF and GDS, also under the names that the sign-off configuration reads
+pnr-final: $(PNR_WORK)/results/final.gds
+
+$(PNR_RESULTS)/6_final.gds: $(PNR_RESULTS)/5_route.odb $(PNR_FINAL_INPUTS)
+	$(PNR_FLOW) do-finish do-gds
+	$(PYTHON_EXE) flow/gds_top.py $@ || { rm -f $@; exit 1; }
+
+$(PNR_WORK)/results/final.gds: $(PNR_RESULTS)/6_final.gds
+	cp $(PNR_RESULTS)/6_final.def $(PNR_WORK)/results/final.def
+	cp $< $@
+
+# The platform's stream-out technology maps no fill layers.
+$(PNR_WORK)/stream/sky130hd.lyt: flow/stream_tech.py
+	python3 flow/stream_tech.py --template $(FLOW_HOME)/platforms/sky130hd/sky130hd.lyt --out $@
+
+# Pictures of the routed layout and of its global-route congestion
+PNR_LEFS = $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef \
+  $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef \
+  $(PNR_VIEWS)/sky130_sram_2kbyte_1rw1r_32x512_8.lef
+
+pnr-pictures: $(PNR_WORK)/navsari_dwp_routed.png $(PNR_WORK)/navsari_dwp_congestion.png
+
+$(PNR_WORK)/navsari_dwp_routed.png: $(PNR_RESULTS)/6_final.def flow/layout_image.tcl
+	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$< LAYOUT_LEFS="$(PNR_LEFS)" \
+	  LAYOUT_IMAGE=$@ LAYOUT_VIEW=routing \
+	  openroad -exit -no_init flow/layout_image.tcl > $(PNR_WORK)/routed_image.log 2>&1 \
+	  || { tail -n 20 $(PNR_WORK)/routed_image.log; exit 1; }
+
+$(PNR_RESULTS)/5_1_grt.segments: $(PNR_RESULTS)/5_1_grt.odb
+	LAYOUT_DB=$< SEGMENTS=$@ laypnr -exit tools/route_segments.tcl > $(PNR_WORK)/segments.log 2>&1 \
+	  || { tail -n 20 $(PNR_WORK)/segments.log; exit 1; }
+
+$(PNR_WORK)/navsari_dwp_congestion.png: $(PNR_RESULTS)/5_1_grt.segments flow/congestion_map.py flow/route.mk
+	python3 flow/congestion_map.py --segments $< --def $(PNR_RESULTS)/3_place.def --route-settings flow/route.mk \
+	  --congestion $(PNR_WORK)/reports/sky130hd/navsari_dwp/base/congestion.rpt --out $@
+
+# -----------------------------------------------------------------------------
 # Placed netlist and its equivalence with the RTL
 # -----------------------------------------------------------------------------
 
-.PHONY: pnr-netlist eqcheck-placed
+.PHONY: pnr-netlist eqcheck-placed pnr-routed-netlist eqcheck-routed
 
 pnr-netlist: $(PNR_WORK)/placed.v
 
@@ -85,3 +160,12 @@ $(PNR_WORK)/placed.v: $(PNR_RESULTS)/3_place.odb
 
 eqcheck-placed: $(PNR_WORK)/placed.v
 	$(MAKE) --no-print-directory eqcheck EQ_NETLIST=$< EQ_DIR=build/eq_placed
+
+pnr-routed-netlist: $(PNR_WORK)/routed.v
+
+$(PNR_WORK)/routed.v: $(PNR_RESULTS)/6_final.gds
+	LAYOUT_DB=$(PNR_RESULTS)/6_final.odb NETLIST=$@ laypnr -exit tools/netlist.tcl > $(PNR_WORK)/routed_netlist.log 2>&1 \
+	  || { tail -n 20 $(PNR_WORK)/routed_netlist.log; exit 1; }
+
+eqcheck-routed: $(PNR_WORK)/routed.v
+	$(MAKE) --no-print-directory eqcheck EQ_NETLIST=$< EQ_DIR=build/eq_routed
