@@ -17,7 +17,7 @@ include tools/synth.mk
 include tools/pnr.mk
 include tools/checks.mk
 
-.PHONY: test ci model-test cases-check function place early signoff clean
+.PHONY: test ci model-test cases-check function place early signoff signoff-run clean
 
 # -----------------------------------------------------------------------------
 # Tests run on every landing
@@ -46,6 +46,23 @@ place: synth pnr-place pnr-check
 
 early: place
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) --out build/ci/early -j 8
+
+# -----------------------------------------------------------------------------
+# Whole sign-off: layout to GDS, the sign-off command and the own checks
+# -----------------------------------------------------------------------------
+
+FINAL_RESULTS = build/pnr/results/sky130hd/navsari_dwp/base
+
+signoff: pnr-final pnr-routed-netlist
+	status=0; \
+	$(MAKE) --no-print-directory signoff-run || status=1; \
+	$(MAKE) --no-print-directory check-own \
+	    CHECK_NETLIST=build/pnr/routed.v \
+	    CHECK_LAYOUT=$(FINAL_RESULTS)/6_final.def || status=1; \
+	exit $$status
+
+signoff-run:
+	signoff run $(SIGNOFF_CONFIG) -j 8
 
 clean:
 	rm -rf build/*

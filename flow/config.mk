@@ -41,6 +41,11 @@ export DONT_USE_CELLS += \
 ifdef PLAN_CELL_AREA
 export PLAN_CELL_AREA
 endif
+
+# Outline frozen at RTL freeze: 473,610 um2 of cells and 2,276,308 um2 of
+# macros at 46% give a core of 4243.04 x 1408.96 um and a 3:1 die.
+export DIE_AREA  = 0 0 4254.08 1419.84
+export CORE_AREA = 5.52 5.44 4248.56 1414.40
 export PRE_FLOORPLAN_TCL    = $(FLOW_SETTINGS)outline.tcl
 export POST_FLOORPLAN_TCL   = $(FLOW_SETTINGS)scan_replace.tcl
 export MACRO_PLACEMENT_TCL  = $(FLOW_SETTINGS)macro_place.tcl
