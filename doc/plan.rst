@@ -305,28 +305,30 @@ two macro rows, and tiles leave from the staging row on the south edge.
 9.1 Outline
 -----------
 
-The outline is fixed at RTL freeze from the first synthesis. Its core area
-is the synthesized cell area A_cells plus the macro area, over the starting
-utilization of 46%. The die adds the core margin on each side and has an
-aspect ratio of 3:1.
+The outline is fixed at RTL freeze. Its core area is the synthesized cell
+area A_cells plus the macro area, over the starting utilization of 46%. The
+die adds the core margin on each side and has an aspect ratio of 3:1. With
+the core margins m_x and m_y, the core height h follows from
+(A / h + 2 m_x) = 3 (h + 2 m_y), where A is the core area, and is then
+rounded to whole rows and the width to whole sites.
 
 ========================  ====================================================
 Quantity                  Value
 ========================  ====================================================
-Macro area                8 x 683.1 x 416.54 um = 2,276,000 um2
-A_cells                   **to be filled from the first synthesis**
-Core area                 (A_cells + 2,276,000 um2) / 0.46
+Macro area                8 x 683.1 x 416.54 um = 2,276,308 um2
+A_cells at RTL freeze     473,610 um2 (41,462 cells, RTL of commit a3de9bc)
+Core area                 (473,610 + 2,276,308) / 0.46 = 5,978,083 um2
 Core margin               5.52 um east and west (12 sites), 5.44 um north and south (2 rows)
-Die                       width = 3 x height, core rounded to whole rows and sites
-Estimate of A_cells       about 448,000 um2 (36,000 cells at 12.4 um2)
-Estimated outline         about 5.9 mm2, about 4,200 x 1,410 um
+Core                      4,243.04 x 1,408.96 um (5,978,274 um2)
+Die                       4,254.08 x 1,419.84 um, die_area_um2 6,040,113, ratio 2.996
+Plan estimate             448,000 um2 of cells, about 5.9 mm2, 4,200 x 1,410 um
 Macro halo                2.76 um east and west, 2.72 um north and south
 ========================  ====================================================
 
-Until the first synthesis, the floorplan uses the estimate, and the
-floorplan script computes the exact outline from A_cells. At the estimate
-the standard cells fill about 12% of the row area outside the macros,
-because the macros take most of the outline.
+The figures are those of the floorplan script on the netlist of the layout
+run that closed the first full pass. The outline is held in the layout
+settings from then on. The standard cells fill about 12% of the row area
+outside the macros, because the macros take most of the outline.
 
 9.2 Macro Placement
 -------------------

@@ -12,7 +12,12 @@ and 3% uncertainty, hold at ff_n40C_1v95, both with ideal clocks before the
 clock tree. Banned instances are the cells that the late kit update bans, and
 the projected ECO change count is that number over the placed instances
 other than taps, fill and decap. A record of each run that decided something
-is in the file named in the last column.
+is in the file named in the last column. Runs R1 to R10 continue from
+placement to routing, with setup from the stage summary after global route
+(R10 after the final report), overflow in tracks over the capacity left by
+the layer adjustments, and DRC from the router's checker. Runs R2, R5, R7
+and R8 changed nothing that was kept; the router's own figures and log lines
+of all ten are in tools/layout_runs.rst.
 
 .. list-table::
    :header-rows: 1
@@ -65,3 +70,75 @@ is in the file named in the last column.
      - 48,547
      - 0 (0%)
      - slew_and_banned_cells.rst
+   * - R1
+     - before c41ade4
+     - GDS
+     - +0.888 / 0
+     - met
+     - +0.150
+     - 206 (off-track fallback)
+     - 0
+     - 595,291
+     - not read
+     - 52 (0.10%)
+     - clock_and_route.rst
+   * - R3
+     - before c41ade4
+     - detailed route
+     - +0.719 / 0
+     - met
+     - +0.153
+     - 97
+     - 0
+     - 593,850
+     - not read
+     - 34
+     - clock_and_route.rst
+   * - R4
+     - before c41ade4
+     - detailed route
+     - +1.098 / 0
+     - met
+     - +0.150
+     - 64
+     - 0
+     - 591,410
+     - not read
+     - 0
+     - clock_and_route.rst
+   * - R6
+     - before c41ade4
+     - GDS
+     - +1.133 / 0
+     - met
+     - +0.150
+     - 64
+     - 0
+     - 591,203
+     - not read
+     - 14
+     - clock_and_route.rst
+   * - R9
+     - before c41ade4
+     - GDS
+     - +0.627 / 0
+     - met
+     - +0.150
+     - 59
+     - 0
+     - 588,244
+     - not read
+     - 19
+     - clock_and_route.rst
+   * - R10
+     - c41ade4, RTL a3de9bc
+     - GDS, whole sign-off
+     - +0.999 / 0 (final)
+     - +10.7 / +19.0 or more
+     - +0.152
+     - 74
+     - 0
+     - 588,222
+     - 49,329
+     - 63 (0.13%)
+     - signoff_r10.rst
