@@ -6,10 +6,14 @@ include = "signoff/navsari_dwp.limits.toml"
 design  = "design.json"
 patience = 3
 
+[vars]
+synth  = "build/synth"
+layout = "build/pnr/results/sky130hd/navsari_dwp/base"
+
 [files]
-synth = "build/synth/navsari_dwp.v"
-def   = "build/pnr/results/final.def"
-gds   = "build/pnr/results/final.gds"
+synth = "$synth/navsari_dwp.v"
+def   = "$layout/6_final.def"
+gds   = "$layout/6_final.gds"
 
 # -----------------------------------------------------------------------------
 # Modes
@@ -25,8 +29,12 @@ sdc  = ["constraints/shift.sdc"]
 # -----------------------------------------------------------------------------
 # Macros
 # -----------------------------------------------------------------------------
+# The layout reads a run-time copy of the kit's LEF with an antenna gate area
+# on each input pin, made by flow/macro_views.py, so that the router protects
+# the nets into the macro.
 [[macro]]
 name = "sky130_sram_2kbyte_1rw1r_32x512_8"
+lef  = "build/pnr/views/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
 
 # -----------------------------------------------------------------------------
 # Scan, added after synthesis
@@ -116,3 +124,64 @@ reason = "the SRAM view limits address and mask slew to 0.04 ns, below any sky13
 [[mutants.keep]]
 module = "sky130_sram_2kbyte_1rw1r_32x512_8"
 reason = "the kit's SRAM model writes and reads on the falling edge with delays that are its function"
+
+# -----------------------------------------------------------------------------
+# Structure
+# -----------------------------------------------------------------------------
+[[allow]]
+what   = "unread_input"
+names  = ["cell_tdata", "reg_addr", "reg_wdata"]
+reason = "bits 63:50 of each cell are reserved, the register address is a word address (bits 1:0 ignored) and no register is wider than 11 bits"
+
+# -----------------------------------------------------------------------------
+# Clock-domain crossings
+# -----------------------------------------------------------------------------
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_pix_fifo.rd_clear_q", "u_pix_fifo.rd_gray_q", "u_pix_fifo.wr_clear_q", "u_pix_fifo.wr_gray_q", "u_pix_fifo.wr_reset_q", "u_regs.cfg_ack_q", "u_regs.cfg_req_q", "u_regs.snapshot_ack_q", "u_regs.snapshot_req_q"]
+reason = "Gray FIFO pointers, the FIFO clear handshake, and the request and acknowledge levels of the configuration and counter handshakes, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "reset"
+modes  = ["func"]
+from   = ["rst_core_n"]
+to     = ["u_reset_core.stage1_q", "u_reset_core.stage2_q"]
+reason = "asynchronous reset port, asserted at once and released through the core reset synchronizer"
+
+[[crossing]]
+scheme = "reset"
+modes  = ["func"]
+from   = ["rst_pix_n"]
+to     = ["u_reset_pix.stage1_q", "u_reset_pix.stage2_q"]
+reason = "asynchronous reset port, asserted at once and released through the pixel reset synchronizer"
+
+[[crossing]]
+scheme = "reset"
+modes  = ["func"]
+from   = ["rst_reg_n"]
+to     = ["u_reset_reg.stage1_q", "u_reset_reg.stage2_q"]
+reason = "asynchronous reset port, asserted at once and released through the register reset synchronizer"
+
+[[crossing]]
+scheme = "reset"
+modes  = ["func"]
+from   = ["u_regs.core_running_q"]
+reason = "a level that the core reset clears at once, brought into clk_reg through a two-flop synchronizer so that counter reads return zero while the core is in reset"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_regs.held_active_cycles_q", "u_regs.held_bound_q", "u_regs.held_dropped_rows_q", "u_regs.held_enable_q", "u_regs.held_issued_samples_q", "u_regs.held_orphan_cells_q", "u_regs.held_overflow_tiles_q", "u_regs.held_skipped_frames_q", "u_regs.held_stall_cycles_q", "u_regs.snapshot_fresh_q"]
+to     = ["u_regs.rdata_q"]
+reason = "counter snapshot held in clk_core until the synchronized acknowledge lets clk_reg read it"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_regs.copy_width_q", "u_regs.copy_height_q", "u_regs.copy_first_row_q", "u_regs.copy_enable_q"]
+to     = ["u_regs.cfg_width_q", "u_regs.cfg_height_q", "u_regs.cfg_first_row_q", "u_regs.cfg_enable_q"]
+reason = "configuration copy held in clk_reg until the synchronized answer lets the core load it"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_pix_fifo.memory"]
+to     = ["u_pix_fifo.out_word_q"]
+reason = "FIFO words written in clk_pix are read only behind the synchronized write pointer"
