@@ -106,7 +106,7 @@ The findings are listed below.
      - A placed trunk, leaf trees on the tap nets, and the macro clock pins
        moved onto the register tree after the tree is built. A further
        claim that the tree builder has no skew bound did not hold.
-     - sign-off clocks check (not yet run)
+     - sign-off clocks check, whole run on R10
    * - DR-11
      - Synthesis mapped 5,284 drive-1 four-input AOI and OAI cells at three
        lanes. Once buffers that only an over-tight slew limit asked for are
@@ -132,7 +132,7 @@ The findings are listed below.
      - High
      - The other domain's reset is brought over through a two-flop
        synchronizer, and the local FIFO side is cleared synchronously.
-     - rst_pix, rst_core, sign-off crossing check (not yet run)
+     - rst_pix, rst_core, sign-off crossing check, whole run on R10
    * - SR-3
      - After a core reset in mid-table, the rest of the table arrives
        without cell_tuser, belongs to no frame, and either hangs the cell

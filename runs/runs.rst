@@ -142,3 +142,13 @@ of all ten are in tools/layout_runs.rst.
      - 49,329
      - 63 (0.13%)
      - signoff_r10.rst
+
+RTL freeze
+==========
+
+RTL freeze applies to the RTL of commit ``a3de9bc``, which R10 was built
+from. The outline that 46% starting utilization fixes at that RTL is held in
+``flow/config.mk`` from commit ``22315bc``: die 4,254.08 x 1,419.84 um
+(die_area_um2 6,040,113), core 4,243.04 x 1,408.96 um, derived in the
+specification's floorplan section. A later RTL change needs a reason from a
+report, a review or a failing test, named in its commit.

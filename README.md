@@ -10,43 +10,66 @@ staging macros on a 32-bit AXI4-Stream. The block is one flat level on
 sky130hd at an 81 MHz core clock with eight sky130_sram_2kbyte_1rw1r_32x512_8
 macros.
 
-![Placed layout: ring macros along the north edge, staging macros along the south edge, logic density between them](doc/images/navsari_dwp_placed.png)
+![Routed layout: ring macros along the north edge, staging macros along the south edge, logic and its wiring between them](doc/images/navsari_dwp_routed.png)
 
-The picture is the placed design of run P3 (commit `2f898cd`), drawn by
-`flow/layout_image.tcl` with `LAYOUT_WIDTH=800`.
+The picture is the routed design of run R10 (flow of commit `c41ade4`, RTL
+of commit `a3de9bc`), drawn by `flow/layout_image.tcl` with
+`LAYOUT_VIEW=routing LAYOUT_WIDTH=800`. The congestion map of the same run
+is `doc/images/navsari_dwp_congestion.png`.
 
-**Status: not signed off.** The design has been taken through placement.
-Clock tree, routing, GDS and the whole sign-off have not been run yet, so
-most targets below have no measured figure.
+**Status: not signed off.** RTL freeze is declared at the RTL of commit
+`a3de9bc`, with the outline in `flow/config.mk`. The first whole sign-off
+run on the routed GDS of R10 passed every check that finished, LVS
+included. Its DRC deck was still running when this was written, so the
+design has no verdict yet. The run is recorded in `runs/signoff_r10.rst`.
 
 ## Targets and results
 
 The targets are the specification's (Requirements, sections 1 to 4 and exit
-criteria). Each figure names the commit and run that produced it.
+criteria). Figures come from the whole sign-off run on R10
+(`signoff run signoff/navsari_dwp.toml`, layout of R10, commit `30c4eb4`)
+unless the source column names another run.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Sustained throughput, far-field densest six rows | >= 0.625 samples per lane per cycle | 2.545 per cycle at 3 lanes, 0.848 per lane | bench workload run, `signoff --only bench`, commit `2841886` |
-| Dropped rows on the workload | 0 | 0 | same run |
-| Resolve lanes | 3 to 5 | 3 (nearest the 36,000-cell estimate) | runs/lane_count.rst |
-| Cells | about 36,000 (ceiling 108,000) | 42,643 | `make synth`, commit `2f898cd` |
-| Starting utilization | 46% | 46.00% (475,029 um2 cells, 2,276,308 um2 macros) | P3 floorplan check |
-| Outline | 3:1 | 4,255.92 x 1,419.84 um die, 2.997:1 | P3 floorplan check |
-| clk_core setup at ss_100C_1v60, 5% OCV, 3% uncertainty | >= 0 | +0.230 ns placed, ideal clocks | P3 |
-| clk_pix, clk_reg setup | >= 0 | +10.776 ns, +19.902 ns placed | P3 |
-| Hold at ff_n40C_1v95, 50 ps uncertainty | >= 0 | +0.080 ns placed, ideal clocks | P3 |
-| Port budgets (req. 4) | as specified | in constraints/, early constraint check | CI |
-| Static IR drop per rail | 3% | not run | |
-| Hold buffers | < 8% of cell area | not run (no hold repair yet) | |
-| Banned instances in the frozen design | counted | 0 | P3 |
-| ECO change count | < 10% of placed instances | projected 0% from banned cells | P3 |
-| DRC, LVS, antennas | clean | not run | |
+| Sustained throughput, far-field densest six rows | >= 0.625 samples per lane per cycle | 2.545 per cycle at 3 lanes, 0.848 per lane | bench workload run |
+| Dropped rows on the workload | 0 | 0 | bench workload run |
+| Resolve lanes | 3 to 5 | 3, nearest the 36,000-cell estimate | runs/lane_count.rst |
+| Cells | about 36,000 (size check 108,000) | 41,462 synthesized, 49,321 placed | R10 |
+| Starting utilization | 46% | 46.00% (473,610 um2 cells, 2,276,308 um2 macros) | R10 floorplan |
+| Outline | 3:1 | die 4,254.08 x 1,419.84 um, 6.040 mm2, 2.996:1 | R10 |
+| Setup, func, ss_100C_1v60, 5% OCV, 3% uncertainty | >= 0 | +0.998 ns (clk_core) | sign-off slack |
+| Hold, func, ff_n40C_1v95, 50 ps uncertainty | >= 0 | +0.138 ns | sign-off slack |
+| Setup and hold, shift mode | >= 0 | +16.677 ns, +0.138 ns | sign-off slack |
+| Port budgets (req. 4) | as specified | met, skew at port registers 0.139 ns | sign-off sdc, clocks |
+| Clock slew at registers, typical | <= 150 ps | 116.7 ps | sign-off clocks |
+| Static IR drop per rail | 3% | 0.05% per rail | sign-off ir (estimate: typical-only SRAM model) |
+| Power on the workload | reported | about 98 mW, summed from the power check's instance table | sign-off power (estimate) |
+| Hold buffers | < 8% of cell area | 0.54% (621 buffers, 3,157 um2) | `make check-limits` on R10 |
+| Banned instances in the frozen design | counted | 63 drive-1 AOI/OAI from repair, no delay cells | `make check-limits` on R10 |
+| Projected ECO change count | < 10% of placed instances | 0.13% | `make check-limits` on R10 |
+| Router DRC, antennas | clean | 0, clean | sign-off routing, antenna |
+| DRC (KLayout deck), LVS | clean | DRC not judged (the deck had not finished when this landed), LVS 10 of 10 passed | sign-off drc, lvs |
+| Scan shift through every chain | all chains | 8 chains, 9,106 flops, 0 errors | `make check-scan` on R10 |
+| No unknown control output after reset | none | none, each domain alone | `make check-xreset` |
 
 ## Open items
 
-- Clock tree, routing, GDS and a whole sign-off run are the next work.
-  The items that fail until then are listed in `signoff/pending`.
+- DRC with the kit's KLayout deck on the R10 GDS has not been judged; it is
+  the one check of the whole run without a result.
+- Global routing leaves 74 tracks of overflow against the capacity that the
+  layer adjustments leave, with no edge short of physical tracks; detailed
+  routing is clean (runs/clock_and_route.rst).
 - The late kit update and its ECO have not been started.
+- tile_tready reaches the output hold enable and the drain FIFO pop before
+  a flop, as a registered AXI4-Stream master needs; its budget is met.
+- A register reset held across a frame start for more than about 1 us
+  overflows the pixel FIFO, because the configuration copy waits for the
+  register side (Ports and Registers, section 13).
+- The rtl check proves all but 72 of 28,111 compare points (the lanes'
+  results), which rest on 20,000 random cycles.
+- Two mutants survive; neither changes anything at the ports
+  (runs/signoff_r10.rst).
 
 ## Building and testing
 
@@ -65,6 +88,9 @@ DEF.
 | `make synth` | synthesis to `build/synth/navsari_dwp.v` |
 | `make place` | floorplan, scan, global and detailed placement to `build/pnr/` |
 | `make eqcheck-placed` | proof of the placed netlist against the RTL |
+| `make pnr-final` | clock tree, routing, fill and GDS, each stage rerun only when it changed |
+| `make signoff` | layout to GDS, the whole sign-off run and the own checks |
+| `make check-own` | scan shift, known outputs after reset, layout limits |
 | `make pnr-image` | picture of the placed design |
 
 `build/` is a scratch folder and may be a link to a cache folder.
