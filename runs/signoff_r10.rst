@@ -27,11 +27,11 @@ crossings are now listed by scheme, and R9's leaf-tree balancing brought the
 port-register skew to 0.139 ns.
 
 The checks and their results on R10 are given below, as the command printed
-them. The deck check drc had not ended when they were written down, and the
-checks that the command reports after it (goals, faults, record, levels)
-had not been printed either, so the run has no verdict. The goal on
-sustained samples per lane is met by the bench figures (2.545 / 3 = 0.848
-against 0.625, and 0 dropped rows), read from the bench run.
+them. The run took 62 minutes and ended SIGNOFF FAIL on the record check
+alone, because runs/signoff.csv has no row yet; that needs another whole run
+with --record, and the item stands in signoff/pending until then. It reported
+power_mw 161.83 and ir_drop_pct 0.048, both estimates on the SRAM's
+typical-only model, and sustained_samples_per_lane 0.848.
 
 ===========  ==========  ===================================================================================
 Check        Result      Detail
@@ -65,7 +65,11 @@ ir           PASS        2 of 2 items passed, 1282 s
 routing      PASS        6 of 6 items passed, 1304 s
 rtl          PASS        7 of 7 items passed, 1429 s
 lvs          PASS        10 of 10 items passed, 2290 s
-drc          not judged  the KLayout deck was still running (metal rules) when the results were written down
+drc          PASS        3 of 3 items passed, 3695 s
+levels       N/A         no macro is a hardened block with a gds and no netlist
+goals        PASS        2 of 2 items passed, 0 s
+faults       N/A         no [[fault]] is listed for this run
+record       ERROR       runs/signoff.csv has no row for navsari_dwp: run once with --record
 ===========  ==========  ===================================================================================
 
 Notes that the command printed and that bear on the figures::

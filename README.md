@@ -19,9 +19,10 @@ is `doc/images/navsari_dwp_congestion.png`.
 
 **Status: not signed off.** RTL freeze is declared at the RTL of commit
 `a3de9bc`, with the outline in `flow/config.mk`. The first whole sign-off
-run on the routed GDS of R10 passed every check that finished, LVS
-included. Its DRC deck was still running when this was written, so the
-design has no verdict yet. The run is recorded in `runs/signoff_r10.rst`.
+run on the routed GDS of R10 passed 29 checks, DRC and LVS included, and
+failed only the record check, since `runs/signoff.csv` has not been written
+yet (listed in `signoff/pending`). The run is recorded in
+`runs/signoff_r10.rst`.
 
 ## Targets and results
 
@@ -43,20 +44,20 @@ unless the source column names another run.
 | Setup and hold, shift mode | >= 0 | +16.677 ns, +0.138 ns | sign-off slack |
 | Port budgets (req. 4) | as specified | met, skew at port registers 0.139 ns | sign-off sdc, clocks |
 | Clock slew at registers, typical | <= 150 ps | 116.7 ps | sign-off clocks |
-| Static IR drop per rail | 3% | 0.05% per rail | sign-off ir (estimate: typical-only SRAM model) |
-| Power on the workload | reported | about 98 mW, summed from the power check's instance table | sign-off power (estimate) |
+| Static IR drop per rail | 3% | 0.048% per rail | sign-off ir (estimate: typical-only SRAM model) |
+| Power on the workload | reported | 161.8 mW | sign-off power (estimate) |
 | Hold buffers | < 8% of cell area | 0.54% (621 buffers, 3,157 um2) | `make check-limits` on R10 |
 | Banned instances in the frozen design | counted | 63 drive-1 AOI/OAI from repair, no delay cells | `make check-limits` on R10 |
 | Projected ECO change count | < 10% of placed instances | 0.13% | `make check-limits` on R10 |
 | Router DRC, antennas | clean | 0, clean | sign-off routing, antenna |
-| DRC (KLayout deck), LVS | clean | DRC not judged (the deck had not finished when this landed), LVS 10 of 10 passed | sign-off drc, lvs |
+| DRC (KLayout deck), LVS | clean | DRC 3 of 3 passed (density not checked), LVS 10 of 10 passed | sign-off drc, lvs |
 | Scan shift through every chain | all chains | 8 chains, 9,106 flops, 0 errors | `make check-scan` on R10 |
 | No unknown control output after reset | none | none, each domain alone | `make check-xreset` |
 
 ## Open items
 
-- DRC with the kit's KLayout deck on the R10 GDS has not been judged; it is
-  the one check of the whole run without a result.
+- The record check fails until a whole run with `--record` writes
+  `runs/signoff.csv`.
 - Global routing leaves 74 tracks of overflow against the capacity that the
   layer adjustments leave, with no edge short of physical tracks; detailed
   routing is clean (runs/clock_and_route.rst).
