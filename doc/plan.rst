@@ -445,11 +445,15 @@ met5   horizontal  Straps 3.2 um wide, a power and ground pair every 27.2 um, ac
 
 The met5 straps cross the macros and drop vias onto the vertical met4 sides
 of each macro's ring (vccd1 to power, vssd1 to ground). They run to the
-west and east edges, where they form the block's power pins and the grid is
-fed.
+west and east edges, where the parent joins them. The block's supply pins
+are the whole straps, as the grid generator draws them, but the parent's
+feed and the IR analysis are at the strap ends only.
 
 The static IR-drop limit is 3% of the supply on each rail and belongs to
-this level alone, 48 mV at the slow corner's 1.60 V. For the analysis each
+this level alone, 48 mV at the slow corner's 1.60 V. Power and IR drop are
+judged at ss_100C_1v60, the corner of the targets. The analysis feeds each
+rail only at the two ends of its met5 straps, where the parent joins the
+grid, so the drop along met5 is part of the figure. For the analysis each
 macro draws 8 mW, 40 mA for the eight at 1.60 V. A strap fed at both ends
 with a uniform load drops I R / 8 at its middle. A 3.2 um met5 strap across
 4,200 um has R = 0.0285 x 4,200 / 3.2 = 37.4 ohm, so with half of the budget
