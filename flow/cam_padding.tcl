@@ -1,0 +1,54 @@
+# =============================================================================
+# cam_padding.tcl          Placement room around the slot CAM compare logic
+# =============================================================================
+
+# The slot CAM's tag and state registers each feed the lookups of every lane.
+# Packed at the design's density, the nets of that compare logic need more
+# tracks than the area holds. The CAM's registers and the two levels of logic
+# behind them get one site of room on each side.
+set block      [ord::get_db_block]
+set frontier   {}
+set cam_cells  {}
+
+foreach inst [$block getInsts] {
+  if {[string match {u_slot_cam.*} [$inst getName]] && [[$inst getMaster] isSequential]} {
+    lappend frontier $inst
+    lappend cam_cells $inst
+    set cam_seen([$inst getName]) 1
+  }
+}
+set cam_registers [llength $cam_cells]
+
+for {set level 0} {$level < 2} {incr level} {
+  set next {}
+  foreach inst $frontier {
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isOutputSignal]} {
+        continue
+      }
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+        continue
+      }
+      foreach sink [$net getITerms] {
+        set cell [$sink getInst]
+        set name [$cell getName]
+        if {[info exists cam_seen($name)] || ![$sink isInputSignal]} {
+          continue
+        }
+        if {[[$cell getMaster] isSequential] || [[$cell getMaster] getType] ne "CORE"} {
+          continue
+        }
+        set cam_seen($name) 1
+        lappend next $cell
+      }
+    }
+  }
+  lappend cam_cells {*}$next
+  set frontier $next
+}
+
+set cam_names [lmap inst $cam_cells {string map {[ \\[ ] \\]} [$inst getName]}]
+set_placement_padding -instances [get_cells $cam_names] -left 1 -right 1
+puts "cam_padding: $cam_registers registers and [expr {[llength $cam_cells] - $cam_registers}] cells behind them padded"
+array unset cam_seen
