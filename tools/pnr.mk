@@ -34,7 +34,10 @@ PNR_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 pnr-views: $(PNR_VIEWS)/sky130_sram_2kbyte_1rw1r_32x512_8.lef
 
-$(PNR_VIEWS)/sky130_sram_2kbyte_1rw1r_32x512_8.lef: flow/macro_views.py
+PNR_STAMP_VIEWS := $(PNR_VIEWS)/views.sha
+$(eval $(call stamp_rule,$(PNR_STAMP_VIEWS),flow/macro_views.py))
+
+$(PNR_VIEWS)/sky130_sram_2kbyte_1rw1r_32x512_8.lef: $(PNR_STAMP_VIEWS)
 	python3 flow/macro_views.py --out $(PNR_VIEWS) \
 	  --lef $(PNR_SRAM)/lef/sky130_sram_2kbyte_1rw1r_32x512_8.lef \
 	  --lib $(PNR_SRAM)/lib/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib
@@ -46,12 +49,19 @@ $(PNR_VIEWS)/sky130_sram_2kbyte_1rw1r_32x512_8.lef: flow/macro_views.py
 PNR_INPUTS = $(PNR_NETLIST) $(PNR_SDC) constraints/boundary.tcl flow/config.mk \
   $(addprefix flow/,outline.tcl scan_replace.tcl macro_place.tcl macro_halo.tcl \
   tapcell.tcl pdn.tcl pdn_check.tcl pins.tcl scan_stitch.tcl placed_checks.tcl \
-  padding.tcl placed_report.tcl)
+  padding.tcl placed_report.tcl cam_padding.tcl)
 PNR_CTS_INPUTS   = $(addprefix flow/,clock.mk clock_trunk.tcl clock_post.tcl stage_report.tcl)
 PNR_GRT_INPUTS   = $(addprefix flow/,route.mk route_setup.tcl route_antennas.tcl)
-PNR_FINAL_INPUTS = flow/finish.mk flow/final_summary.tcl flow/gds_top.py $(PNR_WORK)/stream/sky130hd.lyt
+PNR_FINAL_INPUTS = flow/finish.mk flow/final_summary.tcl flow/gds_top.py
 
-$(PNR_RESULTS)/1_2_yosys.v: $(PNR_INPUTS)
+PNR_STAMPS = $(PNR_WORK)/stamps
+$(eval $(call stamp_rule,$(PNR_STAMPS)/place.sha,$(PNR_INPUTS)))
+$(eval $(call stamp_rule,$(PNR_STAMPS)/cts.sha,$(PNR_CTS_INPUTS)))
+$(eval $(call stamp_rule,$(PNR_STAMPS)/grt.sha,$(PNR_GRT_INPUTS)))
+$(eval $(call stamp_rule,$(PNR_STAMPS)/final.sha,$(PNR_FINAL_INPUTS)))
+$(eval $(call stamp_rule,$(PNR_STAMPS)/stream.sha,flow/stream_tech.py))
+
+$(PNR_RESULTS)/1_2_yosys.v: $(PNR_STAMPS)/place.sha
 	rm -rf $(PNR_WORK)/results $(PNR_WORK)/logs $(PNR_WORK)/reports $(PNR_WORK)/objects
 	mkdir -p $(@D)
 	cp $(PNR_NETLIST) $@
@@ -97,12 +107,12 @@ pnr-check: $(PNR_RESULTS)/3_place.def
 # stage is run by its do- target when its database or settings are newer.
 pnr-cts: $(PNR_RESULTS)/4_cts.odb
 
-$(PNR_RESULTS)/4_cts.odb: $(PNR_RESULTS)/3_place.odb $(PNR_CTS_INPUTS)
+$(PNR_RESULTS)/4_cts.odb: $(PNR_RESULTS)/3_place.odb $(PNR_STAMPS)/cts.sha
 	$(PNR_FLOW) do-cts
 
 pnr-grt: $(PNR_RESULTS)/5_1_grt.odb
 
-$(PNR_RESULTS)/5_1_grt.odb: $(PNR_RESULTS)/4_cts.odb $(PNR_GRT_INPUTS)
+$(PNR_RESULTS)/5_1_grt.odb: $(PNR_RESULTS)/4_cts.odb $(PNR_STAMPS)/grt.sha
 	$(PNR_FLOW) do-5_1_grt
 
 pnr-route: $(PNR_RESULTS)/5_route.odb
@@ -113,7 +123,7 @@ $(PNR_RESULTS)/5_route.odb: $(PNR_RESULTS)/5_1_grt.odb
 # Final DEF and GDS, also under the names that the sign-off configuration reads
 pnr-final: $(PNR_WORK)/results/final.gds
 
-$(PNR_RESULTS)/6_final.gds: $(PNR_RESULTS)/5_route.odb $(PNR_FINAL_INPUTS)
+$(PNR_RESULTS)/6_final.gds: $(PNR_RESULTS)/5_route.odb $(PNR_STAMPS)/final.sha $(PNR_WORK)/stream/sky130hd.lyt
 	$(PNR_FLOW) do-finish do-gds
 	$(PYTHON_EXE) flow/gds_top.py $@ || { rm -f $@; exit 1; }
 
@@ -122,7 +132,7 @@ $(PNR_WORK)/results/final.gds: $(PNR_RESULTS)/6_final.gds
 	cp $< $@
 
 # The platform's stream-out technology maps no fill layers.
-$(PNR_WORK)/stream/sky130hd.lyt: flow/stream_tech.py
+$(PNR_WORK)/stream/sky130hd.lyt: $(PNR_STAMPS)/stream.sha
 	python3 flow/stream_tech.py --template $(FLOW_HOME)/platforms/sky130hd/sky130hd.lyt --out $@
 
 # Pictures of the routed layout and of its global-route congestion
@@ -150,7 +160,7 @@ $(PNR_WORK)/navsari_dwp_congestion.png: $(PNR_RESULTS)/5_1_grt.segments flow/con
 # Placed netlist and its equivalence with the RTL
 # -----------------------------------------------------------------------------
 
-.PHONY: pnr-netlist eqcheck-placed pnr-routed-netlist eqcheck-routed
+.PHONY: pnr-netlist equiv-placed pnr-routed-netlist equiv-routed
 
 pnr-netlist: $(PNR_WORK)/placed.v
 
@@ -158,8 +168,8 @@ $(PNR_WORK)/placed.v: $(PNR_RESULTS)/3_place.odb
 	LAYOUT_DB=$< NETLIST=$@ laypnr -exit tools/netlist.tcl > $(PNR_WORK)/netlist.log 2>&1 \
 	  || { tail -n 20 $(PNR_WORK)/netlist.log; exit 1; }
 
-eqcheck-placed: $(PNR_WORK)/placed.v
-	$(MAKE) --no-print-directory eqcheck EQ_NETLIST=$< EQ_DIR=build/eq_placed
+equiv-placed: $(PNR_WORK)/placed.v
+	$(MAKE) --no-print-directory equiv EQ_NETLIST=$< EQ_DIR=build/eq_placed
 
 pnr-routed-netlist: $(PNR_WORK)/routed.v
 
@@ -167,5 +177,5 @@ $(PNR_WORK)/routed.v: $(PNR_RESULTS)/6_final.gds
 	LAYOUT_DB=$(PNR_RESULTS)/6_final.odb NETLIST=$@ laypnr -exit tools/netlist.tcl > $(PNR_WORK)/routed_netlist.log 2>&1 \
 	  || { tail -n 20 $(PNR_WORK)/routed_netlist.log; exit 1; }
 
-eqcheck-routed: $(PNR_WORK)/routed.v
-	$(MAKE) --no-print-directory eqcheck EQ_NETLIST=$< EQ_DIR=build/eq_routed
+equiv-routed: $(PNR_WORK)/routed.v
+	$(MAKE) --no-print-directory equiv EQ_NETLIST=$< EQ_DIR=build/eq_routed

@@ -13,13 +13,18 @@ SYNTH_SRAM  := sky130_sram_2kbyte_1rw1r_32x512_8
 SYNTH_VIEWS := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
 SYNTH_LIB   := $(SYNTH_DIR)/macro/$(SYNTH_SRAM)_TT_1p8V_25C.lib
 
-.PHONY: synth synth-lanes eqcheck
+.PHONY: synth synth-lanes equiv
 
 # -----------------------------------------------------------------------------
 # Macro view without the pin slew limit
 # -----------------------------------------------------------------------------
 
-$(SYNTH_LIB): flow/macro_views.py
+SYNTH_STAMP_VIEWS  := $(SYNTH_DIR)/stamps/views.sha
+SYNTH_STAMP_INPUTS := $(SYNTH_DIR)/stamps/inputs.sha
+$(eval $(call stamp_rule,$(SYNTH_STAMP_VIEWS),flow/macro_views.py))
+$(eval $(call stamp_rule,$(SYNTH_STAMP_INPUTS),tools/synth.tcl $(SYNTH_FILES) rtl/files.f $(SYNTH_SDC)))
+
+$(SYNTH_LIB): $(SYNTH_STAMP_VIEWS)
 	python3 flow/macro_views.py --out $(@D) \
 	    --lef $(SYNTH_VIEWS)/lef/$(SYNTH_SRAM).lef \
 	    --lib $(SYNTH_VIEWS)/lib/$(SYNTH_SRAM)_TT_1p8V_25C.lib
@@ -30,7 +35,7 @@ $(SYNTH_LIB): flow/macro_views.py
 
 synth: $(SYNTH_DIR)/navsari_dwp.v
 
-$(SYNTH_DIR)/navsari_dwp.v: tools/synth.tcl $(SYNTH_FILES) rtl/files.f $(SYNTH_SDC) $(SYNTH_LIB)
+$(SYNTH_DIR)/navsari_dwp.v: $(SYNTH_STAMP_INPUTS) $(SYNTH_LIB)
 	mkdir -p $(SYNTH_DIR)
 	rm -rf $(SYNTH_DIR)/stages
 	gatesyn tools/synth.tcl $(SYNTH_DIR) $(N_LANES) $(SYNTH_LIB) \
@@ -62,6 +67,6 @@ synth-lanes: $(SYNTH_LIB)
 EQ_NETLIST  ?= $(SYNTH_DIR)/navsari_dwp.v
 EQ_STAGES   ?= $(SYNTH_DIR)/stages
 
-eqcheck: $(EQ_NETLIST) $(SYNTH_LIB)
+equiv: $(EQ_NETLIST) $(SYNTH_LIB)
 	EQ_DIR=$(EQ_DIR) N_LANES=$(N_LANES) SRAM_LIB=$(SYNTH_LIB) \
 	    tools/eqcheck/prove.sh $(EQ_NETLIST) $(EQ_STAGES)
