@@ -13,9 +13,27 @@ PLACED_DEF       = build/pnr/results/sky130hd/navsari_dwp/base/3_place.def
 
 .DEFAULT_GOAL   := place
 
+# -----------------------------------------------------------------------------
+# Content stamps
+# -----------------------------------------------------------------------------
+
+# A stage is redone when the content of its inputs changes, not their dates,
+# so that a new checkout over a kept build folder redoes nothing. A stamp
+# holds the inputs' checksums and is rewritten only when they differ.
+define stamp_rule
+$(1): FORCE
+	@mkdir -p $$(@D)
+	@new=$$@.$$$$$$$$; sha256sum $(2) > $$$$new; \
+	if cmp -s $$$$new $$@; then rm -f $$$$new; else mv -f $$$$new $$@; fi
+endef
+
+.PHONY: FORCE
+FORCE:
+
 include tools/synth.mk
 include tools/pnr.mk
 include tools/checks.mk
+include tools/handoff.mk
 
 .PHONY: test ci model-test cases-check function place early signoff signoff-run clean
 
@@ -25,7 +43,7 @@ include tools/checks.mk
 
 test: ci
 
-ci: model-test cases-check function place eqcheck-placed early
+ci: model-test cases-check function place equiv-placed early
 	@echo "ci: all steps passed"
 
 model-test:
@@ -53,13 +71,17 @@ early: place
 
 FINAL_RESULTS = build/pnr/results/sky130hd/navsari_dwp/base
 
-signoff: pnr-final pnr-routed-netlist
+signoff: pnr-final pnr-routed-netlist build/pnr/navsari_dwp_supply.toml
 	status=0; \
 	$(MAKE) --no-print-directory signoff-run || status=1; \
 	$(MAKE) --no-print-directory check-own \
 	    CHECK_NETLIST=build/pnr/routed.v \
 	    CHECK_LAYOUT=$(FINAL_RESULTS)/6_final.def || status=1; \
 	exit $$status
+
+# Supply feed points of the routed grid, compared with the committed copy
+build/pnr/navsari_dwp_supply.toml: $(PNR_RESULTS)/6_final.gds scripts/power_sources.py
+	python3 scripts/power_sources.py --def $(PNR_RESULTS)/6_final.def --out $@
 
 signoff-run:
 	signoff run $(SIGNOFF_CONFIG) -j 8

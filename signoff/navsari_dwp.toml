@@ -2,7 +2,7 @@
 # navsari_dwp.toml         Sign-off configuration of the flat block
 # =============================================================================
 
-include = "signoff/navsari_dwp.limits.toml"
+include = ["signoff/navsari_dwp.limits.toml", "signoff/navsari_dwp_supply.toml"]
 design  = "design.json"
 patience = 3
 
@@ -14,6 +14,12 @@ layout = "build/pnr/results/sky130hd/navsari_dwp/base"
 synth = "$synth/navsari_dwp.v"
 def   = "$layout/6_final.def"
 gds   = "$layout/6_final.gds"
+
+# The supply feed points at the met5 strap ends, included above, are made
+# from the routed DEF by scripts/power_sources.py and must equal a fresh copy.
+[[rebuilt]]
+committed = "signoff/navsari_dwp_supply.toml"
+built     = "build/pnr/navsari_dwp_supply.toml"
 
 # -----------------------------------------------------------------------------
 # Modes

@@ -88,7 +88,7 @@ DEF.
 | `make ci` | the tests above |
 | `make synth` | synthesis to `build/synth/navsari_dwp.v` |
 | `make place` | floorplan, scan, global and detailed placement to `build/pnr/` |
-| `make eqcheck-placed` | proof of the placed netlist against the RTL |
+| `make equiv-placed` | proof of the placed netlist against the RTL |
 | `make pnr-final` | clock tree, routing, fill and GDS, each stage rerun only when it changed |
 | `make signoff` | layout to GDS, the whole sign-off run and the own checks |
 | `make check-own` | scan shift, known outputs after reset, layout limits |
