@@ -34,10 +34,10 @@ inside the block over two flops. A reset of one domain alone is allowed at
 any time and in any order with the others. Its effect is given in Ports and
 Registers, section 13. rst_core_n and rst_pix_n must be held low for at
 least two clk_pix cycles (50 ns), and rst_reg_n for at least two clk_reg
-cycles, so that the other side of each crossing sees the reset. rst_reg_n
-must not be held low across a pixel frame start for longer than 1 us,
-because the core's configuration copy waits for the register side and the
-pixel FIFO would overflow.
+cycles, so that the other side of each crossing sees the reset. A register
+reset of any length leaves the pixel and cell paths running, on the
+configuration that the core loaded last. Software writes the configuration
+again after a register reset if the later frames are to use it.
 
 3. Port Timing Budgets
 ======================

@@ -159,8 +159,7 @@ below define frames and rows.
 
 Blanking of any length is allowed. The throughput target assumes a row
 period of 1,406 pixel clocks and no vertical blanking. The pixel port has no
-back-pressure, and the FIFO behind it cannot overflow at 40.5 MHz as long as
-the register reset rule of section 13 is kept.
+back-pressure, and the FIFO behind it cannot overflow at 40.5 MHz.
 
 A frame starts for the core when the core reads its frame-start mark from
 the FIFO. This moment is called the frame start below.
@@ -247,10 +246,20 @@ software holds the cell source at a table boundary, waits until STATUS[1]
 reads 0, writes enable 0, waits until STATUS[2] reads 0, writes the
 geometry, writes enable 1 last and then releases the cell source.
 
-A request that reaches the register side while it is in reset is answered
-once the reset ends, and then carries the reset values. The handshake
-completes after a reset of either side, so no reset leaves the core on a
-stale configuration after its next frame start.
+While the register side is in reset, the core does not wait for it. A
+frame start that finds the register side in reset loads nothing, and the
+frame is received or ignored with the configuration that the core loaded
+last. After a core reset with no copy loaded yet, that is the reset values,
+with enable 0. The core sees the register reset through a two-flop
+synchronizer, so a frame start within about four core cycles of either edge
+of rst_reg_n either keeps the last configuration or takes a copy with the
+reset values (the order is free). Software that wants the frames after a
+register reset processed writes the configuration again before the next
+frame start, which it may do from the first clk_reg cycle after the reset.
+
+The handshake completes after a reset of either side, so no reset leaves the
+request or the answer stuck, and the next frame start after the register
+side leaves reset takes a fresh copy.
 
 9. Rows
 =======
@@ -375,9 +384,10 @@ rst_pix_n    Pixel inputs ignored. FIFO cleared.     The core discards FIFO word
              early at once (section 9).              pix_frame_valid low, then takes the next
                                                      frame.
 rst_reg_n    reg_ack low. Configuration returns      A request held across the end of the reset
-             to its reset values. Counters and the   is acknowledged after it. The core takes
-             core's copy are kept.                   the reset values, with enable 0, at its
-                                                     next frame start.
+             to its reset values. Counters and the   is acknowledged after it. The next frame
+             core's copy are kept. Frame starts      start takes a fresh copy, which holds the
+             keep the core's copy (section 8).       reset values, with enable 0, unless the
+                                                     configuration was written again first.
 ===========  ======================================  ============================================
 
 The other ports keep working during a reset of one domain. Cells bound to
@@ -387,11 +397,11 @@ may be received or ignored (the order is free), and a later one is
 received. A counter read that is waiting for its snapshot when the core
 enters reset returns either zero or a snapshot taken before the reset.
 
-The core stops reading the FIFO during a configuration copy, and the copy
-waits while the register side is in reset. The FIFO holds 16 words, about
-1.5 us of pixel data, so rst_reg_n must not be held low across a frame start
-for longer than 1 us (25 clk_reg cycles). A longer reset there overflows the
-FIFO, the result is undefined, and an assertion fires in simulation.
+The core stops reading the FIFO during a configuration copy, which takes at
+most about 24 core cycles, and skips the copy while the register side is in
+reset. A register reset of any length therefore leaves the pixel path
+running. The FIFO holds 16 words, about 1.5 us of pixel data, and an
+assertion fires in simulation if it overflows.
 
 rst_core_n and rst_pix_n must be held low for at least two clk_pix cycles
 (50 ns), and rst_reg_n for at least two clk_reg cycles. A shorter core reset

@@ -115,8 +115,10 @@ module dwp_regs (
     logic            core_settled_q;
     logic            cfg_ack_at_core;
     logic            snapshot_req_at_core;
+    logic            reg_alive_at_core;
     logic            load_start;
     logic            load_done;
+    logic            load_skip;
     logic [9:0]      ev_dropped_rows_q;
     logic            ev_overflow_q;
     logic [2:0]      ev_orphans_q;
@@ -452,6 +454,15 @@ module dwp_regs (
         .q     (snapshot_req_at_core)
     );
 
+    dwp_sync #(
+        .WIDTH (1)
+    ) u_reg_alive_sync (
+        .clk   (clk_core),
+        .rst_n (rst_core_n),
+        .d     (reg_running_q),
+        .q     (reg_alive_at_core)
+    );
+
     // ------------------------------------------------------------------------
     // Core reset state
     // ------------------------------------------------------------------------
@@ -472,9 +483,13 @@ module dwp_regs (
     // Configuration load
     // ------------------------------------------------------------------------
 
-    // A new request waits for the answer to the previous one to fall.
+    // A new request waits for the answer to the previous one to fall. While
+    // the register side is in reset the copy is skipped and the core keeps the
+    // configuration it last loaded, so a register reset never holds up the
+    // pixel FIFO. An answer already seen still wins over the skip.
     assign load_start = core_settled_q && !cfg_ack_at_core;
     assign load_done  = core_settled_q && cfg_ack_at_core && (load_state_q == LOAD_ANSWER);
+    assign load_skip  = core_settled_q && !reg_alive_at_core && (load_state_q != LOAD_IDLE);
 
     always_ff @(posedge clk_core or negedge rst_core_n) begin
         if (!rst_core_n) begin
@@ -490,13 +505,16 @@ module dwp_regs (
                     end
                 end
                 LOAD_START: begin
-                    if (load_start) begin
+                    if (load_skip) begin
+                        cfg_busy_q   <= 1'b0;
+                        load_state_q <= LOAD_IDLE;
+                    end else if (load_start) begin
                         cfg_req_q    <= 1'b1;
                         load_state_q <= LOAD_ANSWER;
                     end
                 end
                 default: begin
-                    if (load_done) begin
+                    if (load_done || load_skip) begin
                         cfg_req_q    <= 1'b0;
                         cfg_busy_q   <= 1'b0;
                         load_state_q <= LOAD_IDLE;
