@@ -99,23 +99,93 @@ budgeted at the parent level. Each macro is taken at 8 mW for the IR analysis.
 6. Hand-off Views
 =================
 
-The Makefile builds the hand-off views below from the routed database, for
-the frozen design and for the ECO database.
+The hand-off views are written from the routed layout by ``make handoff``,
+once for the frozen layout and once for the ECO layout, into
+``build/handoff/frozen`` and ``build/handoff/eco``. Each view is made from
+the layout's DEF, read with its technology LEF, the cell LEF and the SRAM's
+run-time views, as the table below gives. CORNER stands for ss_100C_1v60,
+tt_025C_1v80 and ff_n40C_1v95, and MODE for func and shift.
 
-==========  ==========================================================
-View        Content
-==========  ==========================================================
-GDS         Routed layout merged with the macro layouts
-LEF         Abstract with pins, obstructions and power pins
-Liberty     Timing at ss_100C_1v60, tt_025C_1v80 and ff_n40C_1v95
-Netlist     Verilog netlist after routing, with scan
-SPEF        Parasitics at maximum, nominal and minimum RC
-SDC         Constraints for the func and the shift mode
-==========  ==========================================================
+=======================  ==========================  ==========================================
+View                     File                        Made from
+=======================  ==========================  ==========================================
+GDS                      navsari_dwp.gds             Copy of the final GDS, macro layouts merged
+LEF abstract             navsari_dwp.lef             Routed block: 421 signal pins on met2 and
+                                                     met3, VDD and VSS on the met5 straps at the
+                                                     west and east edges, obstructions
+Netlist                  navsari_dwp.v               Routed netlist with scan, without taps,
+                                                     fill, decap and antenna diodes
+Netlist with supplies    navsari_dwp_pg.v            Same with VDD and VSS, every cell but fill
+SPEF                     navsari_dwp_CORNER.spef     Extraction with the max, nom and min OpenRCX
+                                                     rules for ss, tt and ff
+Liberty                  navsari_dwp_CORNER.lib      Timing model of the func mode, one corner
+                                                     loaded, that corner's SPEF
+SDC                      navsari_dwp_MODE.sdc        Constraints of the mode with every port
+                                                     budget resolved
+=======================  ==========================  ==========================================
 
-The macros have typical-corner timing only, so timing figures that rest on
-them are estimates. The ECO views are built on the late kit update's
-technology LEF and extraction rules.
+The frozen views take the platform's technology LEF and the kit's extraction
+rules. The ECO views take the technology LEF, extraction rules and layer RC
+settings of the late kit update, which raises the capacitance of met1 to met3
+by 12%. Via resistances come from the layer RC settings of each layout,
+because the technology LEF gives none for most vias.
+
+6.1 Timing Models
+-----------------
+
+Each corner's model is written in a session that loads only that corner's
+libraries and parasitics. With several corners loaded, the fast model would
+carry the slow clock-to-output and hide hold misses at the parent. The
+models are written from the written func constraints without the driving
+cell, because a driving cell is counted into every arc, and the parent puts
+its own driver on each pin. Each model names its corner in an
+``operating_conditions`` group.
+
+The arcs carry no derate, so the parent's 5% cell derate on the block
+brings them to the flat figure. The table below compares the model of the
+frozen layout at ff_n40C_1v95 with flat timing of the same layout, corner
+and constraints, for clk_core to tile_tdata[0] with a clock edge of 0 ns at
+the pin and a 20 fF load.
+
+===================  ============  =======================  ==========
+Arc                  Flat timing   Flat, derate taken out   Model
+===================  ============  =======================  ==========
+Late, rising         1.920 ns      1.829 ns                 1.829 ns
+Early, falling       1.679 ns      1.767 ns                 1.767 ns
+===================  ============  =======================  ==========
+
+With the boundary's driving cell on clk_core, flat timing of the same arc
+reads 1.947 ns late and 1.703 ns early, 27 and 24 ps more. The unread inputs
+have no arc, nor do scan_en and scan_mode, which the func mode holds at 0.
+The shift mode has no model.
+
+6.2 Constraints
+---------------
+
+Each mode's constraints are read with the three corners and their
+parasitics loaded and the clock tree marked as built, so that every port
+budget counts from the clock pin of a register near the mean arrival at
+every corner. The written file sources no other file. Each port delay holds
+its number and that reference pin, and the driving cell names no library,
+so the file can be read at any one corner. It is read back at each corner
+alone, where it must read without a warning and give the slack of every
+path group that the project's constraints give.
+
+6.3 Estimates
+-------------
+
+The SRAM has a typical view only, and it is read at every corner. The
+figures below rest on it and are estimates at ss_100C_1v60 and
+ff_n40C_1v95:
+
+* the timing of every path that starts or ends at an SRAM pin, in the
+  block's own slack at those corners,
+* the minimum period of clk_core in the ff model, whose worst register
+  path starts at an SRAM read port (at ss it is a logic path),
+* the load of the SRAM pins on their clock and data nets.
+
+No port arc of the models passes through an SRAM, because every data port is
+registered at the boundary, so the arcs at the ports do not rest on it.
 
 7. Receiver and Source Rules
 ============================
