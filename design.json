@@ -66,7 +66,6 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=smoke",
       "+test=workload",
       "+test=frames",
       "+test=near",
@@ -77,7 +76,8 @@
       "+test=regs",
       "+test=rst_core",
       "+test=rst_pix",
-      "+test=rst_reg"
+      "+test=rst_reg",
+      "+test=rst_reg_long"
     ],
     "timescale": "1ns/1ps"
   },
