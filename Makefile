@@ -83,8 +83,11 @@ signoff: pnr-final pnr-routed-netlist build/pnr/navsari_dwp_supply.toml
 build/pnr/navsari_dwp_supply.toml: $(PNR_RESULTS)/6_final.gds scripts/power_sources.py
 	python3 scripts/power_sources.py --def $(PNR_RESULTS)/6_final.def --out $@
 
+# SIGNOFF_ARGS=--record renews runs/signoff.csv.
+SIGNOFF_ARGS ?=
+
 signoff-run:
-	signoff run $(SIGNOFF_CONFIG) -j 8
+	signoff run $(SIGNOFF_CONFIG) -j 8 $(SIGNOFF_ARGS)
 
 clean:
 	rm -rf build/*

@@ -27,11 +27,12 @@ set_timing_derate -late  -cell_delay 1.10 $sram_cells
 # Slew limit
 # -----------------------------------------------------------------------------
 
-# The macro's address and mask pins carry a 0.04 ns limit at the end of its
-# timing tables, which no standard cell meets.  A pin limit cannot be set in
-# SDC, so the design keeps the cells' own 1.5 ns limit and those pins are
-# listed with the sign-off configuration.  A design-wide 0.5 ns limit had
-# cost about 20,000 buffers at placement.
+# The design keeps the cells' own 1.5 ns limit. A 1.0 ns limit, derived in
+# the plan, cost 3,874 cells (7.8%) and 3.4% of cell area by the clock tree
+# with no setup gain, while the routed design's worst functional transition
+# at ss_100C_1v60 was 1.07 ns. The macro's address and mask pins carry a
+# 0.04 ns limit at the end of its tables, which no standard cell meets, and
+# are listed with the sign-off configuration.
 set_max_transition 1.5 [current_design]
 
 # -----------------------------------------------------------------------------

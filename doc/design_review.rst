@@ -5,7 +5,9 @@ Navsari-DWP Design Review
 The plan of the Specification was reviewed twice before design work, from
 the Requirements and the plan alone. Each fault below was shown with a
 concrete case worked through the plan. The first pass gave DR-1 to DR-10
-and the second SR-1 to SR-5. DR-11 was found by a placed run. Each fix is
+and the second SR-1 to SR-5. DR-11 was found by a placed run, and LR-1 to
+LR-5 by a later review of the first routed pass (its documents,
+constraints, flow scripts, run records and pictures). Each fix is
 written into the Specification or Ports and Registers. The last column names the testbench run (+test=NAME)
 or the layout run that covers the case. Whether it passes is recorded with
 the runs and the sign-off results, not here.
@@ -158,3 +160,47 @@ The findings are listed below.
        and rows of frames that no table can bind to are discarded
        uncounted.
      - frames, dropped
+   * - LR-1
+     - The IR analysis took each whole met5 strap as a supply pin, so it fed
+       every strap along its 4.25 mm and reported 0.048%. A parent that
+       joins the block at the strap ends sees the drop along met5, which no
+       run had measured.
+     - High
+     - The analysis is fed at both ends of every met5 strap, from points
+       that a script writes from the routed DEF. The drop is reported per
+       rail at ss_100C_1v60.
+     - whole sign-off run of the closure layout (ir), IR Drop Fed at the
+       met5 Strap Ends
+   * - LR-2
+     - Global routing left 74 tracks of overflow on the slot CAM's tag
+       nets, over a dense centre cluster beside an empty middle band.
+     - Medium
+     - The CAM's registers and the two logic levels behind them are padded
+       in placement. The overflow fell to 37 tracks and is not cleared; it
+       stays listed with its cause.
+     - runs G1 to G6, Global-Route Overflow at the Slot CAM
+   * - LR-3
+     - The transition limit was the cells' own 1.5 ns, set when a 0.5 ns
+       limit cost about 20,000 buffers against the SRAM's kit view.
+     - Medium
+     - A 1.0 ns limit derived from the period and the tables was tried and
+       cost 7.8% more cells with no setup gain, so 1.5 ns is kept with the
+       measured reason.
+     - runs G5 and G6, Slew Limit
+   * - LR-4
+     - A register reset held across a frame start for more than about
+       1 us stopped the core's configuration copy and overflowed the pixel
+       FIFO. A reset of one domain stalled another domain's traffic.
+     - Medium
+     - The core skips the copy while the register side is in reset and
+       keeps the configuration it loaded last. The next frame start after
+       the reset takes a fresh copy.
+     - rst_reg_long, rst_reg
+   * - LR-5
+     - A top-level make target was named after the equivalence checker, and
+       the constraints source the sign-off command's helper file, which a
+       hand-off SDC cannot carry.
+     - Low
+     - The targets are named after the step. The hand-off SDC of each mode
+       is written out with every port budget resolved and sources nothing.
+     - make handoff and its check

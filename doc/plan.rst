@@ -565,6 +565,17 @@ Port budgets count from the mean clock arrival at the port registers. Each
 data port is registered at the boundary, so each budget covers one flop and
 its wire.
 
+The transition limit is derived from the core clock and the cells' tables.
+In the slow corner's tables the input transition points are 0.22, 0.63 and
+1.77 ns, and a lightly loaded nand2_1 takes 0.19, 0.31 and 0.45 ns at them.
+A transition of 1.0 ns, 8% of the 12.345 ns period, therefore adds about
+0.2 ns to the stage that it drives, which one path can carry a few times.
+That limit was tried once at placement (run G6 against G5). It cost 3,874
+cells (7.8%) and 3.4% of cell area by the clock tree and gave no setup, so
+the design keeps the cells' own 1.5 ns limit. On the routed design of run
+R10 at ss_100C_1v60, 99.9% of the functional data pins see under 0.97 ns,
+the worst one 1.07 ns, and the scan enable tree 1.34 ns (runs, Slew Limit).
+
 14. Late Kit Update
 ===================
 
