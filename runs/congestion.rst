@@ -67,3 +67,17 @@ the detailed router of the closure run routes the design with no violation.
 Three further steps were not tried: a fence region for the CAM with its own
 density, placing the look-up comparators beside their tag registers by
 grouping, and a change of the CAM's structure, which would change the RTL.
+
+Maps
+====
+
+The congestion maps below are drawn by flow/congestion_map.py from the
+global routes, in demand over the capacity that global routing keeps. The
+first is G1, the second the closure run R11 (G3's settings), where the CAM
+oval has grown and its red share has shrunk.
+
+.. image:: ../doc/images/navsari_dwp_congestion_g1.png
+   :width: 800
+
+.. image:: ../doc/images/navsari_dwp_congestion.png
+   :width: 800

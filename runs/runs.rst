@@ -17,7 +17,10 @@ placement to routing, with setup from the stage summary after global route
 (R10 after the final report), overflow in tracks over the capacity left by
 the layer adjustments, and DRC from the router's checker. Runs R2, R5, R7
 and R8 changed nothing that was kept; the router's own figures and log lines
-of all ten are in tools/layout_runs.rst.
+of all ten are in tools/layout_runs.rst. Runs G1 to G6 stop at global
+route, from the netlist of the register reset fix, and compare placement
+settings; their setup and hold come from the stage summary after global
+route.
 
 .. list-table::
    :header-rows: 1
@@ -142,6 +145,78 @@ of all ten are in tools/layout_runs.rst.
      - 49,329
      - 63 (0.13%)
      - signoff_r10.rst
+   * - G1
+     - RTL of ``2fc3818``, flow of ``7794b8c``
+     - global route
+     - +1.130 / 0
+     - +10.864 / +19.147
+     - +0.150
+     - 64
+     - not run
+     - 595,645
+     - 49,144
+     - 0
+     - congestion.rst
+   * - G2
+     - as G1, placer given route capacity
+     - global route
+     - +1.251 / 0
+     - +11.126 / +19.000
+     - +0.150
+     - 98
+     - not run
+     - 588,322
+     - 48,772
+     - 225 (0.46%)
+     - congestion.rst
+   * - G3
+     - as G1, CAM padding (flow of ``7a00f1c``)
+     - global route
+     - +0.881 / 0
+     - +11.138 / +19.311
+     - +0.150
+     - 37
+     - not run
+     - 589,060
+     - 48,793
+     - 95 (0.19%)
+     - congestion.rst
+   * - G4
+     - as G1, CAM padding of two sites
+     - global route
+     - +1.258 / 0
+     - +11.024 / +19.661
+     - +0.150
+     - 76
+     - not run
+     - 587,810
+     - 49,366
+     - 125 (0.25%)
+     - congestion.rst
+   * - G5
+     - as G3, density 0.40
+     - global route
+     - +0.440 / 0
+     - +11.218 / +20.272
+     - +0.153
+     - 58
+     - not run
+     - 586,336
+     - 49,879
+     - 98 (0.20%)
+     - congestion.rst
+   * - G6
+     - as G5, 1.0 ns transition limit
+     - global route
+     - +0.658 / 0
+     - met
+     - +0.152
+     - 26
+     - not run
+     - 606,069
+     - 53,700
+     - not read
+     - slew_limit.rst
 
 RTL freeze
 ==========
