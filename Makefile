@@ -9,6 +9,7 @@ export FLOW_HOME ?= /opt/orfs/flow
 export TMPDIR    ?= /tmp
 
 SIGNOFF_CONFIG  := signoff/navsari_dwp.toml
+ECO_SIGNOFF_CONFIG := signoff/navsari_dwp_eco.toml
 PLACED_DEF       = build/pnr/results/sky130hd/navsari_dwp/base/3_place.def
 
 .DEFAULT_GOAL   := place
@@ -34,8 +35,9 @@ include tools/synth.mk
 include tools/pnr.mk
 include tools/checks.mk
 include tools/handoff.mk
+include tools/eco.mk
 
-.PHONY: test ci model-test cases-check function place early signoff signoff-run clean
+.PHONY: test ci model-test cases-check function place early signoff signoff-frozen signoff-eco signoff-run clean
 
 # -----------------------------------------------------------------------------
 # Tests run on every landing
@@ -71,7 +73,15 @@ early: place
 
 FINAL_RESULTS = build/pnr/results/sky130hd/navsari_dwp/base
 
-signoff: pnr-final pnr-routed-netlist build/pnr/navsari_dwp_supply.toml
+# The frozen design, then the kit update's ECO on its routed database. Each
+# part runs its sign-off and its own checks even when the other fails.
+signoff:
+	status=0; \
+	$(MAKE) --no-print-directory signoff-frozen || status=1; \
+	$(MAKE) --no-print-directory signoff-eco || status=1; \
+	exit $$status
+
+signoff-frozen: pnr-final pnr-routed-netlist build/pnr/navsari_dwp_supply.toml
 	status=0; \
 	$(MAKE) --no-print-directory signoff-run || status=1; \
 	$(MAKE) --no-print-directory check-own \
@@ -79,9 +89,18 @@ signoff: pnr-final pnr-routed-netlist build/pnr/navsari_dwp_supply.toml
 	    CHECK_LAYOUT=$(FINAL_RESULTS)/6_final.def || status=1; \
 	exit $$status
 
-# Supply feed points of the routed grid, compared with the committed copy
+signoff-eco: pnr-final eco build/eco/navsari_dwp_supply.toml
+	status=0; \
+	signoff run $(ECO_SIGNOFF_CONFIG) -j 8 $(SIGNOFF_ARGS) || status=1; \
+	$(MAKE) --no-print-directory check-eco || status=1; \
+	exit $$status
+
+# Supply feed points of each routed grid, compared with the committed copy
 build/pnr/navsari_dwp_supply.toml: $(PNR_RESULTS)/6_final.gds scripts/power_sources.py
 	python3 scripts/power_sources.py --def $(PNR_RESULTS)/6_final.def --out $@
+
+build/eco/navsari_dwp_supply.toml: $(ECO_GDS) scripts/power_sources.py
+	python3 scripts/power_sources.py --def $(ECO_DEF) --out $@
 
 # SIGNOFF_ARGS=--record renews runs/signoff.csv.
 SIGNOFF_ARGS ?=

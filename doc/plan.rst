@@ -604,3 +604,52 @@ replaces them. Each run from the first placement records the banned
 instances and the projected ECO change count. The frozen RTL and scripts
 are left as they are, and the ECO has a separate sign-off configuration with
 the same limits.
+
+14.1 Capacitance Terms
+----------------------
+
+The update raises the capacitance per unit length of met1, met2 and met3 by
+12% in three formats, each written at build time from the installed kit by
+eco/kit_update.py. The terms that carry that capacitance in each format are
+listed below.
+
+===================  ==========================================================
+Format               Terms raised
+===================  ==========================================================
+Technology LEF       CAPACITANCE CPERSQDIST (area, pF per square micron) and
+                     EDGECAPACITANCE (fringe, pF per micron of edge) in the
+                     LAYER blocks of met1, met2 and met3
+Extraction rules     Coupling and fringe columns (second and third) of every
+                     OVER, UNDER, OVERUNDER and DIAGUNDER table of Metal 2 to
+                     Metal 4, which are met1 to met3 in the rules' numbering
+Layer RC settings    The -capacitance value of set_layer_rc for met1, met2 and
+                     met3
+===================  ==========================================================
+
+The extraction rules number the layers from li1. A DIAGUNDER row keeps its
+diagonal capacitance in the third column and zero in the second. Spacing
+and resistance columns, the RESOVER tables (spacings and resistance only),
+via resistances and set_wire_rc are left alone. The tables of li1, met4 and
+met5 are left alone too, even where met1 to met3 is the layer over or under
+them, because their terms are the capacitance of li1, met4 or met5 wires.
+A met1 to met3 wire thus gains exactly 12%, coupling included, and a wire on
+any other layer gains nothing. The script stops with an error when a term
+that it must change is missing, and prints each change by file and layer.
+
+14.2 ECO Stage
+--------------
+
+The ECO starts from the frozen 6_final database and reads the updated layer
+RC settings and, for each corner, parasitics extracted with the updated
+rules (maximum for ss_100C_1v60, nominal for tt_025C_1v80, minimum for
+ff_n40C_1v95). Every placed cell is locked except the banned ones. Each
+banned drive-1 AOI or OAI cell takes the drive-2 cell of the same function,
+on its own origin where it fits. A banned delay cell or clock delay buffer
+would take a plain buffer, and hold repair would make up its delay. With the
+banned cells excluded from every repair, the ECO repairs slew and
+capacitance, then setup and hold at both corners. It legalizes only new and
+resized cells, destroys the wires of every net whose pins changed or moved,
+routes those nets again incrementally, repairs antennas until the check is
+clean, and writes fill, the database, DEF, netlist and GDS. The replaced
+cells that had to move are written out as the exceptions of the sign-off
+configuration's frozen placement.
