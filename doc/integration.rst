@@ -90,11 +90,19 @@ only in the netlist after scan insertion.
 ===================
 
 The block routes signals on met1 to met4 and uses met5 for its power grid,
-so the parent routes no signal across it. The met5 straps run to the west
-and east edges, where they form the block's power pins and the grid is
-fed. The static IR-drop limit of 3% on each
-rail is used by this level alone. The parent's drop adds to it and must be
-budgeted at the parent level. Each macro is taken at 8 mW for the IR analysis.
+so the parent routes no signal across it. The grid has 51 VDD and 52 VSS
+straps on met5, 3.2 um wide at a 27.2 um pitch, running east-west across
+the whole die. The parent feeds the block on met5 at both ends of every
+strap, on the west and east edges. The LEF abstract shows each strap as a
+supply pin over its whole length, as the grid generator draws it, but the
+block's IR analysis is fed at the strap ends only (points at x 1.6 um and
+4,252.48 um on each strap), so its figure includes the drop along met5.
+
+The static IR-drop limit of 3% on each rail is used by this level alone, at
+ss_100C_1v60. The parent's drop to the strap ends adds to it and must be
+budgeted at the parent level. Each macro is taken at 8 mW for the IR
+analysis, and the SRAM has a typical view only, so power and IR figures are
+estimates.
 
 6. Hand-off Views
 =================
