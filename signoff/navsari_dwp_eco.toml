@@ -211,6 +211,12 @@ from   = ["u_regs.core_running_q"]
 reason = "a level that the core reset clears at once, brought into clk_reg through a two-flop synchronizer so that counter reads return zero while the core is in reset"
 
 [[crossing]]
+scheme = "reset"
+modes  = ["func"]
+from   = ["u_regs.reg_running_q"]
+reason = "a level that the register reset clears at once, brought into clk_core through a two-flop synchronizer so that the core skips the configuration copy while the register side is in reset"
+
+[[crossing]]
 scheme = "qualified"
 from   = ["u_regs.held_active_cycles_q", "u_regs.held_bound_q", "u_regs.held_dropped_rows_q", "u_regs.held_enable_q", "u_regs.held_issued_samples_q", "u_regs.held_orphan_cells_q", "u_regs.held_overflow_tiles_q", "u_regs.held_skipped_frames_q", "u_regs.held_stall_cycles_q", "u_regs.snapshot_fresh_q"]
 to     = ["u_regs.rdata_q"]
