@@ -109,4 +109,79 @@ that would replace one by a buffer never ran. The ECO's own checks passed:
 no banned instance, hold buffers 0.55%, 0 of 8 macros and 0 of 423 pins
 differ, the same outline, and scan shift through all eight chains (9,108
 flops) on the ECO netlist. The whole sign-off run of E6 is recorded in the
-README's targets table and in Closure Sign-off.
+README's targets table and below.
+
+Whole sign-off of E6
+====================
+
+``make signoff-eco SIGNOFF_ARGS=--record`` ran the whole ECO configuration
+on E6 at commit ``5c56395`` in 65 minutes, with the updated rules as each
+corner's extraction rules and the updated technology LEF. It ended SIGNOFF
+PASS, and ``make check-eco`` passed. A first whole run had been stopped
+after it failed crossings ("1 crossings with no [[crossing]] entry:
+u_regs.reg_running_q (clk_reg) to u_regs.u_reg_alive_sync.stage1_q
+(clk_core)"), because the ECO configuration had been copied from the frozen
+one before that crossing was listed there. The table below gives the
+sign-off report's lines of the frozen run R11 and of E6, without times.
+
+===========  =============================================================  =============================================================
+Check        R11, frozen                                                    E6, ECO
+===========  =============================================================  =============================================================
+lock         PASS 2 of 2                                                    PASS 1 of 1
+frozen       N/A the configuration freezes nothing                          PASS 6 of 6
+rebuilt      PASS 1 of 1                                                    PASS 1 of 1
+design       PASS 14 of 14                                                  PASS 14 of 14
+size         PASS 2 of 2                                                    PASS 2 of 2
+structure    PASS 7 of 7                                                    PASS 7 of 7
+bench        PASS 17 of 17                                                  PASS 17 of 17
+coverage     PASS 3 of 3                                                    PASS 3 of 3
+crossings    PASS 11 of 11                                                  PASS 11 of 11
+equiv        PASS 6 of 6                                                    PASS 6 of 6
+grid         PASS 7 of 7                                                    PASS 7 of 7
+antenna      PASS 1 of 1                                                    PASS 1 of 1
+placement    PASS 4 of 4                                                    PASS 4 of 4
+macros       PASS 7 of 7                                                    PASS 7 of 7
+parasitics   PASS 3 of 3                                                    PASS 3 of 3
+electrical   PASS 19 of 19                                                  PASS 19 of 19
+corners      PASS 12 of 12                                                  PASS 15 of 15
+slack        PASS 45 of 45                                                  PASS 45 of 45
+gatesim      PASS 24 of 24                                                  PASS 24 of 24
+power        PASS 5 of 5                                                    PASS 5 of 5
+clocks       PASS 22 of 22                                                  PASS 22 of 22
+constrained  PASS 19 of 19                                                  PASS 19 of 19
+exceptions   PASS 3 of 3                                                    PASS 3 of 3
+sdc          PASS 22 of 22                                                  PASS 22 of 22
+routing      PASS 6 of 6                                                    PASS 6 of 6
+ir           PASS 2 of 2                                                    PASS 2 of 2
+mutants      PASS 3 of 3                                                    PASS 3 of 3
+rtl          PASS 7 of 7                                                    PASS 7 of 7
+lvs          PASS 10 of 10                                                  PASS 10 of 10
+drc          PASS 3 of 3                                                    PASS 3 of 3
+levels       N/A no macro is a hardened block with a gds and no netlist     N/A no macro is a hardened block with a gds and no netlist
+goals        PASS 3 of 3                                                    PASS 4 of 4
+faults       N/A no [[fault]] is listed for this run                        N/A no [[fault]] is listed for this run
+record       N/A 17 figures were written to runs/signoff.csv, not compared  N/A 18 figures were written to runs/signoff.csv, not compared
+===========  =============================================================  =============================================================
+
+The frozen check reported "placement: frozen.except allows 53 changes",
+the replaced cells that did not fit on their own origin. The main figures
+before and after the ECO are below. The frozen figures are on the kit's
+rules and the ECO's on the updated ones.
+
+================================  ==================  ==================
+Sign-off figure                   R11, frozen         E6, ECO
+================================  ==================  ==================
+Setup, func, ss / tt / ff         +0.965 / +3.784 /   +0.643 / +3.714 /
+                                  +4.858 ns           +4.849 ns
+Hold, func, ss / tt / ff          +0.551 / +0.264 /   +0.549 / +0.271 /
+                                  +0.134 ns           +0.146 ns
+Setup, shift, ss                  +16.780 ns          +16.764 ns
+Wire capacitance, ss              790.3 pF            875.4 pF
+Port-register skew                0.370 ns            0.399 ns
+Clock slew, typical               113.9 ps            118.4 ps
+Power, ss (estimate)              150.7 mW            151.6 mW
+IR drop, VDD / VSS (estimate)     0.41% / 0.41%       0.41% / 0.41%
+Placed cells, cell area (um2)     48,855, 589,231     48,904, 589,986
+Cells added / resized / moved                         48 / 95 / 53
+Change share (goal, under 0.10)                       0.0040
+================================  ==================  ==================

@@ -217,6 +217,30 @@ route.
      - 53,700
      - not read
      - slew_limit.rst
+   * - R11
+     - RTL ``2fc3818``, flow ``3c51680``
+     - GDS, whole sign-off
+     - +0.965 / 0 (sign-off)
+     - +11.2 / +19.6
+     - +0.134
+     - 37
+     - 0
+     - 589,231
+     - 48,855
+     - 95 (0.19%)
+     - signoff_r11.rst
+   * - E6
+     - R11 with ``1402f01``
+     - ECO to GDS
+     - +0.443 / 0 (ECO's own)
+     - met
+     - +0.153
+     - incremental
+     - 0
+     - 589,986
+     - 48,904
+     - 0 (0.29% changed)
+     - eco.rst
 
 RTL freeze
 ==========
