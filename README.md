@@ -8,69 +8,83 @@ from the camera DMA is resolved by bilinear interpolation with 1/16-pixel
 weights in three resolve lanes, and finished 16x8 tiles leave from four
 staging macros on a 32-bit AXI4-Stream. The block is one flat level on
 sky130hd at an 81 MHz core clock with eight sky130_sram_2kbyte_1rw1r_32x512_8
-macros.
+macros. A late kit update (banned cells, met1 to met3 capacitance +12%) is
+taken by ECO on the frozen routed database.
 
 ![Routed layout: ring macros along the north edge, staging macros along the south edge, logic and its wiring between them](doc/images/navsari_dwp_routed.png)
 
-The picture is the routed design of run R10 (flow of commit `c41ade4`, RTL
-of commit `a3de9bc`), drawn by `flow/layout_image.tcl` with
-`LAYOUT_VIEW=routing LAYOUT_WIDTH=800`. The congestion map of the same run
-is `doc/images/navsari_dwp_congestion.png`.
+The picture is the routed frozen design of run R11 (commit `3c51680`),
+drawn by `flow/layout_image.tcl` with `LAYOUT_VIEW=routing LAYOUT_WIDTH=800`.
+Its global-route congestion map is `doc/images/navsari_dwp_congestion.png`.
 
-**Status: not signed off.** RTL freeze is declared at the RTL of commit
-`a3de9bc`, with the outline in `flow/config.mk`. The first whole sign-off
-run on the routed GDS of R10 passed 29 checks, DRC and LVS included, and
-failed only the record check, since `runs/signoff.csv` has not been written
-yet (listed in `signoff/pending`). The run is recorded in
-`runs/signoff_r10.rst`.
+**Release 1.0, signed off.** The frozen design (run R11) and its kit-update
+ECO (run E6) each gave SIGNOFF PASS in a whole run with `--record`
+(`make signoff-frozen` and `make signoff-eco`, the two halves of
+`make signoff`) and again with `--release`, and the own checks passed on
+both. The figures below come from the runs on commit `3c51680` (frozen) and
+commit `5c56395` (ECO). The release runs, on commits `2fe6d81` and
+`9ea9693`, repeated them (Release Runs). `signoff/pending` is empty.
 
 ## Targets and results
 
-The targets are the specification's (Requirements, sections 1 to 4 and exit
-criteria). Figures come from the whole sign-off run on R10
-(`signoff run signoff/navsari_dwp.toml`, layout of R10, commit `30c4eb4`)
-unless the source column names another run.
+The targets are the specification's (Requirements, sections 1 to 4, 8 and
+exit criteria). Frozen figures come from the whole sign-off run of R11
+(Closure Sign-off), ECO figures from that of E6 on the updated extraction
+rules and technology LEF (Kit Update ECO Runs), unless the source names
+another run. Power and IR drop rest on the SRAM's typical-only model and
+are estimates.
 
-| Target | Limit | Measured | Source |
-|---|---|---|---|
-| Sustained throughput, far-field densest six rows | >= 0.625 samples per lane per cycle | 2.545 per cycle at 3 lanes, 0.848 per lane | bench workload run |
-| Dropped rows on the workload | 0 | 0 | bench workload run |
-| Resolve lanes | 3 to 5 | 3, nearest the 36,000-cell estimate | runs/lane_count.rst |
-| Cells | about 36,000 (size check 108,000) | 41,462 synthesized, 49,321 placed | R10 |
-| Starting utilization | 46% | 46.00% (473,610 um2 cells, 2,276,308 um2 macros) | R10 floorplan |
-| Outline | 3:1 | die 4,254.08 x 1,419.84 um, 6.040 mm2, 2.996:1 | R10 |
-| Setup, func, ss_100C_1v60, 5% OCV, 3% uncertainty | >= 0 | +0.998 ns (clk_core) | sign-off slack |
-| Hold, func, ff_n40C_1v95, 50 ps uncertainty | >= 0 | +0.138 ns | sign-off slack |
-| Setup and hold, shift mode | >= 0 | +16.677 ns, +0.138 ns | sign-off slack |
-| Port budgets (req. 4) | as specified | met, skew at port registers 0.139 ns | sign-off sdc, clocks |
-| Clock slew at registers, typical | <= 150 ps | 116.7 ps | sign-off clocks |
-| Static IR drop per rail | 3% | 0.048% per rail | sign-off ir (estimate: typical-only SRAM model) |
-| Power on the workload | reported | 161.8 mW | sign-off power (estimate) |
-| Hold buffers | < 8% of cell area | 0.54% (621 buffers, 3,157 um2) | `make check-limits` on R10 |
-| Banned instances in the frozen design | counted | 63 drive-1 AOI/OAI from repair, no delay cells | `make check-limits` on R10 |
-| Projected ECO change count | < 10% of placed instances | 0.13% | `make check-limits` on R10 |
-| Router DRC, antennas | clean | 0, clean | sign-off routing, antenna |
-| DRC (KLayout deck), LVS | clean | DRC 3 of 3 passed (density not checked), LVS 10 of 10 passed | sign-off drc, lvs |
-| Scan shift through every chain | all chains | 8 chains, 9,106 flops, 0 errors | `make check-scan` on R10 |
-| No unknown control output after reset | none | none, each domain alone | `make check-xreset` |
+| Target | Limit | Frozen (R11) | ECO (E6) | Source |
+|---|---|---|---|---|
+| Sustained throughput, far-field densest six rows | >= 0.625 samples per lane per cycle | 2.545 per cycle at 3 lanes, 0.848 per lane | same RTL | bench workload run |
+| Dropped rows on the workload | 0 | 0 | same RTL | bench workload run |
+| Resolve lanes | 3 to 5 | 3 | 3 | Choice of the lane count |
+| Cells | about 36,000 | 41,411 synthesized, 48,855 placed | 48,904 placed | sign-off size, placement |
+| Starting utilization, outline | 46%, die at most 6,040,113 um2 | 45.98%, die 4,254.08 x 1,419.84 um (6,040,113 um2) | same outline | `make check-limits`, sign-off goals |
+| Setup, func, ss_100C_1v60, 5% OCV, 3% uncertainty | >= 0 | +0.965 ns | +0.643 ns | sign-off slack |
+| Hold, func, ff_n40C_1v95 (ss, tt) | >= 0 | +0.134 ns (+0.551, +0.264) | +0.146 ns (+0.549, +0.271) | sign-off slack |
+| Setup and hold, shift, ss / ff | >= 0 | +16.780 ns / +0.134 ns | +16.764 ns / +0.146 ns | sign-off slack |
+| Port budgets, skew at port registers | as specified | met, 0.370 ns | met, 0.399 ns | sign-off sdc, clocks |
+| Clock slew at registers, typical | <= 150 ps | 113.9 ps | 118.4 ps | sign-off clocks |
+| Static IR drop per rail at ss, fed at the met5 strap ends | 3% | VDD 0.41% (6.50 mV), VSS 0.41% (6.58 mV) | VDD 0.41% (6.55 mV), VSS 0.41% (6.64 mV) | sign-off ir (estimate) |
+| Power on the workload, ss_100C_1v60 | reported | 150.7 mW | 151.6 mW | sign-off power (estimate) |
+| Hold buffers | < 8% of cell area | 0.52% (621) | 0.55% (667) | `make check-limits`, `make check-eco` |
+| Banned instances | 0 after the ECO | 95 drive-1 AOI/OAI, no delay cells | 0 | `make check-limits`, `make check-eco` |
+| Instances changed by the ECO | < 10% of placed | | 0.29% by the own check (49 added, 95 resized, 53 of them moved); 0.40% by the sign-off goal, which counts a moved resized cell twice | `make check-eco`, sign-off frozen and goals |
+| Macros, pins, outline moved by the ECO | none | | none | sign-off frozen, `make check-eco` |
+| Router DRC, antennas | clean | 0, clean | 0, clean | sign-off routing, antenna |
+| DRC (KLayout deck), LVS | clean | 3 of 3, 10 of 10 (density not checked) | 3 of 3, 10 of 10 (density not checked) | sign-off drc, lvs |
+| Scan shift through every chain | all chains | 8 chains, 9,108 flops, 0 wrong | 8 chains, 0 wrong | `make check-scan`, `make check-eco` |
+| No unknown control output after reset | none | none, each domain alone | same RTL | `make check-xreset` |
 
-## Open items
+## Known weaknesses
 
-- The record check fails until a whole run with `--record` writes
-  `runs/signoff.csv`.
-- Global routing leaves 74 tracks of overflow against the capacity that the
-  layer adjustments leave, with no edge short of physical tracks; detailed
-  routing is clean (runs/clock_and_route.rst).
-- The late kit update and its ECO have not been started.
+- Global routing leaves 37 tracks of overflow against the capacity that the
+  layer adjustments leave, on the slot CAM's tag nets (0.8% of the die
+  above 100%). Of three different placement fixes, padding the CAM's logic
+  brought it from 64 to 37 and the other two did not help; the detailed
+  route is clean (Global-Route Overflow at the Slot CAM).
+- The port-register skew is 0.370 ns, against 0.139 ns in R10, within the
+  sign-off bound for a design with macros; its cause was not traced.
+- The design keeps the cells' 1.5 ns transition limit. A derived 1.0 ns
+  limit cost 7.8% more cells with no setup gain (Slew Limit).
 - tile_tready reaches the output hold enable and the drain FIFO pop before
   a flop, as a registered AXI4-Stream master needs; its budget is met.
-- A register reset held across a frame start for more than about 1 us
-  overflows the pixel FIFO, because the configuration copy waits for the
-  register side (Ports and Registers, section 13).
-- The rtl check proves all but 72 of 28,111 compare points (the lanes'
+- The rtl check proves all but 72 of 28,117 compare points (the lanes'
   results), which rest on 20,000 random cycles.
-- Two mutants survive; neither changes anything at the ports
-  (runs/signoff_r10.rst).
+- Three mutants survive. Two change nothing at the ports. The third
+  (`snapshot_capture` stuck at 1) changes a counter read only within the
+  window that Ports and Registers leaves free, so no check at the ports can
+  catch it, and the real hardware risk it stands for (a counter read torn
+  across the crossing) is not simulated.
+- The ECO's own timer reads setup at ss about 160 ps lower than the
+  sign-off command on the raised rules, against 60 ps on the kit's rules;
+  the cause was not found, and its repair margins rest on the lower figure.
+- The ECO's branch that would replace a delay cell by a buffer never ran,
+  since the frozen design holds no delay cell.
+- The hand-off constraints give each port delay against a register clock
+  pin inside the block, so they serve timing of the block's own netlist,
+  not of its Liberty model at the parent.
 
 ## Building and testing
 
@@ -89,26 +103,31 @@ DEF.
 | `make synth` | synthesis to `build/synth/navsari_dwp.v` |
 | `make place` | floorplan, scan, global and detailed placement to `build/pnr/` |
 | `make equiv-placed` | proof of the placed netlist against the RTL |
-| `make pnr-final` | clock tree, routing, fill and GDS, each stage rerun only when it changed |
-| `make signoff` | layout to GDS, the whole sign-off run and the own checks |
-| `make check-own` | scan shift, known outputs after reset, layout limits |
-| `make pnr-image` | picture of the placed design |
+| `make pnr-final` | clock tree, routing, fill and GDS |
+| `make kit-update` | the late kit update from the installed kit, into `build/kit/` |
+| `make eco` | the ECO on the frozen routed database, to `build/eco/` |
+| `make handoff` | hand-off views of both databases, into `build/handoff/` |
+| `make signoff` | both databases to GDS, the whole sign-off run and the own checks on each |
+| `make check-own`, `make check-eco` | own checks of the frozen design and of the ECO |
 
-`build/` is a scratch folder and may be a link to a cache folder.
+Every stage is redone when the content of its inputs changes, not their
+dates. `build/` is a scratch folder and may be a link to a cache folder.
 
 ## Tools
 
-The project needs the installed sign-off command `signoff` (configuration in
-`signoff/navsari_dwp.toml`, which includes the specification's locked
-limits) and the tools named in `tools/README.rst`, which also says which tool
-runs each step. OpenROAD-flow-scripts, OpenROAD, OpenSTA, Verilator, Python 3
-with pytest, and the sky130A kit under `$PDK_ROOT` are used where they lie.
+The project needs the installed sign-off command `signoff` (configurations
+`signoff/navsari_dwp.toml` for the frozen design and
+`signoff/navsari_dwp_eco.toml` for the ECO, both including the
+specification's locked limits) and the tools named in `tools/README.rst`,
+which also says which tool runs each step. OpenROAD-flow-scripts, OpenROAD,
+OpenSTA, KLayout, Verilator, Python 3 with pytest, and the sky130A kit under
+`$PDK_ROOT` are used where they lie.
 
 ## Documents
 
-- `doc/plan.rst`: the specification, with its floorplan and clocking
+- `doc/plan.rst`: the specification, with its floorplan, clocking and the late kit update
 - `doc/interface.rst`: ports, registers and the behaviour seen at them
-- `doc/integration.rst`: integration notes
+- `doc/integration.rst`: integration notes and the hand-off views
 - `doc/design_review.rst`: review findings and the runs that cover them
 - `runs/runs.rst`: the table of layout runs, with a record of each run that
   decided something
