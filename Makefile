@@ -20,9 +20,10 @@ PLACED_DEF       = build/pnr/results/sky130hd/navsari_dwp/base/3_place.def
 
 # A stage is redone when the content of its inputs changes, not their dates,
 # so that a new checkout over a kept build folder redoes nothing. A stamp
-# holds the inputs' checksums and is rewritten only when they differ.
+# holds the inputs' checksums and is rewritten only when they differ. The
+# inputs are also its prerequisites, so that a built input is made first.
 define stamp_rule
-$(1): FORCE
+$(1): FORCE $(2)
 	@mkdir -p $$(@D)
 	@new=$$@.$$$$$$$$; sha256sum $(2) > $$$$new; \
 	if cmp -s $$$$new $$@; then rm -f $$$$new; else mv -f $$$$new $$@; fi
@@ -37,7 +38,8 @@ include tools/checks.mk
 include tools/handoff.mk
 include tools/eco.mk
 
-.PHONY: test ci model-test cases-check function place early signoff signoff-frozen signoff-eco signoff-run clean
+.PHONY: test ci model-test cases-check function place early signoff signoff-frozen signoff-eco signoff-run \
+  signoff-eco-run clean
 
 # -----------------------------------------------------------------------------
 # Tests run on every landing
@@ -91,7 +93,7 @@ signoff-frozen: pnr-final pnr-routed-netlist build/pnr/navsari_dwp_supply.toml
 
 signoff-eco: pnr-final eco build/eco/navsari_dwp_supply.toml
 	status=0; \
-	signoff run $(ECO_SIGNOFF_CONFIG) -j 8 $(SIGNOFF_ARGS) || status=1; \
+	$(MAKE) --no-print-directory signoff-eco-run || status=1; \
 	$(MAKE) --no-print-directory check-eco || status=1; \
 	exit $$status
 
@@ -107,6 +109,31 @@ SIGNOFF_ARGS ?=
 
 signoff-run:
 	signoff run $(SIGNOFF_CONFIG) -j 8 $(SIGNOFF_ARGS)
+
+signoff-eco-run:
+	signoff run $(ECO_SIGNOFF_CONFIG) -j 8 $(SIGNOFF_ARGS)
+
+# -----------------------------------------------------------------------------
+# Files made beside the one that a rule names
+# -----------------------------------------------------------------------------
+
+# The layout's rules name absolute paths, and the sign-off, ECO, hand-off and
+# check targets name the same files relative to the checkout. Each name below
+# is made by the rule of the file it follows.
+PNR_REL = build/pnr/results/sky130hd/navsari_dwp/base
+PNR_SRAM_VIEW = build/pnr/views/sky130_sram_2kbyte_1rw1r_32x512_8
+
+$(PNR_SRAM_VIEW).lef $(PNR_SRAM_VIEW)_TT_1p8V_25C.lib \
+  $(PNR_VIEWS)/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib: \
+  $(PNR_VIEWS)/sky130_sram_2kbyte_1rw1r_32x512_8.lef ;
+$(PNR_REL)/3_place.def build/pnr/reports/sky130hd/navsari_dwp/base/scan_chains.rpt: $(PNR_RESULTS)/3_place.odb ;
+$(PNR_REL)/6_final.odb $(PNR_REL)/6_final.def $(PNR_REL)/6_final.gds \
+  $(PNR_RESULTS)/6_final.odb $(PNR_RESULTS)/6_final.def: $(PNR_RESULTS)/6_final.gds ;
+build/pnr/stream/sky130hd.lyt: $(PNR_WORK)/stream/sky130hd.lyt ;
+build/pnr/placed.v: $(PNR_WORK)/placed.v ;
+build/pnr/routed.v: $(PNR_WORK)/routed.v ;
+build/eco/navsari_dwp_eco.odb build/eco/navsari_dwp_eco.def: $(ECO_DB) ;
+build/eco/navsari_dwp_eco.gds: $(ECO_GDS) ;
 
 clean:
 	rm -rf build/*
