@@ -60,7 +60,7 @@ check-own:
 # -----------------------------------------------------------------------------
 # Scan shift through every chain of the placed netlist
 # -----------------------------------------------------------------------------
-check-scan:
+check-scan: $(CHECK_NETLIST)
 	@mkdir -p $(CHECKS_DIR)/scan
 	python3 scripts/scan_chains.py --netlist $(CHECK_NETLIST) $(if $(CHECK_CHAINS),--report $(CHECK_CHAINS)) \
 	    --plusargs $(CHECKS_DIR)/scan/chains.args
@@ -84,7 +84,7 @@ check-xreset-rtl:
 	$(call check_verdict,$(CHECKS_DIR)/xreset/rtl.log) && [ $$status -eq 0 ] \
 	    || { echo "RTL reset check failed (exit $$status), see $(CHECKS_DIR)/xreset/rtl.log"; exit 1; }
 
-check-xreset-netlist:
+check-xreset-netlist: $(CHECK_XNETLIST)
 	@mkdir -p $(CHECKS_DIR)/xreset
 	@echo "reset check on $(CHECK_XNETLIST)"
 	@status=0; \
@@ -96,7 +96,7 @@ check-xreset-netlist:
 # -----------------------------------------------------------------------------
 # Outline, utilization, hold buffers and ECO projection of a layout
 # -----------------------------------------------------------------------------
-check-limits:
+check-limits: $(CHECK_LAYOUT) $(CHECK_SYNTH)
 	python3 scripts/check_limits.py --def $(CHECK_LAYOUT) \
 	    $(addprefix --lef ,$(CHECK_LEFS)) --config flow/config.mk --netlist $(CHECK_SYNTH) \
 	    $(addprefix --hold-log ,$(CHECK_HOLD_LOGS)) \

@@ -73,11 +73,13 @@ ECO_KIT_INPUTS = eco/kit_update.py $(ECO_PLATFORM)/lef/sky130_fd_sc_hd.tlef $(EC
   $(wildcard $(ECO_RULES_DIR)/rules.openrcx.sky130A.*.calibre) \
   $(addprefix $(ECO_LIB_DIR)/sky130_fd_sc_hd__,ss_100C_1v60.lib tt_025C_1v80.lib ff_n40C_1v95.lib)
 
-$(ECO_KIT_DIR)/inputs.sha256: FORCE
+$(ECO_KIT_DIR)/inputs.sha256: FORCE $(ECO_KIT_INPUTS)
 	$(call eco_stamp,$(ECO_KIT_INPUTS))
 
 $(ECO_KIT_DIR)/banned_cells.txt: $(ECO_KIT_DIR)/inputs.sha256
 	python3 eco/kit_update.py --out $(ECO_KIT_DIR) | tee $(ECO_KIT_DIR)/kit_update.log
+
+$(filter-out %/banned_cells.txt,$(ECO_KIT_FILES)): $(ECO_KIT_DIR)/banned_cells.txt ;
 
 # -----------------------------------------------------------------------------
 # ECO database from the frozen routed database
@@ -89,7 +91,7 @@ eco-db: $(ECO_DB)
 ECO_INPUTS = $(ECO_START_DB) $(ECO_SRAM_LIB) $(ECO_KIT_FILES) eco/eco.tcl eco/eco_common.tcl \
   constraints/func.sdc constraints/boundary.tcl flow/clock.mk flow/route.mk
 
-$(ECO_WORK)/eco.sha256: FORCE | $(ECO_KIT_DIR)/banned_cells.txt
+$(ECO_WORK)/eco.sha256: FORCE $(ECO_INPUTS)
 	$(call eco_stamp,$(ECO_INPUTS),threads=$(ECO_THREADS) setup=$(ECO_SETUP_MARGIN) hold=$(ECO_HOLD_MARGIN) \
 	  dont_use="$(ECO_DONT_USE)")
 
@@ -108,12 +110,16 @@ $(ECO_DB): $(ECO_WORK)/eco.sha256
 	  || { tail -n 30 $(ECO_WORK)/logs/eco.log; rm -f $(ECO_DB); exit 1; }
 	tail -n 25 $(ECO_WORK)/navsari_dwp_eco_report.txt
 
+$(ECO_DEF): $(ECO_DB) ;
+
 # Timing of both modes on the ECO's own extraction
 eco-timing: $(ECO_WORK)/navsari_dwp_eco_timing.txt
 
-$(ECO_WORK)/timing.sha256: FORCE | $(ECO_DB)
-	$(call eco_stamp,$(ECO_DB) eco/eco_timing.tcl eco/eco_common.tcl constraints/func.sdc constraints/shift.sdc \
-	  constraints/boundary.tcl,threads=$(ECO_THREADS))
+ECO_TIMING_INPUTS = $(ECO_DB) eco/eco_timing.tcl eco/eco_common.tcl constraints/func.sdc constraints/shift.sdc \
+  constraints/boundary.tcl
+
+$(ECO_WORK)/timing.sha256: FORCE $(ECO_TIMING_INPUTS)
+	$(call eco_stamp,$(ECO_TIMING_INPUTS),threads=$(ECO_THREADS))
 
 $(ECO_WORK)/navsari_dwp_eco_timing.txt: $(ECO_WORK)/timing.sha256
 	rm -f $@
@@ -134,7 +140,7 @@ ECO_GDS_INPUTS = $(ECO_DEF) $(ECO_STREAM_TECH) $(ECO_SRAM_LEF) $(ECO_SRAM_GDS) f
   $(wildcard $(ECO_PLATFORM)/gds/*.gds) $(ECO_PLATFORM)/lef/sky130_fd_sc_hd.tlef \
   $(ECO_PLATFORM)/lef/sky130_fd_sc_hd_merged.lef
 
-$(ECO_WORK)/gds.sha256: FORCE | $(ECO_DB)
+$(ECO_WORK)/gds.sha256: FORCE $(ECO_GDS_INPUTS)
 	$(call eco_stamp,$(ECO_GDS_INPUTS))
 
 # The technology's LEF paths count from the DEF's folder.
@@ -158,7 +164,7 @@ $(ECO_GDS): $(ECO_WORK)/gds.sha256
 # -----------------------------------------------------------------------------
 eco-netlist: $(ECO_NET)
 
-$(ECO_WORK)/netlist.sha256: FORCE | $(ECO_DB)
+$(ECO_WORK)/netlist.sha256: FORCE $(ECO_DB) tools/netlist.tcl
 	$(call eco_stamp,$(ECO_DB) tools/netlist.tcl)
 
 $(ECO_NET): $(ECO_WORK)/netlist.sha256

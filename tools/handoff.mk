@@ -45,19 +45,27 @@ HANDOFF_RC_ff_n40C_1v95 := min
 # Each layout is a second call of the same rules, with its own folder.
 handoff: handoff-frozen handoff-eco
 
-handoff-frozen:
+handoff-frozen: pnr-final
 	$(MAKE) --no-print-directory handoff-views HANDOFF_NAME=frozen \
 	  HANDOFF_LAYOUT=$(HANDOFF_FROZEN) HANDOFF_TECH_LEF=$(HANDOFF_FROZEN_TECH_LEF) \
 	  HANDOFF_RULES=$(HANDOFF_FROZEN_RULES) HANDOFF_SET_RC=$(HANDOFF_FROZEN_SET_RC)
 
-handoff-eco:
+handoff-eco: eco
 	$(MAKE) --no-print-directory handoff-views HANDOFF_NAME=eco \
 	  HANDOFF_LAYOUT=$(HANDOFF_ECO) HANDOFF_TECH_LEF=$(HANDOFF_ECO_TECH_LEF) \
 	  HANDOFF_RULES=$(HANDOFF_ECO_RULES) HANDOFF_SET_RC=$(HANDOFF_ECO_SET_RC)
 
+# The abstract of each folder is checked against the DEF and technology LEF
+# of its layout.
+HANDOFF_CHECK_LAYOUT_frozen   ?= $(HANDOFF_FROZEN)
+HANDOFF_CHECK_LAYOUT_eco      ?= $(HANDOFF_ECO)
+HANDOFF_CHECK_TECH_LEF_frozen ?= $(HANDOFF_FROZEN_TECH_LEF)
+HANDOFF_CHECK_TECH_LEF_eco    ?= $(HANDOFF_ECO_TECH_LEF)
+
 handoff-check:
 	python3 scripts/check_handoff.py \
-	  $(foreach name,$(HANDOFF_CHECK_NAMES),--views $(HANDOFF_DIR)/$(name)) \
+	  $(foreach name,$(HANDOFF_CHECK_NAMES),--views $(HANDOFF_DIR)/$(name) \
+	    --def $(HANDOFF_CHECK_LAYOUT_$(name)).def --tech-lef $(HANDOFF_CHECK_TECH_LEF_$(name))) \
 	  --corners $(HANDOFF_CORNERS) --modes $(HANDOFF_MODES)
 
 # -----------------------------------------------------------------------------
@@ -189,7 +197,7 @@ $(H_WORK)/lef.sha256: $(H_LAYOUT_INPUTS) flow/handoff/abstract.tcl handoff-stamp
 	@$(call H_STAMP,$@,$(H_LAYOUT_INPUTS) flow/handoff/abstract.tcl $(call H_CELL_LIB,tt_025C_1v80),lef)
 
 $(H_OUT)/navsari_dwp.lef: $(H_WORK)/lef.sha256
-	$(H_SESSION) HANDOFF_CORNERS=tt_025C_1v80 HANDOFF_LEF=$@ \
+	$(H_SESSION) HANDOFF_CORNERS=tt_025C_1v80 HANDOFF_LEF=$@ HANDOFF_PIN_LEF=$(H_WORK)/abstract_pins.lef \
 	  $(call H_RUN,abstract.tcl,$(H_WORK)/abstract.log,$@)
 
 endif

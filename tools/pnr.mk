@@ -72,6 +72,8 @@ pnr-floorplan: pnr-views $(PNR_RESULTS)/1_2_yosys.v
 
 pnr-place: $(PNR_RESULTS)/3_place.odb
 
+$(PNR_RESULTS)/3_place.def: $(PNR_RESULTS)/3_place.odb ;
+
 $(PNR_RESULTS)/3_place.odb: $(PNR_VIEWS)/sky130_sram_2kbyte_1rw1r_32x512_8.lef $(PNR_RESULTS)/1_2_yosys.v
 	$(PNR_FLOW) place
 	$(MAKE) -f tools/pnr.mk pnr-sdc-check PNR_DIR=$(PNR_DIR)
