@@ -90,13 +90,13 @@ only in the netlist after scan insertion.
 ===================
 
 The block routes signals on met1 to met4 and uses met5 for its power grid,
-so the parent routes no signal across it. The grid has 51 VDD and 52 VSS
-straps on met5, 3.2 um wide at a 27.2 um pitch, running east-west across
-the whole die. The parent feeds the block on met5 at both ends of every
-strap, on the west and east edges. The LEF abstract shows each strap as a
-supply pin over its whole length, as the grid generator draws it, but the
-block's IR analysis is fed at the strap ends only (points at x 1.6 um and
-4,252.48 um on each strap), so its figure includes the drop along met5.
+so the parent routes no signal across it (section 6.2). The grid has 51 VDD
+and 52 VSS straps on met5, 3.2 um wide at a 27.2 um pitch, running
+east-west across the whole die. The parent feeds the block on met5 at both
+ends of every strap, on the west and east edges. The LEF abstract shows each
+strap as one port of its supply pin over its whole length, but the block's
+IR analysis is fed at the strap ends only (points at x 1.6 um and 4,252.48
+um on each strap), so its figure includes the drop along met5.
 
 The static IR-drop limit of 3% on each rail is used by this level alone, at
 ss_100C_1v60. The parent's drop to the strap ends adds to it and must be
@@ -119,8 +119,8 @@ View                     File                        Made from
 =======================  ==========================  ==========================================
 GDS                      navsari_dwp.gds             Copy of the final GDS, macro layouts merged
 LEF abstract             navsari_dwp.lef             Routed block: 421 signal pins on met2 and
-                                                     met3, VDD and VSS on the met5 straps at the
-                                                     west and east edges, obstructions
+                                                     met3, VDD and VSS as the met5 straps,
+                                                     obstructions merged by layer
 Netlist                  navsari_dwp.v               Routed netlist with scan, without taps,
                                                      fill, decap and antenna diodes
 Netlist with supplies    navsari_dwp_pg.v            Same with VDD and VSS, every cell but fill
@@ -138,7 +138,100 @@ settings of the late kit update, which raises the capacitance of met1 to met3
 by 12%. Via resistances come from the layer RC settings of each layout,
 because the technology LEF gives none for most vias.
 
-6.1 Timing Models
+6.1 Use of the Views
+--------------------
+
+Each job at the block or at the parent takes the views listed below.
+
+=====================================  ==========================================
+Job                                    Views
+=====================================  ==========================================
+Timing of the block alone              navsari_dwp.v, navsari_dwp_CORNER.spef
+                                       and navsari_dwp_MODE.sdc
+Timing of the parent                   navsari_dwp_CORNER.lib in place of the
+                                       block
+Floorplan and routing of the parent    navsari_dwp.lef
+Layout merge of the parent             navsari_dwp.gds
+LVS and supply connection              navsari_dwp_pg.v
+=====================================  ==========================================
+
+The block's own timing is run on its routed netlist with the SPEF of one
+corner and the constraints of one mode, as its sign-off does. The parent
+times the block with the Liberty model of each corner, which holds the func
+mode only.
+
+The two sets of timing views count port timing from different points. In
+the written constraints, each port delay counts from the clock at one port
+register whose arrival is nearest the mean at every corner, so the budgets
+of section 3 hold no part of the block's clock insertion delay. In the
+Liberty models, every arc starts or ends at the block's clock pin. The setup
+and hold of an input and the clock-to-output delay of an output include the
+insertion delay from the clock pin to the port registers, and each clock pin
+carries that delay as its clock tree path. The parent therefore times the
+block's ports from the models, with no budget of its own.
+
+Where the parent plans its side of a port from the budgets, the insertion
+delay must be added. If the parent's clock reaches the block's clock pin at
+the same time as its own registers, an input has its budget plus the
+insertion delay, and an output its budget less the insertion delay. The
+budgets hold as written only where the parent's clock reaches the block's
+clock pin earlier than its own registers by the insertion delay. The table
+below gives that delay for a rising edge with a 0 ns transition at the
+clock pin, from the least to the greatest register latency. It is read from
+the clock tree paths of the frozen layout's models in the release hand-off
+views.
+
+=========  ===============  ===============  ===============
+Clock      ss_100C_1v60     tt_025C_1v80     ff_n40C_1v95
+=========  ===============  ===============  ===============
+clk_core   3.29 to 3.90 ns  1.80 to 2.13 ns  1.20 to 1.41 ns
+clk_pix    0.53 to 0.54 ns  0.30 to 0.32 ns  0.22 to 0.23 ns
+clk_reg    0.54 to 0.55 ns  0.31 to 0.32 ns  0.22 to 0.23 ns
+=========  ===============  ===============  ===============
+
+The ECO layout's delays are up to 0.18 ns longer, and the figures at
+ss_100C_1v60 and ff_n40C_1v95 are estimates (section 6.5). At ss_100C_1v60,
+for example, the 4.9 ns budget of the tile outputs leaves 1.0 to 1.6 ns
+outside the block when the parent's clock is not advanced at the block.
+
+6.2 Abstract
+------------
+
+The LEF abstract gives the parent the block's outline, pins and
+obstructions. Its size is the die, 4,254.08 by 1,419.84 um, with the origin
+at the die's lower left corner. Each of the 421 signal pins keeps the layer
+and rectangle of the layout's pin, with the antenna figures of the abstract
+writer. VDD and VSS are the met5 straps of the grid, one port for each strap
+over the whole width of the die, 51 for VDD and 52 for VSS.
+
+The obstructions are merged by layer as listed below.
+
+======================  ===================================================
+Layer                   Obstruction
+======================  ===================================================
+nwell, pwell and li1    The whole die, one rectangle each
+met1 to met4            The whole die, one rectangle each
+met5                    The 104 gaps below, between and above the 103 straps
+======================  ===================================================
+
+The block is a full obstruction on met1 to met4, and met5 is closed around
+its straps, so the parent can route over the block on no layer. Gaps
+between the block's own wires are not offered as channels, because they
+change with every layout. met5 is closed between the straps because the
+block's parasitics and models were extracted with nothing above its met4
+wires but the straps, and a parent wire there would add coupling that
+neither view holds. The parent joins each strap on met5 at the west or east
+edge, which no obstruction covers.
+
+``make handoff-check`` compares each abstract with the DEF of its layout.
+Every signal pin must match the layout's pin in layer and rectangle and a
+port of the netlist in name, and each supply pin must hold exactly the met5
+straps of its net in the DEF's special nets. met1 to met4 must be closed
+over the die and met5 beside the straps, with at most one obstruction
+rectangle on each layer and one more than the straps on met5. The abstract
+must read into OpenROAD after the technology LEF without a warning.
+
+6.3 Timing Models
 -----------------
 
 Each corner's model is written in a session that loads only that corner's
@@ -167,7 +260,7 @@ reads 1.947 ns late and 1.703 ns early, 27 and 24 ps more. The unread inputs
 have no arc, nor do scan_en and scan_mode, which the func mode holds at 0.
 The shift mode has no model.
 
-6.2 Constraints
+6.4 Constraints
 ---------------
 
 Each mode's constraints are read with the three corners and their
@@ -179,7 +272,7 @@ so the file can be read at any one corner. It is read back at each corner
 alone, where it must read without a warning and give the slack of every
 path group that the project's constraints give.
 
-6.3 Estimates
+6.5 Estimates
 -------------
 
 The SRAM has a typical view only, and it is read at every corner. The
@@ -190,7 +283,8 @@ ff_n40C_1v95:
   block's own slack at those corners,
 * the minimum period of clk_core in the ff model, whose worst register
   path starts at an SRAM read port (at ss it is a logic path),
-* the load of the SRAM pins on their clock and data nets.
+* the load of the SRAM pins on their clock and data nets, and with it the
+  clock insertion delays of section 6.1.
 
 No port arc of the models passes through an SRAM, because every data port is
 registered at the boundary, so the arcs at the ports do not rest on it.
