@@ -161,8 +161,11 @@ Blanking of any length is allowed. The throughput target assumes a row
 period of 1,406 pixel clocks and no vertical blanking. The pixel port has no
 back-pressure, and the FIFO behind it cannot overflow at 40.5 MHz.
 
-A frame starts for the core when the core reads its frame-start mark from
-the FIFO. This moment is called the frame start below.
+A frame starts for the core at the rising edge of clk_core at which the
+core reads its frame-start mark from the FIFO. This moment is called the
+frame start below. While the FIFO holds no earlier word, the frame start
+comes more than 2 clk_pix cycles plus 3 clk_core cycles, and at most 3
+clk_pix cycles plus 5 clk_core cycles, after pix_frame_valid rises.
 
 6. Register Map
 ===============
@@ -192,10 +195,11 @@ Addr   Name            Access  Reset       Fields
 
 STATUS[0] reads 1 while the core is in reset, as seen in the clk_reg domain.
 STATUS[1] is high from the binding of a table until its last cell has
-issued. STATUS[2] is the enable in the configuration copy that the core
-took at its last frame start. Values of SRC_WIDTH, SRC_HEIGHT and FIRST_ROW
-outside the listed ranges are stored as written, and the block's behaviour
-with them is undefined.
+issued. STATUS[2] is the enable of the configuration that the core applied
+at its last frame start, which is the configuration it kept if that frame
+start skipped the copy (section 8). Values of SRC_WIDTH, SRC_HEIGHT and
+FIRST_ROW outside the listed ranges are stored as written, and the block's
+behaviour with them is undefined.
 
 7. Register Protocol and Latency
 ================================
@@ -223,6 +227,15 @@ The handshake crosses two synchronizers each way and takes about eight
 clk_reg cycles at the nominal clocks. While the core is in reset, the read
 is answered without a snapshot, within a few cycles.
 
+A request held across the end of a register reset is taken at the third
+rising edge of clk_reg after rst_reg_n rises, or at the fourth if the rise
+comes within the setup time of the first. That edge counts as edge 0 for the
+bounds above, so a write or a read without a snapshot is acknowledged in the
+cycle starting at the fourth to seventh rising edge after rst_reg_n rises. A
+write taken in this way is applied over the reset values. A request whose
+reg_ack the reset cuts short is carried out again if the master still holds
+it.
+
 8. Configuration Copy
 =====================
 
@@ -247,15 +260,39 @@ reads 0, writes enable 0, waits until STATUS[2] reads 0, writes the
 geometry, writes enable 1 last and then releases the cell source.
 
 While the register side is in reset, the core does not wait for it. A
-frame start that finds the register side in reset loads nothing, and the
+frame start that finds the register side in reset skips the copy, and the
 frame is received or ignored with the configuration that the core loaded
 last. After a core reset with no copy loaded yet, that is the reset values,
-with enable 0. The core sees the register reset through a two-flop
-synchronizer, so a frame start within about four core cycles of either edge
-of rst_reg_n either keeps the last configuration or takes a copy with the
-reset values (the order is free). Software that wants the frames after a
-register reset processed writes the configuration again before the next
-frame start, which it may do from the first clk_reg cycle after the reset.
+with enable 0. STATUS[2] follows the kept configuration, so after a skipped
+copy it can read 1 while CONTROL reads 0. Software that wants the frames
+after a register reset processed writes the configuration again before the
+next frame start, which it may do from the first clk_reg cycle after the
+reset.
+
+A register reset that falls while a copy is under way never loads the reset
+values or a mix of two configurations. If the reset comes before the
+register side has captured the copy, or before the capture has reached the
+core, the core abandons the copy and keeps the configuration it loaded
+last. Otherwise the core loads the copy, which holds the configuration as
+written before the reset.
+
+The core sees both edges of rst_reg_n through synchronizers, so a frame
+start near a register reset can go either way. The outcomes are listed
+below for a reset that falls at time t_f and rises at time t_r, both counted
+from the frame start and negative before it, with Tcore and Treg the periods
+of clk_core and clk_reg. Where no row applies, either the last
+configuration or the copy is correct.
+
+====================================================  ================================================
+Condition                                             Configuration of the frame
+====================================================  ================================================
+t_f <= 4 Tcore + 2 Treg and t_r >= 2 Tcore - 2 Treg   The one that the core loaded last
+t_f >= 6 Tcore + 3 Treg                               The copy, as written before the reset
+t_r <= Tcore - 3 Treg                                 The copy, with the reset values and later writes
+====================================================  ================================================
+
+At the nominal clocks these bounds are t_f <= 129 ns and t_r >= -55 ns,
+t_f >= 194 ns, and t_r <= -108 ns.
 
 The handshake completes after a reset of either side, so no reset leaves the
 request or the answer stuck, and the next frame start after the register
@@ -384,9 +421,9 @@ rst_pix_n    Pixel inputs ignored. FIFO cleared.     The core discards FIFO word
              early at once (section 9).              pix_frame_valid low, then takes the next
                                                      frame.
 rst_reg_n    reg_ack low. Configuration returns      A request held across the end of the reset
-             to its reset values. Counters and the   is acknowledged after it. The next frame
-             core's copy are kept. Frame starts      start takes a fresh copy, which holds the
-             keep the core's copy (section 8).       reset values, with enable 0, unless the
+             to its reset values. Counters and the   is taken after it (section 7). The next
+             core's copy are kept. Frame starts      frame start takes a fresh copy, which holds
+             keep the core's copy (section 8).       the reset values, with enable 0, unless the
                                                      configuration was written again first.
 ===========  ======================================  ============================================
 
@@ -396,6 +433,13 @@ pix_frame_valid rises within four clk_pix cycles after rst_pix_n rises
 may be received or ignored (the order is free), and a later one is
 received. A counter read that is waiting for its snapshot when the core
 enters reset returns either zero or a snapshot taken before the reset.
+
+A read of STATUS or a counter that is waiting for its snapshot when
+rst_reg_n falls loses that snapshot and is not answered during the reset.
+If the master still holds reg_req, the read is taken again after the reset
+(section 7) and answered from a new snapshot, which includes the events
+counted during the reset. A read that the master drops during the reset is
+not answered.
 
 The core stops reading the FIFO during a configuration copy, which takes at
 most about 24 core cycles, and skips the copy while the register side is in
@@ -435,7 +479,10 @@ Table binding and frame start, one cycle   Binds to that frame or the next, free
 Row choice and slot release, one cycle     Row stored or dropped, free
 Successor's first drop and binding         Bound or skipped, free
 Counter read and core reset                Zero or a snapshot from before the reset, free
-Register request and end of rst_reg_n      Acknowledged after the reset
+Counter read and start of rst_reg_n        A new snapshot after the reset, if still requested
+Register request and end of rst_reg_n      Taken at the third clk_reg edge after the reset
+Configuration copy and start of rst_reg_n  Copy from before the reset, or the last one kept
+Frame start and edge of rst_reg_n          Bounds in section 8, free between them
 =========================================  =================================================
 
 The cycle figures t + 9 and t + 3 count from the issue of the last cell that
