@@ -7,7 +7,9 @@ the Requirements and the plan alone. Each fault below was shown with a
 concrete case worked through the plan. The first pass gave DR-1 to DR-10
 and the second SR-1 to SR-5. DR-11 was found by a placed run, and LR-1 to
 LR-5 by a later review of the first routed pass (its documents,
-constraints, flow scripts, run records and pictures). Each fix is
+constraints, flow scripts, run records and pictures). RL-1 to RL-7 were
+found when release 1.0 was built from a fresh clone with an empty build
+folder, and in its documents and views. Each fix is
 written into the Specification or Ports and Registers. The last column names the testbench run (+test=NAME)
 or the layout run that covers the case. Whether it passes is recorded with
 the runs and the sign-off results, not here.
@@ -204,3 +206,63 @@ The findings are listed below.
      - The targets are named after the step. The hand-off SDC of each mode
        is written out with every port budget resolved and sources nothing.
      - make handoff and its check
+   * - RL-1
+     - From a fresh clone with an empty build folder, make signoff stopped
+       at once, because the layout's content stamp read the synthesized
+       netlist and no rule made it first.
+     - High
+     - Every stamp lists its inputs as prerequisites, and the files that the
+       sign-off, ECO, hand-off and check targets name follow the rules that
+       make them.
+     - release run of 1.0.1 from an empty build folder (Release Runs)
+   * - RL-2
+     - Ports and Registers left five outcomes open where requests meet on
+       the register side: a register reset during a configuration copy,
+       the window of about four core cycles, STATUS[2] after a skipped copy,
+       a request held across a register reset, and a counter read pending
+       at a register reset.
+     - Medium
+     - Each outcome is written from the RTL's behaviour, with its bound, and
+       each has a check in an existing bench run.
+     - rst_reg, rst_reg_long, regs
+   * - RL-3
+     - The frozen and ECO sign-off configurations repeated their common
+       sections, and the register-reset crossing was once missing from one
+       of them.
+     - Low
+     - The common sections stand in one file that both include, and each
+       configuration holds only what differs.
+     - release run of 1.0.1 (both configurations)
+   * - RL-4
+     - The LEF abstract was 22 MB of detailed obstructions, and met1 to met4
+       were not closed, so a parent router could enter the block through
+       gaps between its wires.
+     - Medium
+     - The abstract keeps the signal pins, gives each met5 strap as a port
+       of its supply pin, and merges the obstructions into one rectangle a
+       layer (met5 closed between the straps), 212 kB in all.
+     - make handoff-check
+   * - RL-5
+     - The integration notes did not say which view serves the block's own
+       timing and which the parent's, or how the port budgets relate to the
+       clock pin of the Liberty models.
+     - Low
+     - The notes give the views of each job and the clock insertion delay
+       that separates the budgets from the models' arcs.
+     - Integration notes, Use of the Views
+   * - RL-6
+     - Port-register skew rose from 0.139 ns (R10) to 0.370 ns (R11) and
+       0.399 ns (E6) with no known cause.
+     - Low
+     - Traced to the balance step, which left the two die-edge leaf trees
+       holding ten clk_core scan-chain ends undelayed. The fix needs a new
+       clock tree and is left for a later layout.
+     - Port-Register Skew of clk_core
+   * - RL-7
+     - The ECO's own timer read setup at ss about 200 ps below the sign-off
+       command on the updated rules, with no known cause.
+     - Low
+     - Traced to the two extractors, which differ by 6.5% of capacitance on
+       both rule sets, mostly at vias. The ECO takes the kit update once,
+       so no ECO change was made.
+     - ECO Timing Against Sign-off

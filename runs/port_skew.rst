@@ -261,7 +261,6 @@ or signed off, so the share of the rise that the CAM padding caused through
 the tree shapes is not known. Global-route parasitics were not tried as the
 balance's estimate. The tree walk covered ss and ff. The tt figures are the
 sign-off command's alone. The shift mode gives the same clk_core figures as
-the functional mode and was not traced apart. The technology LEF named for
-E6's database was not in the build folder, so the ECO database was read
-alone with the technology it carries. The four chain ends on clk_pix and
+the functional mode and was not traced apart. E6's database was read with the
+technology that it carries, not with the updated technology LEF. The four chain ends on clk_pix and
 clk_reg lie within 0.01 ns of their means and were not traced.
