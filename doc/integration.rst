@@ -178,8 +178,8 @@ budgets hold as written only where the parent's clock reaches the block's
 clock pin earlier than its own registers by the insertion delay. The table
 below gives that delay for a rising edge with a 0 ns transition at the
 clock pin, from the least to the greatest register latency. It is read from
-the clock tree paths of the frozen layout's models in the release hand-off
-views.
+the clock tree paths of the frozen layout's models in the hand-off views of
+release 1.0.1, which equal those of release 1.0.
 
 =========  ===============  ===============  ===============
 Clock      ss_100C_1v60     tt_025C_1v80     ff_n40C_1v95

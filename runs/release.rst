@@ -6,6 +6,110 @@
 Release Runs
 =============
 
+Release 1.0.1
+=============
+
+Release 1.0.1 was built and judged from a fresh clone of commit
+``41b058b`` with an empty build folder, a link to a new empty folder under
+the machine's cache. One command built everything and ran both whole
+sign-off runs with the release bars, then the own checks of each:
+``make signoff SIGNOFF_ARGS=--release``. ``make handoff`` and
+``make handoff-check`` followed in the same clone. With ``--release`` every
+check of a plain run is made, an open item fails, and the record check
+compares the main figures with runs/signoff.csv, so the one run stands for
+both the plain sign-off and the release check. A plain ``make signoff``
+was not run again before it. The verdicts were:
+
+::
+
+    SIGNOFF PASS navsari_dwp: 30 passed; not applicable: lock, frozen, levels, faults
+    SIGNOFF PASS navsari_dwp-eco: 31 passed; not applicable: lock, levels, faults
+
+The lock check had nothing to compare in the clone, because no lock folder
+lies beside it. In the working checkout, on the commit that introduced the
+shared settings, it passed 2 of 2 on the frozen configuration and 1 of 1 on
+the ECO's, and no locked file has changed since.
+
+The frozen layout and the ECO layout came out equal to R11 and E6: the
+synthesized netlist has the same checksum, both DEFs are identical apart
+from their headers, and the ECO wrote the same list of moved cells. Every
+recorded figure equalled runs/signoff.csv, and the record check passed 19
+of 19 and 20 of 20. The frozen design read setup +0.965 ns, hold +0.134 ns,
+48,855 placed cells and a port-register skew of 0.370 ns. The ECO read setup
++0.643 ns, hold +0.146 ns, 48,904 placed cells, a change share of 0.0040
+and a port-register skew of 0.399 ns.
+
+The parts of the run took the times below, from the time stamps of its log.
+
+=========================================================  =======  ==========
+Part                                                       Threads  Time
+=========================================================  =======  ==========
+Synthesis                                                  4        21 s
+Frozen layout, floorplan to GDS, and its routed netlist    8        3.4 min
+Sign-off of the frozen design, its DRC check 60.5 min      8        60.6 min
+Own checks of the frozen design                            4        19 s
+Kit update, ECO, its GDS, netlist and timing               4        3.5 min
+Sign-off of the ECO, its DRC check 62.2 min                8        62.3 min
+Own checks of the ECO                                      4        under 1 min
+``make signoff`` in all                                             131.6 min
+``make handoff``, views of both layouts                    4        4.9 min
+``make handoff-check``                                     1        21 s
+=========================================================  =======  ==========
+
+The own checks passed on both. On the frozen design they are scan shift
+through all eight chains, known outputs after each reset on the RTL and the
+synthesized netlist, and the layout limits. On the ECO they are the banned
+count (0), hold buffers (0.55%), change share (0.29%), macros, pins, outline
+and scan shift.
+
+``make handoff-check`` passed 70 of 70 on the views of both layouts. The new LEF abstract is 211,988 bytes for each
+layout, with 111 obstruction rectangles, and the two abstracts are
+identical. The Liberty models of both layouts equal those of release 1.0.
+
+The checks of both runs are listed below, without times.
+
+===========  ==========================================================  ==========================================================
+Check        Frozen (R11)                                                ECO (E6)
+===========  ==========================================================  ==========================================================
+lock         N/A no lock folder lies beside the clone                    N/A no lock folder lies beside the clone
+design       PASS 14 of 14                                               PASS 14 of 14
+bench        PASS 17 of 17                                               PASS 17 of 17
+coverage     PASS 3 of 3                                                 PASS 3 of 3
+mutants      PASS 3 of 3                                                 PASS 3 of 3
+gatesim      PASS 24 of 24                                               PASS 24 of 24
+size         PASS 2 of 2                                                 PASS 2 of 2
+equiv        PASS 6 of 6                                                 PASS 6 of 6
+rtl          PASS 7 of 7                                                 PASS 7 of 7
+structure    PASS 7 of 7                                                 PASS 7 of 7
+crossings    PASS 11 of 11                                               PASS 11 of 11
+frozen       N/A the configuration freezes nothing                       PASS 6 of 6
+placement    PASS 4 of 4                                                 PASS 4 of 4
+macros       PASS 7 of 7                                                 PASS 7 of 7
+grid         PASS 7 of 7                                                 PASS 7 of 7
+routing      PASS 6 of 6                                                 PASS 6 of 6
+antenna      PASS 1 of 1                                                 PASS 1 of 1
+power        PASS 5 of 5                                                 PASS 5 of 5
+ir           PASS 2 of 2                                                 PASS 2 of 2
+drc          PASS 3 of 3                                                 PASS 3 of 3
+lvs          PASS 10 of 10                                               PASS 10 of 10
+corners      PASS 12 of 12                                               PASS 15 of 15
+parasitics   PASS 3 of 3                                                 PASS 3 of 3
+slack        PASS 45 of 45                                               PASS 45 of 45
+clocks       PASS 22 of 22                                               PASS 22 of 22
+electrical   PASS 19 of 19                                               PASS 19 of 19
+sdc          PASS 22 of 22                                               PASS 22 of 22
+constrained  PASS 19 of 19                                               PASS 19 of 19
+exceptions   PASS 3 of 3                                                 PASS 3 of 3
+rebuilt      PASS 1 of 1                                                 PASS 1 of 1
+levels       N/A no macro is a hardened block with a gds and no netlist  N/A no macro is a hardened block with a gds and no netlist
+goals        PASS 3 of 3                                                 PASS 4 of 4
+faults       N/A no [[fault]] is listed for this run                     N/A no [[fault]] is listed for this run
+record       PASS 19 of 19                                               PASS 20 of 20
+===========  ==========================================================  ==========================================================
+
+Release 1.0
+===========
+
 Release 1.0 was judged by the sign-off command with ``--release`` on both
 configurations, each in a whole run of its own, one after the other:
 ``make signoff-frozen SIGNOFF_ARGS=--release`` on commit ``2fe6d81`` (66

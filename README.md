@@ -17,13 +17,23 @@ The picture is the routed frozen design of run R11 (commit `3c51680`),
 drawn by `flow/layout_image.tcl` with `LAYOUT_VIEW=routing LAYOUT_WIDTH=800`.
 Its global-route congestion map is `doc/images/navsari_dwp_congestion.png`.
 
-**Release 1.0, signed off.** The frozen design (run R11) and its kit-update
-ECO (run E6) each gave SIGNOFF PASS in a whole run with `--record`
-(`make signoff-frozen` and `make signoff-eco`, the two halves of
-`make signoff`) and again with `--release`, and the own checks passed on
-both. The figures below come from the runs on commit `3c51680` (frozen) and
-commit `5c56395` (ECO). The release runs, on commits `2fe6d81` and
-`9ea9693`, repeated them (Release Runs). `signoff/pending` is empty.
+**Release 1.0.1, signed off, at commit `41b058b`.** From a fresh clone of
+that commit with an empty build folder, `make signoff SIGNOFF_ARGS=--release`
+synthesized, built the frozen design (run R11) and its kit-update ECO (run
+E6), and gave SIGNOFF PASS on both with the release bars. The own checks
+and `make handoff handoff-check` (70 of 70) passed in the same clone
+(Release Runs). Both layouts came out equal to R11 and E6, so the figures
+below, from the runs on commit `3c51680` (frozen) and commit `5c56395`
+(ECO), stand for 1.0.1. `signoff/pending` is empty.
+
+Release 1.0.1 changes no RTL and no layout. Against 1.0 it builds every
+target from an empty build folder, states the five register-reset outcomes
+that Ports and Registers left open and checks each in the rst_reg run,
+shares the common sign-off settings in one included file, hands off a LEF
+abstract of 212 kB in place of 22 MB, states in the integration notes which
+view serves which job, and records the traces of the port-register
+skew and of the ECO timer's pessimism (Port-Register Skew of clk_core, ECO
+Timing Against Sign-off).
 
 ## Targets and results
 
@@ -64,8 +74,12 @@ are estimates.
   above 100%). Of three different placement fixes, padding the CAM's logic
   brought it from 64 to 37 and the other two did not help; the detailed
   route is clean (Global-Route Overflow at the Slot CAM).
-- The port-register skew is 0.370 ns, against 0.139 ns in R10, within the
-  sign-off bound for a design with macros; its cause was not traced.
+- The port-register skew is 0.370 ns (R11) and 0.399 ns (E6), against
+  0.139 ns in R10, within the sign-off bound for a design with macros. The
+  balance step after the tree builder left the two die-edge leaf trees,
+  which hold ten clk_core scan-chain ends, undelayed. The fix (chain ends on
+  the port tap, balance against the mean of all registers) needs a new clock
+  tree and was not run (Port-Register Skew of clk_core).
 - The design keeps the cells' 1.5 ns transition limit. A derived 1.0 ns
   limit cost 7.8% more cells with no setup gain (Slew Limit).
 - tile_tready reaches the output hold enable and the drain FIFO pop before
@@ -77,14 +91,23 @@ are estimates.
   window that Ports and Registers leaves free, so no check at the ports can
   catch it, and the real hardware risk it stands for (a counter read torn
   across the crossing) is not simulated.
-- The ECO's own timer reads setup at ss about 160 ps lower than the
-  sign-off command on the raised rules, against 60 ps on the kit's rules;
-  the cause was not found, and its repair margins rest on the lower figure.
+- The ECO's own timer reads setup at ss 200 ps lower than the sign-off
+  command on E6. The ECO takes the kit update once; its extraction reads
+  6.5% more capacitance than the sign-off extractor on both rule sets,
+  mostly at the vias, so its repair margins rest on the lower figure (ECO
+  Timing Against Sign-off).
 - The ECO's branch that would replace a delay cell by a buffer never ran,
   since the frozen design holds no delay cell.
 - The hand-off constraints give each port delay against a register clock
-  pin inside the block, so they serve timing of the block's own netlist,
-  not of its Liberty model at the parent.
+  pin inside the block, so they serve timing of the block's own netlist.
+  The parent times the block from its Liberty models, whose arcs include
+  the clock insertion delay (integration notes, Use of the Views).
+- The LEF abstract closes met1 to met4 over the whole die and met5 around
+  its straps, so the parent routes nothing over the block.
+- The rst_reg checks of the register-reset bounds run at one phase of
+  clk_pix against clk_core, and the simulation has no metastability, so the
+  bands where either outcome is allowed are reached through clock phase
+  alone.
 
 ## Building and testing
 
@@ -111,14 +134,50 @@ DEF.
 | `make check-own`, `make check-eco` | own checks of the frozen design and of the ECO |
 
 Every stage is redone when the content of its inputs changes, not their
-dates. `build/` is a scratch folder and may be a link to a cache folder.
+dates, and every target builds from an empty `build/`, through synthesis.
+`build/` is a scratch folder and may be a link to a cache folder.
+
+## Release procedure
+
+A release is judged from a fresh clone with an empty build folder, never
+over a kept cache, so that every result is rebuilt from committed files:
+
+```
+git clone REPOSITORY navsari_dwp && cd navsari_dwp
+mkdir build                      # or a link to an empty folder
+make signoff SIGNOFF_ARGS=--release
+make handoff handoff-check
+```
+
+`make signoff` synthesizes, builds the frozen layout to GDS and the ECO on
+it, and runs the sign-off command and the own checks on each. With
+`--release` every check runs with the release bars: nothing may be open,
+and the main figures must lie within 2% of `runs/signoff.csv`. After a
+change that moves those figures, `make signoff SIGNOFF_ARGS=--record`
+renews the file first (the two options can't be combined). Each part runs
+at a pinned thread count, so its results repeat exactly. The times below
+are those of the release run of 1.0.1 (Release Runs).
+
+| Part | Threads | Time |
+|---|---|---|
+| Synthesis | 4 | 21 s |
+| Frozen layout to GDS, and its routed netlist | 8 | 3.4 min |
+| Sign-off of the frozen design (DRC 60.5 min of it) | 8 | 60.6 min |
+| Own checks of the frozen design | 4 | 19 s |
+| Kit update, ECO, its GDS, netlist and timing | 4 | 3.5 min |
+| Sign-off of the ECO (DRC 62.2 min of it) | 8 | 62.3 min |
+| Own checks of the ECO | 4 | under 1 min |
+| `make signoff` in all | | 131.6 min |
+| `make handoff` | 4 | 4.9 min |
+| `make handoff-check` | 1 | 21 s |
 
 ## Tools
 
 The project needs the installed sign-off command `signoff` (configurations
 `signoff/navsari_dwp.toml` for the frozen design and
-`signoff/navsari_dwp_eco.toml` for the ECO, both including the
-specification's locked limits) and the tools named in `tools/README.rst`,
+`signoff/navsari_dwp_eco.toml` for the ECO, both including
+`signoff/navsari_dwp_common.toml`, which holds their common settings and
+includes the specification's locked limits) and the tools named in `tools/README.rst`,
 which also says which tool runs each step. OpenROAD-flow-scripts, OpenROAD,
 OpenSTA, KLayout, Verilator, Python 3 with pytest, and the sky130A kit under
 `$PDK_ROOT` are used where they lie.
