@@ -62,7 +62,7 @@ HANDOFF_CHECK_LAYOUT_eco      ?= $(HANDOFF_ECO)
 HANDOFF_CHECK_TECH_LEF_frozen ?= $(HANDOFF_FROZEN_TECH_LEF)
 HANDOFF_CHECK_TECH_LEF_eco    ?= $(HANDOFF_ECO_TECH_LEF)
 
-handoff-check:
+handoff-check: handoff
 	python3 scripts/check_handoff.py \
 	  $(foreach name,$(HANDOFF_CHECK_NAMES),--views $(HANDOFF_DIR)/$(name) \
 	    --def $(HANDOFF_CHECK_LAYOUT_$(name)).def --tech-lef $(HANDOFF_CHECK_TECH_LEF_$(name))) \
