@@ -66,6 +66,23 @@ and scan shift.
 layout, with 111 obstruction rectangles, and the two abstracts are
 identical. The Liberty models of both layouts equal those of release 1.0.
 
+The other top targets were then each run alone, in one call, from a fresh
+clone of commit ``d12fd54`` with an empty build folder. That commit adds
+only the hand-off views as a prerequisite of their check. Each exited 0, in
+the times below.
+
+===================  ==========
+Target               Time
+===================  ==========
+kit-update           1 s
+early                7.0 min
+equiv-placed         2.5 min
+check-own            1.8 min
+equiv-routed         4.3 min
+check-eco            5.6 min
+handoff-check        11.2 min
+===================  ==========
+
 The checks of both runs are listed below, without times.
 
 ===========  ==========================================================  ==========================================================
