@@ -10,6 +10,7 @@ module dwp_cell_ingress
 ) (
     input  logic                  clk,
     input  logic                  rst_n,
+    input  logic                  scan_en,
 
     // reserved cell bits 63:50 are ignored
     /* verilator lint_off UNUSEDSIGNAL */
@@ -161,7 +162,10 @@ module dwp_cell_ingress
     // Beat queue
     // ------------------------------------------------------------------------
 
+    // each entry is written by its own gated block
+    /* verilator lint_off MULTIDRIVEN */
     beat_t                beat_q [BEAT_DEPTH];
+    /* verilator lint_on MULTIDRIVEN */
     logic [1:0]           beat_head_q;
     logic [1:0]           beat_tail_q;
     logic [2:0]           beat_count_q;
@@ -176,19 +180,13 @@ module dwp_cell_ingress
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            for (int e = 0; e < BEAT_DEPTH; e++) begin
-                beat_q[e] <= '0;
-            end
             beat_head_q  <= 2'd0;
             beat_tail_q  <= 2'd0;
             beat_count_q <= 3'd0;
             tready_q     <= 1'b0;
         end else begin
             if (keep_beat) begin
-                beat_q[beat_tail_q].last  <= tlast_q;
-                beat_q[beat_tail_q].user  <= tuser_q;
-                beat_q[beat_tail_q].cells <= tcells_q;
-                beat_tail_q               <= beat_tail_q + 2'd1;
+                beat_tail_q <= beat_tail_q + 2'd1;
             end
             if (beat_pop) begin
                 beat_head_q <= beat_head_q + 2'd1;
@@ -196,6 +194,28 @@ module dwp_cell_ingress
             beat_count_q <= beat_count_next;
             // room for the beat in the boundary stage and one more
             tready_q     <= ({1'b0, beat_count_next} + {3'd0, tready_q} + 4'd1) <= 4'(BEAT_DEPTH);
+        end
+    end
+
+    // beat entries
+    logic [BEAT_DEPTH-1:0] beat_clock;
+
+    for (genvar e = 0; e < BEAT_DEPTH; e++) begin : g_beat
+        dwp_clock_gate u_gate (
+            .clk     (clk),
+            .enable  (keep_beat && (beat_tail_q == 2'(e))),
+            .scan_en (scan_en),
+            .gclk    (beat_clock[e])
+        );
+
+        always_ff @(posedge beat_clock[e] or negedge rst_n) begin
+            if (!rst_n) begin
+                beat_q[e] <= '0;
+            end else begin
+                beat_q[e].last  <= tlast_q;
+                beat_q[e].user  <= tuser_q;
+                beat_q[e].cells <= tcells_q;
+            end
         end
     end
 
@@ -274,12 +294,21 @@ module dwp_cell_ingress
 
     split_t [3:0]         stage_a_q;
     logic [3:0]           stage_a_valid_q;
+    logic                 stage_clock;
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    // stages A and B load together
+    dwp_clock_gate u_stage_gate (
+        .clk     (clk),
+        .enable  (advance),
+        .scan_en (scan_en),
+        .gclk    (stage_clock)
+    );
+
+    always_ff @(posedge stage_clock or negedge rst_n) begin
         if (!rst_n) begin
             stage_a_q       <= '0;
             stage_a_valid_q <= 4'd0;
-        end else if (advance) begin
+        end else begin
             stage_a_q       <= split;
             stage_a_valid_q <= beat_pop ? split_valid : 4'd0;
         end
@@ -326,11 +355,11 @@ module dwp_cell_ingress
         end
     end
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge stage_clock or negedge rst_n) begin
         if (!rst_n) begin
             stage_b_q       <= '0;
             stage_b_valid_q <= 4'd0;
-        end else if (advance) begin
+        end else begin
             stage_b_q       <= middle;
             stage_b_valid_q <= stage_a_valid_q;
         end
@@ -412,7 +441,10 @@ module dwp_cell_ingress
     // Cell queue
     // ------------------------------------------------------------------------
 
+    // each entry is written by its own gated block
+    /* verilator lint_off MULTIDRIVEN */
     cell_t                queue_q [QUEUE_DEPTH];
+    /* verilator lint_on MULTIDRIVEN */
     logic [2:0]           queue_head_q;
     logic [3:0]           queue_count_q;
     logic [2:0]           push_count;
@@ -458,19 +490,31 @@ module dwp_cell_ingress
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            for (int e = 0; e < QUEUE_DEPTH; e++) begin
-                queue_q[e] <= '0;
-            end
             queue_head_q  <= 3'd0;
             queue_count_q <= 4'd0;
         end else begin
-            for (int e = 0; e < QUEUE_DEPTH; e++) begin
-                if (column_write[e % COLUMNS] && (column_row[e % COLUMNS] == e / COLUMNS)) begin
-                    queue_q[e] <= column_data[e % COLUMNS];
-                end
-            end
             queue_head_q  <= queue_head_next;
             queue_count_q <= queue_count_next;
+        end
+    end
+
+    // queue entries
+    logic [QUEUE_DEPTH-1:0] entry_clock;
+
+    for (genvar e = 0; e < QUEUE_DEPTH; e++) begin : g_entry
+        dwp_clock_gate u_gate (
+            .clk     (clk),
+            .enable  (column_write[e % COLUMNS] && (column_row[e % COLUMNS] == e / COLUMNS)),
+            .scan_en (scan_en),
+            .gclk    (entry_clock[e])
+        );
+
+        always_ff @(posedge entry_clock[e] or negedge rst_n) begin
+            if (!rst_n) begin
+                queue_q[e] <= '0;
+            end else begin
+                queue_q[e] <= column_data[e % COLUMNS];
+            end
         end
     end
 

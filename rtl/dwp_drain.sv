@@ -8,6 +8,7 @@ module dwp_drain
 (
     input  logic                                  clk,
     input  logic                                  rst_n,
+    input  logic                                  scan_en,
 
     // drain order queue
     input  logic                                  drain_valid,
@@ -114,6 +115,7 @@ module dwp_drain
     // ------------------------------------------------------------------------
 
     logic [STAGING_BANKS-1:0][31:0]       captured_q;
+    logic                                 capture_clock;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -122,14 +124,10 @@ module dwp_drain
             pins_q        <= '0;
             capture_q     <= '0;
             push_q        <= '0;
-            captured_q    <= '0;
         end else begin
             for (int b = 0; b < STAGING_BANKS; b++) begin
                 read_select_n[b] <= !(read_now && (beat[1:0] == 2'(b)));
                 read_address[b]  <= {slot, beat[4:2]};
-                if (capture_q.valid && (capture_q.bank == 2'(b))) begin
-                    captured_q[b] <= read_data[b];
-                end
             end
             pins_q.valid <= read_now;
             pins_q.bank  <= beat[1:0];
@@ -137,6 +135,28 @@ module dwp_drain
             pins_q.user  <= {beat == 5'd0, partial, tile};
             capture_q    <= pins_q;
             push_q       <= capture_q;
+        end
+    end
+
+    // captured words
+    // The four capture words share one gate, and the FIFO entries another,
+    // so that each gate drives a tree about as deep as a tap's.
+    dwp_clock_gate u_capture_gate (
+        .clk     (clk),
+        .enable  (capture_q.valid),
+        .scan_en (scan_en),
+        .gclk    (capture_clock)
+    );
+
+    always_ff @(posedge capture_clock or negedge rst_n) begin
+        if (!rst_n) begin
+            captured_q <= '0;
+        end else begin
+            for (int b = 0; b < STAGING_BANKS; b++) begin
+                if (capture_q.bank == 2'(b)) begin
+                    captured_q[b] <= read_data[b];
+                end
+            end
         end
     end
 
@@ -149,6 +169,7 @@ module dwp_drain
     logic [2:0]                           fifo_tail_q;
     logic                                 fifo_pop;
     logic                                 output_load;
+    logic                                 fifo_clock;
 
     // tile_tready drives the output hold and the FIFO pop before any flop, the
     // only input port to do so, because AXI4-Stream requires a registered
@@ -158,23 +179,37 @@ module dwp_drain
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            for (int e = 0; e < DEPTH; e++) begin
-                fifo_q[e] <= '0;
-            end
             fifo_head_q  <= 3'd0;
             fifo_tail_q  <= 3'd0;
             fifo_count_q <= 4'd0;
         end else begin
             if (push_q.valid) begin
-                fifo_q[fifo_tail_q].last <= push_q.last;
-                fifo_q[fifo_tail_q].user <= push_q.user;
-                fifo_q[fifo_tail_q].data <= captured_q[push_q.bank];
-                fifo_tail_q              <= fifo_tail_q + 3'd1;
+                fifo_tail_q <= fifo_tail_q + 3'd1;
             end
             if (fifo_pop) begin
                 fifo_head_q <= fifo_head_q + 3'd1;
             end
             fifo_count_q <= fifo_count_q + {3'd0, push_q.valid} - {3'd0, fifo_pop};
+        end
+    end
+
+    // FIFO entries
+    dwp_clock_gate u_fifo_gate (
+        .clk     (clk),
+        .enable  (push_q.valid),
+        .scan_en (scan_en),
+        .gclk    (fifo_clock)
+    );
+
+    always_ff @(posedge fifo_clock or negedge rst_n) begin
+        if (!rst_n) begin
+            for (int e = 0; e < DEPTH; e++) begin
+                fifo_q[e] <= '0;
+            end
+        end else begin
+            fifo_q[fifo_tail_q].last <= push_q.last;
+            fifo_q[fifo_tail_q].user <= push_q.user;
+            fifo_q[fifo_tail_q].data <= captured_q[push_q.bank];
         end
     end
 

@@ -17,6 +17,7 @@ module dwp_regs (
     output logic [31:0] reg_rdata,
     input  logic        clk_core,
     input  logic        rst_core_n,
+    input  logic        scan_en,
     input  logic        cfg_load,
     output logic        cfg_busy,
     output logic        cfg_enable,
@@ -102,6 +103,8 @@ module dwp_regs (
     logic            snapshot_abort;
     logic [31:0]     direct_rdata;
     logic [31:0]     snapshot_rdata;
+    logic            config_clock;
+    logic            copy_clock;
 
     // core side
     logic            core_running_q;
@@ -146,6 +149,8 @@ module dwp_regs (
     logic [31:0]     held_active_cycles_q;
     logic            held_bound_q;
     logic            held_enable_q;
+    logic            load_clock;
+    logic            held_clock;
 
     // ========================================================================
     // Register side (clk_reg)
@@ -231,13 +236,20 @@ module dwp_regs (
     // Configuration registers
     // ------------------------------------------------------------------------
 
-    always_ff @(posedge clk_reg or negedge rst_reg_n) begin
+    dwp_clock_gate u_config_gate (
+        .clk     (clk_reg),
+        .enable  (accept && we_q),
+        .scan_en (scan_en),
+        .gclk    (config_clock)
+    );
+
+    always_ff @(posedge config_clock or negedge rst_reg_n) begin
         if (!rst_reg_n) begin
             enable_q    <= 1'b0;
             width_q     <= RESET_WIDTH;
             height_q    <= RESET_HEIGHT;
             first_row_q <= RESET_FIRST_ROW;
-        end else if (accept && we_q) begin
+        end else begin
             case (word_q)
                 WORD_CONTROL: begin
                     enable_q <= wdata_q[0];
@@ -419,13 +431,18 @@ module dwp_regs (
 
     // The copy has no reset because the core may be loading it when a
     // register reset arrives.
-    always_ff @(posedge clk_reg) begin
-        if (cfg_answer) begin
-            copy_enable_q    <= enable_q;
-            copy_width_q     <= width_q;
-            copy_height_q    <= height_q;
-            copy_first_row_q <= first_row_q;
-        end
+    dwp_clock_gate u_copy_gate (
+        .clk     (clk_reg),
+        .enable  (cfg_answer),
+        .scan_en (scan_en),
+        .gclk    (copy_clock)
+    );
+
+    always_ff @(posedge copy_clock) begin
+        copy_enable_q    <= enable_q;
+        copy_width_q     <= width_q;
+        copy_height_q    <= height_q;
+        copy_first_row_q <= first_row_q;
     end
 
     // ========================================================================
@@ -525,13 +542,20 @@ module dwp_regs (
     end
 
     // copy loaded under the synchronized answer
-    always_ff @(posedge clk_core or negedge rst_core_n) begin
+    dwp_clock_gate u_load_gate (
+        .clk     (clk_core),
+        .enable  (load_done),
+        .scan_en (scan_en),
+        .gclk    (load_clock)
+    );
+
+    always_ff @(posedge load_clock or negedge rst_core_n) begin
         if (!rst_core_n) begin
             cfg_enable_q    <= 1'b0;
             cfg_width_q     <= RESET_WIDTH;
             cfg_height_q    <= RESET_HEIGHT;
             cfg_first_row_q <= RESET_FIRST_ROW;
-        end else if (load_done) begin
+        end else begin
             cfg_enable_q    <= copy_enable_q;
             cfg_width_q     <= copy_width_q;
             cfg_height_q    <= copy_height_q;
@@ -618,18 +642,23 @@ module dwp_regs (
 
     // The held values have no reset, so that a core reset never changes them
     // while the register side reads them.
-    always_ff @(posedge clk_core) begin
-        if (snapshot_capture) begin
-            held_dropped_rows_q   <= dropped_rows_q;
-            held_overflow_tiles_q <= overflow_tiles_q;
-            held_orphan_cells_q   <= orphan_cells_q;
-            held_stall_cycles_q   <= stall_cycles_q;
-            held_skipped_frames_q <= skipped_frames_q;
-            held_issued_samples_q <= issued_samples_q;
-            held_active_cycles_q  <= active_cycles_q;
-            held_bound_q          <= st_bound;
-            held_enable_q         <= st_enable;
-        end
+    dwp_clock_gate u_held_gate (
+        .clk     (clk_core),
+        .enable  (snapshot_capture),
+        .scan_en (scan_en),
+        .gclk    (held_clock)
+    );
+
+    always_ff @(posedge held_clock) begin
+        held_dropped_rows_q   <= dropped_rows_q;
+        held_overflow_tiles_q <= overflow_tiles_q;
+        held_orphan_cells_q   <= orphan_cells_q;
+        held_stall_cycles_q   <= stall_cycles_q;
+        held_skipped_frames_q <= skipped_frames_q;
+        held_issued_samples_q <= issued_samples_q;
+        held_active_cycles_q  <= active_cycles_q;
+        held_bound_q          <= st_bound;
+        held_enable_q         <= st_enable;
     end
 
 endmodule

@@ -6,6 +6,7 @@
 module dwp_ring_bank (
     input  logic        clk,
     input  logic        rst_n,
+    input  logic        scan_en,
 
     // port 0, from the row writer
     input  logic        write_enable,
@@ -31,6 +32,7 @@ module dwp_ring_bank (
     logic [8:0]  read_address_q;
     logic        capture_q;
     logic [31:0] read_data;
+    logic        capture_clock;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -57,6 +59,7 @@ module dwp_ring_bank (
     dwp_sram_512x32 u_sram (
         .clk      (clk),
         .rst_n    (rst_n),
+        .scan_en  (scan_en),
         .we_csb   (write_select_n_q),
         .we_web   (write_select_n_q),
         .we_mask  (4'hf),
@@ -72,10 +75,17 @@ module dwp_ring_bank (
     // ------------------------------------------------------------------------
 
     // read data settles after the falling edge of the read cycle
-    always_ff @(posedge clk or negedge rst_n) begin
+    dwp_clock_gate u_capture_gate (
+        .clk     (clk),
+        .enable  (capture_q),
+        .scan_en (scan_en),
+        .gclk    (capture_clock)
+    );
+
+    always_ff @(posedge capture_clock or negedge rst_n) begin
         if (!rst_n) begin
             captured <= 32'd0;
-        end else if (capture_q) begin
+        end else begin
             captured <= read_data;
         end
     end

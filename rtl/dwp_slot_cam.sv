@@ -10,6 +10,7 @@ module dwp_slot_cam
 ) (
     input  logic                          clk,
     input  logic                          rst_n,
+    input  logic                          scan_en,
 
     // look-up in the issue cycle
     input  logic [N_LANES-1:0][10:0]      lookup_tile,
@@ -48,8 +49,11 @@ module dwp_slot_cam
     // ------------------------------------------------------------------------
 
     logic [SLOTS-1:0]                     open_q;
+    // each group of slots is written by its own gated block
+    /* verilator lint_off MULTIDRIVEN */
     logic [SLOTS-1:0][10:0]               tag_q;
     logic [SLOTS-1:0][STAMP_BITS-1:0]     stamp_q;
+    /* verilator lint_on MULTIDRIVEN */
     logic [STAMP_BITS-1:0]                open_counter_q;
 
     // ------------------------------------------------------------------------
@@ -345,12 +349,7 @@ module dwp_slot_cam
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             open_q         <= '0;
-            tag_q          <= '0;
-            stamp_q        <= '0;
             open_counter_q <= '0;
-            for (int e = 0; e < SLOTS; e++) begin
-                free_list_q[e] <= 6'(e);
-            end
             free_head_q    <= 6'd0;
             free_tail_q    <= 6'd0;
             free_count_q   <= 7'(SLOTS);
@@ -359,23 +358,68 @@ module dwp_slot_cam
                 free_window_q[a] <= 6'(a);
             end
         end else begin
-            open_q <= (open_q | allocate_mask) & ~close_mask;
-            for (int e = 0; e < SLOTS; e++) begin
-                if (prepare_mask[e]) begin
-                    tag_q[e]   <= allocate_tile[e];
-                    stamp_q[e] <= allocate_stamp[e];
-                end
-            end
+            open_q         <= (open_q | allocate_mask) & ~close_mask;
             open_counter_q <= open_counter_next;
 
             if (free_valid) begin
-                free_list_q[free_tail_q] <= free_slot;
-                free_tail_q              <= free_tail_q + 6'd1;
+                free_tail_q <= free_tail_q + 6'd1;
             end
             free_head_q    <= free_head_next;
             free_count_q   <= free_count_next;
             free_available <= free_available_next;
             free_window_q  <= free_window_next;
+        end
+    end
+
+    // tags and stamps
+    // Eight slots share a gate, so that eight gates and not 64 hang on the
+    // clock trunk, each with a tree about as deep as a tap's.
+    localparam int GROUP_SLOTS = 8;
+
+    logic [SLOTS/GROUP_SLOTS-1:0]         group_clock;
+
+    for (genvar g = 0; g < SLOTS / GROUP_SLOTS; g++) begin : g_group
+        dwp_clock_gate u_group_gate (
+            .clk     (clk),
+            .enable  (|prepare_mask[g*GROUP_SLOTS +: GROUP_SLOTS]),
+            .scan_en (scan_en),
+            .gclk    (group_clock[g])
+        );
+
+        always_ff @(posedge group_clock[g] or negedge rst_n) begin
+            if (!rst_n) begin
+                for (int k = 0; k < GROUP_SLOTS; k++) begin
+                    tag_q[g*GROUP_SLOTS+k]   <= '0;
+                    stamp_q[g*GROUP_SLOTS+k] <= '0;
+                end
+            end else begin
+                for (int k = 0; k < GROUP_SLOTS; k++) begin
+                    if (prepare_mask[g*GROUP_SLOTS+k]) begin
+                        tag_q[g*GROUP_SLOTS+k]   <= allocate_tile[g*GROUP_SLOTS+k];
+                        stamp_q[g*GROUP_SLOTS+k] <= allocate_stamp[g*GROUP_SLOTS+k];
+                    end
+                end
+            end
+        end
+    end
+
+    // free list
+    logic                                 free_list_clock;
+
+    dwp_clock_gate u_free_list_gate (
+        .clk     (clk),
+        .enable  (free_valid),
+        .scan_en (scan_en),
+        .gclk    (free_list_clock)
+    );
+
+    always_ff @(posedge free_list_clock or negedge rst_n) begin
+        if (!rst_n) begin
+            for (int e = 0; e < SLOTS; e++) begin
+                free_list_q[e] <= 6'(e);
+            end
+        end else begin
+            free_list_q[free_tail_q] <= free_slot;
         end
     end
 
@@ -469,18 +513,10 @@ module dwp_slot_cam
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            order_slot_q    <= '0;
-            order_partial_q <= '0;
-            order_head_q    <= 7'd0;
-            order_tail_q    <= 7'd0;
-            ready_tail_q    <= '0;
+            order_head_q <= 7'd0;
+            order_tail_q <= 7'd0;
+            ready_tail_q <= '0;
         end else begin
-            for (int i = 0; i < CLOSERS; i++) begin
-                if (push_valid_q[i]) begin
-                    order_slot_q[order_position_q[i]]    <= closer_slot_q[i];
-                    order_partial_q[order_position_q[i]] <= (i == N_LANES);
-                end
-            end
             order_tail_q <= order_tail_next;
             if (drain_take) begin
                 order_head_q <= order_head_q + 7'd1;
@@ -488,6 +524,30 @@ module dwp_slot_cam
             ready_tail_q[0] <= order_tail_q;
             for (int k = 1; k < READY_DELAY; k++) begin
                 ready_tail_q[k] <= ready_tail_q[k-1];
+            end
+        end
+    end
+
+    // queue entries
+    logic                                 order_clock;
+
+    dwp_clock_gate u_order_gate (
+        .clk     (clk),
+        .enable  (|push_valid_q),
+        .scan_en (scan_en),
+        .gclk    (order_clock)
+    );
+
+    always_ff @(posedge order_clock or negedge rst_n) begin
+        if (!rst_n) begin
+            order_slot_q    <= '0;
+            order_partial_q <= '0;
+        end else begin
+            for (int i = 0; i < CLOSERS; i++) begin
+                if (push_valid_q[i]) begin
+                    order_slot_q[order_position_q[i]]    <= closer_slot_q[i];
+                    order_partial_q[order_position_q[i]] <= (i == N_LANES);
+                end
             end
         end
     end

@@ -10,6 +10,7 @@ module dwp_staging
 ) (
     input  logic                                  clk,
     input  logic                                  rst_n,
+    input  logic                                  scan_en,
 
     // cycle 6 from the lanes
     input  logic [N_LANES-1:0]                    result_valid,
@@ -83,6 +84,7 @@ module dwp_staging
         dwp_sram_512x32 u_sram (
             .clk      (clk),
             .rst_n    (rst_n),
+            .scan_en  (scan_en),
             .we_csb   (write_select_n_q),
             .we_web   (write_select_n_q),
             .we_mask  (write_mask_q),

@@ -152,6 +152,7 @@ module navsari_dwp
         .reg_rdata       (reg_rdata),
         .clk_core        (clk_core),
         .rst_core_n      (rst_core_sync_n),
+        .scan_en         (scan_en),
         .cfg_load        (cfg_load),
         .cfg_busy        (cfg_busy),
         .cfg_enable      (cfg_enable),
@@ -232,6 +233,7 @@ module navsari_dwp
         dwp_ring_bank u_ring_bank (
             .clk           (clk_core),
             .rst_n         (rst_core_sync_n),
+            .scan_en       (scan_en),
             .write_enable  (ring_write_enable[b]),
             .write_address (ring_write_address),
             .write_data    (ring_write_data),
@@ -254,6 +256,7 @@ module navsari_dwp
     ) u_cell_ingress (
         .clk         (clk_core),
         .rst_n       (rst_core_sync_n),
+        .scan_en     (scan_en),
         .cell_tdata  (cell_tdata),
         .cell_tvalid (cell_tvalid),
         .cell_tready (cell_tready),
@@ -336,6 +339,7 @@ module navsari_dwp
     ) u_slot_cam (
         .clk            (clk_core),
         .rst_n          (rst_core_sync_n),
+        .scan_en        (scan_en),
         .lookup_tile    (lookup_tile),
         .lookup_sample  (lookup_sample),
         .lookup_open    (lookup_open),
@@ -395,6 +399,7 @@ module navsari_dwp
     ) u_staging (
         .clk           (clk_core),
         .rst_n         (rst_core_sync_n),
+        .scan_en       (scan_en),
         .result_valid  (result_valid),
         .result_value  (result_value),
         .result_tile_x (result_tile_x),
@@ -408,6 +413,7 @@ module navsari_dwp
     dwp_drain u_drain (
         .clk           (clk_core),
         .rst_n         (rst_core_sync_n),
+        .scan_en       (scan_en),
         .drain_valid   (drain_valid),
         .drain_slot    (drain_slot),
         .drain_tile    (drain_tile),
