@@ -13,73 +13,9 @@ proc iterm_centre { iterm dbu } {
     [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
 }
 
-# Mean late clock arrival at the registers below a net, through buffers
-# and inverters
-proc tree_latency { net } {
-  set total 0.0
-  set count 0
-  set queue [list $net]
-  while { [llength $queue] > 0 } {
-    set net [lindex $queue 0]
-    set queue [lrange $queue 1 end]
-    foreach iterm [$net getITerms] {
-      if { [$iterm isOutputSignal] } {
-        continue
-      }
-      set inst [$iterm getInst]
-      if { [[$iterm getMTerm] getName] eq "CLK" && [$inst findITerm SCD] ne "NULL" } {
-        set pin [get_pins [get_full_name [sta::db_inst_to_sta $inst]]/CLK]
-        set total [expr {$total + [get_property $pin arrival_max_rise]}]
-        incr count
-      } elseif { [regexp {__(clkbuf|clkinv|clkinvlp|buf|inv|bufinv)_[0-9]+$} [[$inst getMaster] getName]] } {
-        foreach output [$inst getITerms] {
-          if { [$output isOutputSignal] && [$output getNet] ne "NULL" } {
-            lappend queue [$output getNet]
-          }
-        }
-      }
-    }
-  }
-  return [expr {$count ? $total / $count : 0.0}]
-}
-
-# Leaf tree balance
-# The tree builder balances each tap's tree on its own, so trees of few
-# registers come out early at the slow corner (0.45 ns against the tap of
-# the port registers), and with them the scan chain ends, which are port
-# registers too. Each tree that comes before the port registers' tree by
-# more than half a buffer gets a buffer ahead of its first cells, round by
-# round.
-set balance_cell   sky130_fd_sc_hd__clkbuf_8
-set balance_rounds 4
-set balance_step   0.08
-set balance_buffers {}
-for { set round 1 } { $round <= $balance_rounds } { incr round } {
-  set target [tree_latency [$block findNet $::port_tap_net]]
-  set delayed {}
-  foreach name $::tap_nets {
-    set net [$block findNet $name]
-    set latency [tree_latency $net]
-    if { $latency < $target - $balance_step } {
-      # The tap buffers are dont_touch, so the buffer goes in ahead of the loads.
-      set loads {}
-      foreach iterm [$net getITerms] {
-        if { ![$iterm isOutputSignal] } {
-          lappend loads [get_pins [get_full_name [sta::db_inst_to_sta [$iterm getInst]]]/[[$iterm getMTerm] getName]]
-        }
-      }
-      lappend balance_buffers [insert_buffer -buffer_cell $balance_cell -load_pins $loads \
-        -buffer_name ${name}_delay -net_name ${name}_delayed]
-      lappend delayed [format "%s %.3f" $name $latency]
-    }
-  }
-  estimate_parasitics -placement
-  utl::info FLW 967 [format "balance round %d, port tap %.3f ns, delayed: %s" $round $target $delayed]
-  if { [llength $delayed] == 0 } {
-    break
-  }
-}
-foreach buffer $balance_buffers {
+# Leaf tree balance, on the placement's parasitics
+source [file join [file dirname [info script]] clock_balance.tcl]
+foreach buffer [balance_trees $::tap_nets 6 placement] {
   set_dont_touch $buffer
 }
 

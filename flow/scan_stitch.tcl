@@ -172,6 +172,38 @@ proc serpentine { units column_width dbu x0 } {
 # Chains
 set core_x [expr {double([[$block getCoreArea] xMin]) / $dbu}]
 set chains [dict create]
+# Chain ends on free-running clocks
+# A chain's first and last flops are port registers, which the clock tree
+# puts on the port tap. A flop behind a clock gate can't go there, so the
+# nearest single free-running flop in the chain order moves to each end.
+# Units of two flops (a synchronizer's stages) stay whole.
+proc gated { inst } {
+  set net [[$inst findITerm CLK] getNet]
+  foreach iterm [$net getITerms] {
+    if { [$iterm isOutputSignal] && [[$iterm getMTerm] getName] eq "GCLK" } {
+      return 1
+    }
+  }
+  return 0
+}
+
+proc free_ends { order } {
+  set free {}
+  foreach unit $order {
+    lappend free [expr {[llength $unit] == 1 && ![gated [lindex $unit 0]]}]
+  }
+  set first [lsearch -exact $free 1]
+  set last [lindex [lsearch -all -exact $free 1] end]
+  if { $first < 0 || $first == $last } {
+    return $order
+  }
+  set head [lindex $order $first]
+  set tail [lindex $order $last]
+  set order [lreplace $order $last $last]
+  set order [lreplace $order $first $first]
+  return [concat [list $head] $order [list $tail]]
+}
+
 dict for {port chain_ids} $chain_domains {
   if { ![dict exists $units $port] } {
     utl::error FLW 934 "no scan flops in domain $port"
@@ -204,7 +236,7 @@ dict for {port chain_ids} $chain_domains {
     foreach item [lrange $by_y $first $last] {
       lappend band_units [lindex $item 1]
     }
-    set order [serpentine $band_units $column_width $dbu $core_x]
+    set order [free_ends [serpentine $band_units $column_width $dbu $core_x]]
     if { $band == 0 && [llength $falling_units] > 0 } {
       set order [concat [serpentine $falling_units $column_width $dbu $core_x] $order]
     }

@@ -56,8 +56,15 @@ proc write_stage_report { stage } {
       }
       set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
       set spread [expr {max([tcl::mathfunc::max {*}$arrivals] - $mean, $mean - [tcl::mathfunc::min {*}$arrivals])}]
-      puts $report [format "port registers %-8s %s: %d, mean arrival %.3f ns, largest offset %.3f ns" \
-        $name $corner [llength $arrivals] $mean $spread]
+      set all {}
+      foreach clock_pin [all_registers -clock $clock -clock_pins] {
+        lappend all [get_property $clock_pin $property]
+      }
+      set all_mean [expr {[tcl::mathop::+ {*}$all] / [llength $all]}]
+      set all_offset [expr {max([tcl::mathfunc::max {*}$arrivals] - $all_mean, \
+        $all_mean - [tcl::mathfunc::min {*}$arrivals])}]
+      puts $report [format "port registers %-8s %s: %d, mean arrival %.3f ns, largest offset %.3f ns; all %d registers: mean %.3f ns, port offset %.3f ns" \
+        $name $corner [llength $arrivals] $mean $spread [llength $all] $all_mean $all_offset]
     }
   }
 
