@@ -37,6 +37,7 @@ include tools/pnr.mk
 include tools/checks.mk
 include tools/handoff.mk
 include tools/eco.mk
+include tools/gating_equiv.mk
 
 .PHONY: test ci model-test cases-check function place early signoff signoff-frozen signoff-eco signoff-run \
   signoff-eco-run clean
@@ -47,7 +48,7 @@ include tools/eco.mk
 
 test: ci
 
-ci: model-test cases-check function place equiv-placed early
+ci: model-test cases-check function equiv-gating place equiv-placed early
 	@echo "ci: all steps passed"
 
 model-test:

@@ -17,3 +17,9 @@ gds = "$layout/6_final.gds"
 [[rebuilt]]
 committed = "signoff/navsari_dwp_supply.toml"
 built     = "build/pnr/navsari_dwp_supply.toml"
+
+# Power on the workload at ss_100C_1v60, 10% below R11's 150.7 mW of release
+# 1.0.1
+[[goal]]
+figure = "power_mw"
+max    = 135.6

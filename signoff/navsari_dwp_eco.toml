@@ -50,3 +50,9 @@ keep  = ["pins", "pin_order", "outline", "logic", "placement"]
 figure = "eco_changed_share"
 value  = "(cells_added + cells_removed + cells_resized + cells_moved) / placed_cells"
 max    = 0.10
+
+# Power on the workload at ss_100C_1v60, 10% below E6's 151.6 mW of release
+# 1.0.1
+[[goal]]
+figure = "power_mw"
+max    = 136.4
