@@ -9,7 +9,9 @@ and the second SR-1 to SR-5. DR-11 was found by a placed run, and LR-1 to
 LR-5 by a later review of the first routed pass (its documents,
 constraints, flow scripts, run records and pictures). RL-1 to RL-7 were
 found when release 1.0 was built from a fresh clone with an empty build
-folder, and in its documents and views. Each fix is
+folder, and in its documents and views. CG-1 to CG-7 were found by a review
+of the changed clock and power plan of release 1.1 (clock gating), from the
+Specification, Ports and Registers and the limits alone. Each fix is
 written into the Specification or Ports and Registers. The last column names the testbench run (+test=NAME)
 or the layout run that covers the case. Whether it passes is recorded with
 the runs and the sign-off results, not here.
@@ -266,3 +268,72 @@ The findings are listed below.
        both rule sets, mostly at vias. The ECO takes the kit update once,
        so no ECO change was made.
      - ECO Timing Against Sign-off
+   * - CG-1
+     - The issue window's gates take their clock ahead of the tap, up to
+       0.6 ns before the leaf registers, and their enable (no stall) ends
+       the slot CAM look-up cone. With the tags behind leaf gates launching
+       0.3 ns late and OCV on the unshared clock path, 0.65 to 0.98 ns of
+       the cone's R11 slack (above 0.9 ns) would be lost.
+     - High
+     - Every gate, the tag gates included, takes its clock from the trunk
+       ahead of its tap, and the balance step sets each gate's tree against
+       the mean of all registers, so the tags launch with the registers
+       around them. The tags share a gate among eight slots. The look-up
+       and stall cone is timed at every layout stage.
+     - layout runs G7 and R12, sign-off slack of R12 and E7
+   * - CG-2
+     - A gate driving up to 63 registers directly would break the 150 ps
+       clock slew limit at tt: the sky130hd gates go up to drive 4, which
+       holds about 3 to 5 sinks at that slew.
+     - High
+     - The tree builder grows a tree on every gate's output net, and no gate
+       drives its registers directly. The plan no longer says otherwise.
+     - sign-off clocks (slew) of R12 and E7
+   * - CG-3
+     - With gates on the port tap's input net, the port tap comes late, the
+       balance step can only delay other trees, and the port skew limit is
+       judged at ss alone.
+     - Medium
+     - The stream registers take a port tree of their own, fed beside the
+       tap buffer, and the chain ends small trees of their own. The balance
+       step runs again on the global route's parasitics. The stage reports
+       give the port offset from the mean of all registers at ss and ff,
+       and sign-off judges it at every corner.
+     - layout run G7 stage reports, sign-off clocks of R12 and E7
+   * - CG-4
+     - Macro ports clocked a gate delay after their input flops lose hold
+       at the macro inputs at ff, on a typical-only model.
+     - Medium
+     - None to the structure. The macro inputs kept 0.60 ns of hold at ss in
+       R11, and the gate delay is about 0.3 ns at ss and less at ff. Hold at
+       the macro pins is judged at ff by sign-off and stays an estimate on
+       the typical-only model.
+     - sign-off slack (hold, ff) of R12 and E7
+   * - CG-5
+     - Chains cross free and gated registers, so shift hold needs buffers;
+       scan_en drives the gate enables; capture is timed in no mode; the
+       macros are clocked in shift while their selects shift random data.
+     - Medium
+     - Shift hold is repaired with the functional hold, and the hold
+       buffers of both count against the 8% limit. Macros clocked in shift
+       and the untimed capture mode are as in release 1.0.1 and stay
+       listed.
+     - sign-off slack (shift), make check-scan, make check-limits
+   * - CG-6
+     - Nothing proves that a gated register takes the same value in every
+       cycle as before.
+     - Medium
+     - Each changed module is proved equal to its release 1.0.1 version
+       register by register, with the gates read as enables and scan_en at
+       0. The SRAM wrapper's port gates rest on the macro doing nothing at
+       an edge with its select high. The bench's figures must equal 1.0.1's.
+     - make equiv-gating, bench workload run
+   * - CG-7
+     - The plan's power figures counted the unchanged issue window in the
+       recovery, gave 6,300 gated registers where the table summed to
+       6,521, and rested mostly on the macro model.
+     - Low
+     - The tables give the groups as built, with the window marked
+       unchanged, and the recovery is reported by source, with the macro
+       part marked as resting on the typical-only model.
+     - Power Breakdown of R11, Power Recovery run record

@@ -462,6 +462,35 @@ eight straps of each net, and the 27.2 um pitch gives about 51, enough for
 about 260 mA in all. This is an estimate. The standard cells' current comes
 from the workload's activity, and the static IR analysis decides.
 
+10.1 Power
+----------
+
+Power is judged on the workload at ss_100C_1v60 with the macros' 8 mW each
+added to their Liberty figures. Release 1.0.1 draws 150.7 mW on its frozen
+layout (R11) and 151.6 mW after the kit update (E6). The goals of release
+1.1 are 135.6 and 136.4 mW, 10% below each. The split of R11 is given
+below (Power Breakdown of R11).
+
+===============================  ========  =====================================
+Group                            mW        Recovery in release 1.1
+===============================  ========  =====================================
+Macros, fixed 8 mW each          64.00     None
+Macro clock pins (Liberty)       35.81     Port clock gates (section 11.1)
+Registers                        27.22     Clock gates on the storage groups
+Clock network                    19.01     Smaller tap trees behind the gates
+Combinational logic              4.21      None: too small to pay for resizing
+Leakage                          0.49      None
+===============================  ========  =====================================
+
+By R11's activity, the port gates stop 14.0 of the 16 macro clock pins'
+full-rate edges, which the Liberty prices at 31.4 mW, and the register
+gates stop about 95% of the edges at some 6,300 registers, about 17 mW of
+register and leaf power. Both are estimates. The macro figure rests on the
+typical-only model, which prices a clock edge the same with or without the
+chip select, and the gates, their own trees and any hold repair draw some
+of it back. Combinational logic draws 4.2 mW, so data-path cells are not
+resized for power.
+
 11. Clocks
 ==========
 
@@ -477,18 +506,39 @@ clk_reg    25 MHz    40.0 ns    Small tree in the north gap
 
 clk_core rises from its pin through the south gap to the centre channel and
 runs east and west along it as a buffered trunk whose buffers are placed by
-script. Taps sit over the middle of each macro, in each pair channel and at
-the centre of the gap, seven in all, and the gap tap also feeds the core
-logic in the north and south gaps. The leaf trees are built on the tap
-nets. After the tree is built, the 16 macro clock pins are moved from the
-tree builder's separate macro tree onto the leaf buffer that clocks the
-macro's address, capture or write flops. A separate macro tree can
-clock an SRAM more than a nanosecond ahead of its flops, which the cycle-1
-address path and the capture flops would not survive.
+script. The trunk ends in eight taps, one at the middle of each eighth of
+the core width, and each free-running clk_core register takes the tap of
+its eighth. The port registers of the cell and tile streams take a port
+tree of their own, fed beside the buffer of the tap at their mean position.
+The first and last register of each clk_core scan chain are port registers
+too, because the scan ports have budgets in func. They lie at the west and
+east edges, so the chain ends of each slice take a small tree of their
+own, fed beside that slice's tap buffer. On the port tree they would
+stretch it across the die.
 
-The clock arrival at the port registers is held within the sign-off limit
-of 2% of the period or 300 ps of the mean. The macros have typical-corner
-timing views only, so figures that rest on SRAM timing are estimates.
+Every clock gate takes its clock from its tap's input net, ahead of the tap
+buffer, and drives a tree of its own (section 11.1). The 16 macro port
+gates are the exception. They are taken off the tree before it is built
+and are then joined to the leaf net with the nearest pin, so that each
+macro port is clocked one gate delay (about 0.3 ns at ss) after the
+registers beside it. The tree builder's own macro tree clocked an SRAM more
+than a nanosecond ahead of its flops in the first layout runs, which the
+cycle-1 address path and the capture flops would not survive.
+
+The tree builder balances each tree on its own. A balance step then
+compares the mean late arrival at ss under the root of each tree (tap, port
+tree, chain end tree or gate) with the mean of all clk_core registers,
+gated ones included. A tree that comes more than 0.08 ns before that mean
+gets clkbuf_8 buffers ahead of its first cells, about one for each 0.2 ns,
+for up to six rounds. Trees that come late cannot be pulled in. The step
+runs after the tree is built, on the placement's parasitics, and again
+after global routing, on the routed wires, because from the one to the
+other the trees of thousands of registers come about 0.3 ns later than
+the small ones. The clock arrival at every port register is held within 3%
+of the period (0.370 ns) of the mean at every corner, tighter than the
+sign-off limit for a design with macros (3% or 0.5 ns), because the
+parent's budgets assume it. The macros have typical-corner timing views
+only, so figures that rest on SRAM timing are estimates.
 
 The crossings are listed below. Each is bounded in the constraints by a
 maximum delay with no hold check, and the reason is written beside it.
@@ -505,13 +555,96 @@ Core in reset                clk_core to clk_reg  Two-flop synchronizer
 Reset release                each                 dwp_reset_sync, asserted asynchronously, released over two flops
 ===========================  ===================  ==================================
 
+11.1 Clock Gates
+----------------
+
+Every gate is a dwp_clock_gate, whose latch takes the enable while the
+clock is low, and scan_en forces it open in shift. Each enable is the
+existing load condition of its registers, so a gated register takes the
+same value in every cycle as before. Where a gate serves one entry, its
+hold multiplexer is removed. Where it serves several, the entry's own write
+condition stays inside. The gated groups are listed below, with their
+share of R11's power and the share of cycles in which they hold (Power
+Breakdown of R11).
+
+======================================  =========  =====  ================================  ======  =================
+Group                                   Registers  Gates  Enable                            R11 mW  Hold
+======================================  =========  =====  ================================  ======  =================
+Macro port clocks, 8 macros             16 pins    16     The port's chip select            35.81   idle 0.68 to 0.99
+Slot CAM tag and stamp, 8 slots a gate  1,472      8      Any of the 8 slots' prepare bits  4.53    1.000
+Cell ingress beat queue, per entry      808        4      Beat kept at this entry           2.51    0.991
+Cell ingress cell queue, per entry      888        8      Column written at this entry      2.80    0.975
+Cell ingress split stages A and B       532        1      Pipeline advance                  1.69    0.970
+Slot CAM free list                      384        1      A slot is freed                   1.08    1.000
+Slot CAM drain order and partial flags  448        1      Any closer pushes                 1.38    1.000
+Drain FIFO                              368        1      A beat is pushed                  1.14    0.991
+Drain capture                           128        1      Read data captured                0.41    0.977
+Counter snapshot, clk_core side         226        1      Snapshot taken                    0.66    1.000
+Configuration, clk_core side            32         1      Configuration copy done           0.10    1.000
+Configuration and copy, clk_reg side    64         2      Register write; copy answered     0.12    1.000
+Ring read capture, per bank             128        4      Capture of the bank's read        0.50    0.873
+Issue window, unchanged                 333        3      No stall                          1.13    0.939
+======================================  =========  =====  ================================  ======  =================
+
+Of the 9,108 registers, 5,811 are behind gates, 5,478 of them newly, and all
+16 macro clock pins are. The slot CAM tags share a gate among eight slots,
+and the drain FIFO and capture one gate each, so that every gate drives a
+tree about as deep as a tap's. With a gate for each slot or entry, those
+registers came a gate delay and more after the registers around them in a
+layout trial, up to 1.07 ns, and took hold buffers on every input. The
+port registers stay on the free-running port tree, as do synchronizers,
+reset logic, state machines and counters that change most cycles, the
+write data registers, which load in every cycle, and the ring's row tags.
+The pixel FIFO storage (544 registers at clk_pix, 0.81 mW) is not gated.
+clk_pix has no trunk or balance step, and behind sixteen gates the storage
+came 0.70 ns after the pixel port registers, against a port skew limit of
+0.74 ns for clk_pix.
+
+11.2 Enable Timing at ss
+------------------------
+
+The enable must reach the gate's latch before the clock rises at the gate.
+Every gate takes its clock from the trunk, ahead of the tap buffer and the
+leaf levels, and its registers are balanced to the mean, so the gate is
+clocked earlier than the registers around it by its own delay and that of
+its tree, about 0.8 to 1.2 ns at ss. An enable therefore has that much less
+time than the data input of a register had, less the latch's setup. Most
+enables come from registers or from a short decode of a write pointer (beat
+queue, cell queue, FIFOs, free list, drain order, capture, snapshot,
+configuration), and keep several nanoseconds. The tightest enables are the
+issue window's (no stall) and the slot CAM groups' (any prepare bit of the
+group), which end the look-up and stall cone of the issue stage. The window
+gates sat ahead of the taps in release 1.0.1 already. The layout flow
+times these enables as the gates' setup checks at every stage, and sign-off
+judges them with the other setup checks. A gated register is clocked with
+the free registers, within the balance step's band, so paths out of and
+into gated groups keep their budgets.
+
+11.3 Tree Drive and Depth
+-------------------------
+
+In R11 the eight tap trees were four to five levels deep below the tap,
+with inv_16, clkinv_16 and buf_12 at the last levels, about 114 ps of slew
+at the registers at tt, and 849 clock cells drew 19.0 mW. With the gating,
+the taps carry the 3,297 free-running registers and the gates 5,811 more,
+each on a tree of its own. The tree builder keeps choosing inverters of
+drive 12 and 16, under the sign-off limit of 150 ps of clock slew at tt and
+a skew bound of 0.15 ns in each tree. The frozen layout of release 1.1
+(R12) has 1,699 clock cells: 22 trunk buffers, 52 gates, 208 balance
+buffers and 1,417 tree cells, 970 of them inv_12 and inv_16. The cells
+behind a gate switch only in the cycles that it opens. Smaller tree cells
+were not tried, because the gating met the power goal by a wide margin and
+the slew limit leaves little room at tt.
+
 12. Scan and Modes
 ==================
 
 Full scan uses one set of chains per clock domain, so no lockup latch is
 needed. The chains are stitched by location after the first global
-placement, and no chain ends on a synchronizer's first stage. The chains
-are listed below.
+placement, and no chain ends on a synchronizer's first stage. Each chain
+begins and ends on a free-running register, the nearest one in the chain's
+order, because a register behind a clock gate can't take a chain end tree.
+The chains are listed below.
 
 =======  ========  ===================
 Chains   Clock     Scan ports
