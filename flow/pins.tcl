@@ -82,3 +82,22 @@ set_io_pin_constraint -pin_names $east_ports \
 # clk_core enters at the south centre, the root of the east-west trunk.
 set_io_pin_constraint -pin_names clk_core \
   -region [format "bottom:%.2f-%.2f" [expr {$centre_x - $clock_width}] [expr {$centre_x + $clock_width}]]
+
+# Pins of release 1.0.1
+# The parent's floorplan holds the block's abstract, so every signal pin
+# keeps the place, layer and shape that it has in R11. The constraints above
+# are how those places were found; the pin placer keeps fixed pins.
+proc pin_shape { name layer x0 y0 x1 y1 } {
+  set block [ord::get_db_block]
+  set bterm [$block findBTerm $name]
+  if { $bterm eq "NULL" } {
+    utl::error FLW 970 "pin $name of release 1.0.1 is not a port"
+  }
+  foreach bpin [$bterm getBPins] {
+    odb::dbBPin_destroy $bpin
+  }
+  set bpin [odb::dbBPin_create $bterm]
+  odb::dbBox_create $bpin [[ord::get_db_tech] findLayer $layer] $x0 $y0 $x1 $y1
+  $bpin setPlacementStatus FIRM
+}
+source [file join [file dirname [info script]] pin_places.tcl]
