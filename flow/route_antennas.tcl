@@ -23,7 +23,11 @@ for { set round 1 } { $round <= 2 } { incr round } {
 
 # Timing repair after the balance
 # Registers on a tree that the balance delayed can miss hold from a tree
-# that it left.
+# that it left. The port budgets count from the mean arrival at the port
+# registers, which the balance moved, so the constraints are read again, as
+# sign-off reads them, before the repair.
+set ::clock_tree_built 1
+source $::env(FUNC_SDC)
 estimate_parasitics -global_routing
 global_route -start_incremental
 repair_timing_helper
