@@ -426,6 +426,11 @@ the south edge clk_core sits within 10 um of the die centre line, and the
 260 cell-stream pins lie directly below the issue logic. The scan pins sit
 within the centre channel's height.
 
+The pin placer found these places from the placement of release 1.0.1
+(R11). From release 1.1 on, every signal pin keeps the layer and rectangle
+that it has in R11, because the parent's floorplan holds the block's
+abstract, and the layout flow fixes them before the pin placer runs.
+
 Signals route on met1 to met4, and met5 carries only the power grid. The
 macros' obstructions cover met1 to met4, so no signal crosses a macro, and
 the channels carry all connections between the macro rows.

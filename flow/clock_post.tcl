@@ -85,6 +85,20 @@ foreach pin $::macro_clock_pins {
   $iterm connect $best
   utl::info FLW 964 [format "%s/%s on %s, nearest pin %.0f um away" \
     $inst_name $pin_name [$best getName] $best_distance]
+
+  # The leaf was sized for its registers alone, and an inv_1 with one
+  # register and a port gate gave 234 ps of clock slew at tt. Its driver is
+  # raised to drive 4 at least.
+  foreach driver [$best getITerms] {
+    if { ![$driver isOutputSignal] } {
+      continue
+    }
+    set leaf_cell [$driver getInst]
+    if { [regexp {^(.*)_([0-9]+)$} [[$leaf_cell getMaster] getName] -> family drive] && $drive < 4 } {
+      $leaf_cell swapMaster [[ord::get_db] findMaster ${family}_4]
+      utl::info FLW 969 "[$leaf_cell getName] raised to ${family}_4 for the port gate"
+    }
+  }
 }
 
 # Small clocks
