@@ -49,11 +49,8 @@ module dwp_slot_cam
     // ------------------------------------------------------------------------
 
     logic [SLOTS-1:0]                     open_q;
-    // each group of slots is written by its own gated block
-    /* verilator lint_off MULTIDRIVEN */
     logic [SLOTS-1:0][10:0]               tag_q;
     logic [SLOTS-1:0][STAMP_BITS-1:0]     stamp_q;
-    /* verilator lint_on MULTIDRIVEN */
     logic [STAMP_BITS-1:0]                open_counter_q;
 
     // ------------------------------------------------------------------------
@@ -372,32 +369,18 @@ module dwp_slot_cam
     end
 
     // tags and stamps
-    // Eight slots share a gate, so that eight gates and not 64 hang on the
-    // clock trunk, each with a tree about as deep as a tap's.
-    localparam int GROUP_SLOTS = 8;
-
-    logic [SLOTS/GROUP_SLOTS-1:0]         group_clock;
-
-    for (genvar g = 0; g < SLOTS / GROUP_SLOTS; g++) begin : g_group
-        dwp_clock_gate u_group_gate (
-            .clk     (clk),
-            .enable  (|prepare_mask[g*GROUP_SLOTS +: GROUP_SLOTS]),
-            .scan_en (scan_en),
-            .gclk    (group_clock[g])
-        );
-
-        always_ff @(posedge group_clock[g] or negedge rst_n) begin
-            if (!rst_n) begin
-                for (int k = 0; k < GROUP_SLOTS; k++) begin
-                    tag_q[g*GROUP_SLOTS+k]   <= '0;
-                    stamp_q[g*GROUP_SLOTS+k] <= '0;
-                end
-            end else begin
-                for (int k = 0; k < GROUP_SLOTS; k++) begin
-                    if (prepare_mask[g*GROUP_SLOTS+k]) begin
-                        tag_q[g*GROUP_SLOTS+k]   <= allocate_tile[g*GROUP_SLOTS+k];
-                        stamp_q[g*GROUP_SLOTS+k] <= allocate_stamp[g*GROUP_SLOTS+k];
-                    end
+    // These stay on the free clock. Behind gates their clock trees crossed
+    // the CAM's compare logic and raised the global-route overflow there by
+    // some 50 tracks.
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            tag_q   <= '0;
+            stamp_q <= '0;
+        end else begin
+            for (int e = 0; e < SLOTS; e++) begin
+                if (prepare_mask[e]) begin
+                    tag_q[e]   <= allocate_tile[e];
+                    stamp_q[e] <= allocate_stamp[e];
                 end
             end
         end
