@@ -4,9 +4,8 @@
 
 # The slot CAM's tag and state registers each feed the lookups of every lane.
 # Packed at the design's density, the nets of that compare logic need more
-# tracks than the area holds. The CAM's registers and the three levels of
-# logic behind them, which reach through the tag compare, get one site of
-# room on each side.
+# tracks than the area holds. The CAM's registers and the two levels of logic
+# behind them get one site of room on each side.
 set block      [ord::get_db_block]
 set frontier   {}
 set cam_cells  {}
@@ -20,7 +19,7 @@ foreach inst [$block getInsts] {
 }
 set cam_registers [llength $cam_cells]
 
-for {set level 0} {$level < 3} {incr level} {
+for {set level 0} {$level < 2} {incr level} {
   set next {}
   foreach inst $frontier {
     foreach iterm [$inst getITerms] {

@@ -152,9 +152,11 @@ set port_tap [expr {min([llength $taps] - 1, max(0, \
   int(floor(($sum_x / max(1, [dict size $port_registers]) - $core_x0) / $slice_w))))}]
 
 # Port tree
-# The port registers get a tree of their own, fed beside the port tap's
-# buffer, so that the balance step can set their arrival against the mean
-# of all registers without moving the tap's other sinks.
+# The port registers get a tree of their own, so that the balance step can
+# set their arrival against the mean of all registers without moving a
+# tap's other sinks. It is fed from the centre of the trunk, so that it
+# comes early and the balance delays it. Fed beside the port tap's buffer
+# it came 0.35 ns after the mean, which no delay on the others can mend.
 set sum_y 0.0
 foreach name [dict keys $port_registers] {
   set box [[$block findInst $name] getBBox]
@@ -162,7 +164,7 @@ foreach name [dict keys $port_registers] {
 }
 set port_count [expr {max(1, [dict size $port_registers])}]
 set port_buffer [trunk_buffer $block $master clk_core_trunk_port [expr {$sum_x / $port_count}] \
-  [expr {$sum_y / $port_count}] [[[lindex $taps $port_tap] findITerm A] getNet]]
+  [expr {$sum_y / $port_count}] [[$centre findITerm X] getNet]]
 lappend trunk_insts $port_buffer
 set port_tree_net [[$port_buffer findITerm X] getNet]
 
