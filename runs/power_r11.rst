@@ -40,7 +40,7 @@ the command's clock and sequential groups (19.03 and 27.40 mW) by under
 1%, because the command counts the three clock gates and a few buffers
 differently. Hold is the share of clock cycles in which a register's output
 keeps its value, from the toggle count of its output over the cycles of its
-clock in the workload, averaged over the group's bits. The select share of
+clock port in the workload, averaged over the group's bits. The select share of
 a macro port is the share of time with its chip select asserted.
 
 Power by group (mW; leakage listed once, apart from the other groups)
@@ -95,7 +95,8 @@ u_staging.g_bank[2].u_sram.u_macro             0.109   0.052
 u_staging.g_bank[3].u_sram.u_macro             0.109   0.052
 ============================================  ======  ======
 
-Largest register groups (hold: mean share of clock cycles in which a bit keeps its value)
+Largest register groups (hold: mean share of the cycles of the register's clock port in which a bit
+keeps its value)
 
 ==================================================  =========  =======  ======
 Register group                                      Registers  mW       Hold

@@ -46,13 +46,15 @@ def read_netlist(path):
 
 
 def clock_network(instances):
-    """Instances on the clock nets from the clock ports through buffers and gates."""
+    """Instances on the clock nets from the clock ports through buffers and
+    gates, and the port that each clock net comes from."""
     loads = collections.defaultdict(list)
     for name, (cell, pins) in instances.items():
         for pin, net in pins.items():
             loads[net].append((name, pin))
     network = set()
     queue = list(CLOCK_PORTS)
+    source = {port: port for port in CLOCK_PORTS}
     seen = set(queue)
     while queue:
         net = queue.pop()
@@ -65,10 +67,11 @@ def clock_network(instances):
                 out = pins.get(out_pin)
                 if out and out not in seen:
                     seen.add(out)
+                    source[out] = source[net]
                     queue.append(out)
     if not network:
         fail("no clock network found from the clock ports")
-    return network
+    return network, source
 
 
 def read_activity(path):
@@ -109,7 +112,7 @@ def main():
     args = parser.parse_args()
 
     instances = read_netlist(args.netlist)
-    network = clock_network(instances)
+    network, source = clock_network(instances)
     activity = read_activity(args.activity)
 
     groups = collections.Counter()
@@ -147,7 +150,9 @@ def main():
                 entry = registers[register_group(name)]
                 entry[0] += 1
                 entry[1] += power
-                clock = activity.get(name + ".CLK", (0.0, 0.0))[0] / 2.0
+                # cycles of the register's clock port, gated or not
+                port = source.get(instances.get(name, (None, {}))[1].get("CLK"))
+                clock = CLOCK_PORTS.get(port, 0.0)
                 data = activity.get(name + ".Q")
                 if clock > 0 and data is not None:
                     entry[2] += 1.0 - min(1.0, data[0] / clock)
@@ -196,7 +201,8 @@ def main():
         print(f"{name:<44}  {shares[0]:6.3f}  {shares[1]:6.3f}")
     print("============================================  ======  ======")
     print()
-    print("Largest register groups (hold: mean share of clock cycles in which a bit keeps its value)")
+    print("Largest register groups (hold: mean share of the cycles of the register's clock port in which a bit")
+    print("keeps its value)")
     print()
     print("==================================================  =========  =======  ======")
     print("Register group                                      Registers  mW       Hold")
