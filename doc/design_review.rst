@@ -275,12 +275,12 @@ The findings are listed below.
        0.3 ns late and OCV on the unshared clock path, 0.65 to 0.98 ns of
        the cone's R11 slack (above 0.9 ns) would be lost.
      - High
-     - Every gate, the tag gates included, takes its clock from the trunk
-       ahead of its tap, and the balance step sets each gate's tree against
-       the mean of all registers, so the tags launch with the registers
-       around them. The tags share a gate among eight slots. The look-up
-       and stall cone is timed at every layout stage.
-     - layout runs G7 and R12, sign-off slack of R12 and E7
+     - Every gate takes its clock from the trunk ahead of its tap, and the
+       balance step sets each gate's tree against the mean of all
+       registers, so gated registers launch with the registers around
+       them. The CAM tags stay on the free clock, for the global route's
+       sake. The look-up and stall cone is timed at every layout stage.
+     - layout runs G7 to R13, sign-off slack of R13 and E7
    * - CG-2
      - A gate driving up to 63 registers directly would break the 150 ps
        clock slew limit at tt: the sky130hd gates go up to drive 4, which
@@ -288,7 +288,7 @@ The findings are listed below.
      - High
      - The tree builder grows a tree on every gate's output net, and no gate
        drives its registers directly. The plan no longer says otherwise.
-     - sign-off clocks (slew) of R12 and E7
+     - sign-off clocks (slew) of R13 and E7
    * - CG-3
      - With gates on the port tap's input net, the port tap comes late, the
        balance step can only delay other trees, and the port skew limit is
@@ -299,7 +299,7 @@ The findings are listed below.
        step runs again on the global route's parasitics. The stage reports
        give the port offset from the mean of all registers at ss and ff,
        and sign-off judges it at every corner.
-     - layout run G7 stage reports, sign-off clocks of R12 and E7
+     - layout run stage reports, sign-off clocks of R13 and E7
    * - CG-4
      - Macro ports clocked a gate delay after their input flops lose hold
        at the macro inputs at ff, on a typical-only model.
@@ -308,7 +308,7 @@ The findings are listed below.
        R11, and the gate delay is about 0.3 ns at ss and less at ff. Hold at
        the macro pins is judged at ff by sign-off and stays an estimate on
        the typical-only model.
-     - sign-off slack (hold, ff) of R12 and E7
+     - sign-off slack (hold, ff) of R13 and E7
    * - CG-5
      - Chains cross free and gated registers, so shift hold needs buffers;
        scan_en drives the gate enables; capture is timed in no mode; the

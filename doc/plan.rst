@@ -489,7 +489,7 @@ Leakage                          0.49      None
 
 By R11's activity, the port gates stop 14.0 of the 16 macro clock pins'
 full-rate edges, which the Liberty prices at 31.4 mW, and the register
-gates stop about 95% of the edges at some 6,300 registers, about 17 mW of
+gates stop about 95% of the edges at some 4,000 registers, about 13 mW of
 register and leaf power. Both are estimates. The macro figure rests on the
 typical-only model, which prices a clock edge the same with or without the
 chip select, and the gates, their own trees and any hold repair draw some
@@ -576,7 +576,6 @@ Breakdown of R11).
 Group                                   Registers  Gates  Enable                            R11 mW  Hold
 ======================================  =========  =====  ================================  ======  =================
 Macro port clocks, 8 macros             16 pins    16     The port's chip select            35.81   idle 0.68 to 0.99
-Slot CAM tag and stamp, 8 slots a gate  1,472      8      Any of the 8 slots' prepare bits  4.53    1.000
 Cell ingress beat queue, per entry      808        4      Beat kept at this entry           2.51    0.991
 Cell ingress cell queue, per entry      888        8      Column written at this entry      2.80    0.975
 Cell ingress split stages A and B       532        1      Pipeline advance                  1.69    0.970
@@ -591,13 +590,16 @@ Ring read capture, per bank             128        4      Capture of the bank's 
 Issue window, unchanged                 333        3      No stall                          1.13    0.939
 ======================================  =========  =====  ================================  ======  =================
 
-Of the 9,108 registers, 5,811 are behind gates, 5,478 of them newly, and all
-16 macro clock pins are. The slot CAM tags share a gate among eight slots,
-and the drain FIFO and capture one gate each, so that every gate drives a
-tree about as deep as a tap's. With a gate for each slot or entry, those
-registers came a gate delay and more after the registers around them in a
-layout trial, up to 1.07 ns, and took hold buffers on every input. The
-port registers stay on the free-running port tree, as do synchronizers,
+Of the 9,108 registers, 4,339 are behind gates, 4,006 of them newly, and all
+16 macro clock pins are. The drain FIFO and capture have one gate each, so
+that every gate drives a tree about as deep as a tap's. With a gate for
+each entry, those registers came a gate delay and more after the registers
+around them in a layout trial, up to 1.07 ns, and took hold buffers on
+every input. The slot CAM's tags and stamps (1,472 registers, 4.53 mW in
+R11) stay on the free clock. Behind gates, their clock trees crossed the
+CAM's compare logic and raised the global-route overflow there by about 50
+tracks, against a target of no more than R11's 37 (Clock Gating and Power
+Runs). The port registers stay on the free-running port tree, as do synchronizers,
 reset logic, state machines and counters that change most cycles, the
 write data registers, which load in every cycle, and the ring's row tags.
 The pixel FIFO storage (544 registers at clk_pix, 0.81 mW) is not gated.
@@ -616,12 +618,11 @@ its tree, about 0.8 to 1.2 ns at ss. An enable therefore has that much less
 time than the data input of a register had, less the latch's setup. Most
 enables come from registers or from a short decode of a write pointer (beat
 queue, cell queue, FIFOs, free list, drain order, capture, snapshot,
-configuration), and keep several nanoseconds. The tightest enables are the
-issue window's (no stall) and the slot CAM groups' (any prepare bit of the
-group), which end the look-up and stall cone of the issue stage. The window
-gates sat ahead of the taps in release 1.0.1 already. The layout flow
-times these enables as the gates' setup checks at every stage, and sign-off
-judges them with the other setup checks. A gated register is clocked with
+configuration), and keep several nanoseconds. The tightest enable is the
+issue window's (no stall), which ends the look-up and stall cone of the
+issue stage, and its gates sat ahead of the taps in release 1.0.1 already.
+The layout flow times these enables as the gates' setup checks at every
+stage, and sign-off judges them with the other setup checks. A gated register is clocked with
 the free registers, within the balance step's band, so paths out of and
 into gated groups keep their budgets.
 
@@ -631,15 +632,15 @@ into gated groups keep their budgets.
 In R11 the eight tap trees were four to five levels deep below the tap,
 with inv_16, clkinv_16 and buf_12 at the last levels, about 114 ps of slew
 at the registers at tt, and 849 clock cells drew 19.0 mW. With the gating,
-the taps carry the 3,297 free-running registers and the gates 5,811 more,
+the taps carry the 4,769 free-running registers and the gates 4,339 more,
 each on a tree of its own. The tree builder keeps choosing inverters of
 drive 12 and 16, under the sign-off limit of 150 ps of clock slew at tt and
 a skew bound of 0.15 ns in each tree. The frozen layout of release 1.1
-(R12) has 1,699 clock cells: 22 trunk buffers, 52 gates, 208 balance
-buffers and 1,417 tree cells, 970 of them inv_12 and inv_16. The cells
-behind a gate switch only in the cycles that it opens. Smaller tree cells
-were not tried, because the gating met the power goal by a wide margin and
-the slew limit leaves little room at tt.
+(R13) has 1,262 clock cells: 23 trunk buffers, 44 gates, 119 balance
+buffers and 1,076 tree cells, 500 of them inv_12 and inv_16 and 241 buf_12
+and buf_16. The cells behind a gate switch only in the cycles that it
+opens. Smaller tree cells were not tried, because the gating met the power
+goal by a wide margin and the slew limit leaves little room at tt.
 
 12. Scan and Modes
 ==================
