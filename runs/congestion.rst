@@ -79,5 +79,5 @@ oval has grown and its red share has shrunk.
 .. image:: ../doc/images/navsari_dwp_congestion_g1.png
    :width: 800
 
-.. image:: ../doc/images/navsari_dwp_congestion.png
+.. image:: ../doc/images/navsari_dwp_congestion_r11.png
    :width: 800
