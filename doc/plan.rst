@@ -496,6 +496,12 @@ chip select, and the gates, their own trees and any hold repair draw some
 of it back. Combinational logic draws 4.2 mW, so data-path cells are not
 resized for power.
 
+The frozen layout of release 1.1 (R13) draws 104.9 mW and its kit-update
+ECO (E7) 105.6 mW. Against R11 the port gates saved 31.4 mW and the
+register gates with the smaller tap trees 14.5 mW (Sign-off of R13 and E7).
+Without the port gates' share, which rests on the model, R13 would draw
+about 136.2 mW.
+
 11. Clocks
 ==========
 

@@ -20,7 +20,10 @@ and R8 changed nothing that was kept; the router's own figures and log lines
 of all ten are in tools/layout_runs.rst. Runs G1 to G6 stop at global
 route, from the netlist of the register reset fix, and compare placement
 settings; their setup and hold come from the stage summary after global
-route.
+route. Runs G7 to R13 and E7 are those of release 1.1, with the clock
+gating. Their records are Clock Gating and Power Runs and Sign-off of R13
+and E7, and trials run in copies of the checkout at three or four threads
+are marked there.
 
 .. list-table::
    :header-rows: 1
@@ -241,6 +244,126 @@ route.
      - 48,904
      - 0 (0.29% changed)
      - eco.rst
+   * - G7
+     - gated RTL, ``a615bce`` before its CAM grouping
+     - global route
+     - +1.189 / 0
+     - met
+     - +0.150
+     - not read
+     - not run
+     - not read
+     - not read
+     - not read
+     - clock_gating.rst
+   * - G9 to G11
+     - ``a615bce`` and its working changes
+     - global route
+     - +1.174 to +1.234 / 0
+     - met
+     - +0.150
+     - not read
+     - not run
+     - not read
+     - not read
+     - not read
+     - clock_gating.rst
+   * - G12
+     - ``a615bce``
+     - global route
+     - +1.100 / 0
+     - met
+     - +0.150
+     - 97
+     - not run
+     - not read
+     - not read
+     - not read
+     - clock_gating.rst
+   * - T1
+     - G12
+     - GDS, sign-off power, slack, clocks, electrical
+     - +1.088 / 0 (sign-off)
+     - met
+     - +0.121
+     - 97
+     - 0
+     - not read
+     - not read
+     - not read
+     - clock_gating.rst
+   * - C1 to C5, G13
+     - G12 with CAM padding and gating variants
+     - global route
+     - +0.956 to +1.183 / 0
+     - met
+     - +0.150
+     - 11 to 126
+     - not run
+     - not read
+     - not read
+     - not read
+     - clock_gating.rst
+   * - R12a, R12b
+     - C5, then with R11's pins (``f11968c``)
+     - GDS
+     - +1.139, +0.627 (global route)
+     - met
+     - +0.150
+     - 11, 115
+     - 0
+     - 581,742 (R12b)
+     - 48,280 (R12b)
+     - 0 (0%)
+     - clock_gating.rst
+   * - P2, P3, R12c, R12
+     - ``521fe55`` to ``26aec19``
+     - global route; R12c and R12 to GDS
+     - +0.742 to +1.201 / 0
+     - met
+     - +0.150
+     - 84 to 124
+     - 0 (R12)
+     - not read
+     - not read
+     - not read
+     - clock_gating.rst
+   * - D1 to D3
+     - R12 with the CAM tags free, padding, port tree feed
+     - global route
+     - +1.013 to +1.423 / 0
+     - met
+     - +0.150
+     - 26 to 46
+     - not run
+     - not read
+     - not read
+     - not read
+     - clock_gating.rst
+   * - R13
+     - ``cb28d41``
+     - GDS, whole sign-off
+     - +1.447 / 0 (sign-off)
+     - met
+     - +0.068
+     - 33
+     - 0
+     - 575,329
+     - 48,279
+     - 94 (0.19%)
+     - signoff_r13.rst
+   * - E7
+     - R13 with the kit update
+     - ECO to GDS, whole sign-off
+     - +1.300 / 0 (sign-off)
+     - met
+     - +0.143
+     - incremental, not reported
+     - 0
+     - 576,488
+     - 48,438
+     - 0 (0.52% changed)
+     - signoff_r13.rst
 
 RTL freeze
 ==========

@@ -13,84 +13,116 @@ taken by ECO on the frozen routed database.
 
 ![Routed layout: ring macros along the north edge, staging macros along the south edge, logic and its wiring between them](doc/images/navsari_dwp_routed.png)
 
-The picture is the routed frozen design of run R11 (commit `3c51680`),
+The picture is the routed frozen design of run R13 (commit `cb28d41`),
 drawn by `flow/layout_image.tcl` with `LAYOUT_VIEW=routing LAYOUT_WIDTH=800`.
 Its global-route congestion map is `doc/images/navsari_dwp_congestion.png`.
 
-**Release 1.0.1, signed off, at commit `41b058b`.** From a fresh clone of
-that commit with an empty build folder, `make signoff SIGNOFF_ARGS=--release`
-synthesized, built the frozen design (run R11) and its kit-update ECO (run
-E6), and gave SIGNOFF PASS on both with the release bars. The own checks
-and `make handoff handoff-check` (70 of 70) passed in the same clone
-(Release Runs). Both layouts came out equal to R11 and E6, so the figures
-below, from the runs on commit `3c51680` (frozen) and commit `5c56395`
-(ECO), stand for 1.0.1. `signoff/pending` is empty.
+**Release 1.0.1 is the signed-off release, at commit `41b058b`**, and its
+own checkout still builds it (Release Runs). **main holds the work of
+release 1.1, which is not released yet**: clock gates on the storage
+registers and the SRAM ports, a clock tree rebuilt with the port-register
+skew fix, the pins held at their 1.0.1 places, and a power goal 10% below
+1.0.1 in each configuration. The frozen layout R13 and its kit-update ECO
+E7, both built from commit `cb28d41`, each passed a whole sign-off run with
+`--record` (SIGNOFF PASS on both), and their figures are in
+`runs/signoff.csv`.
+The release run of 1.1 from a fresh clone with an empty build folder has
+not been made, so 1.1 is not signed off.
 
-Release 1.0.1 changes no RTL and no layout. Against 1.0 it builds every
-target from an empty build folder, states the five register-reset outcomes
-that Ports and Registers left open and checks each in the rst_reg run,
-shares the common sign-off settings in one included file, hands off a LEF
-abstract of 212 kB in place of 22 MB, states in the integration notes which
-view serves which job, and records the traces of the port-register
-skew and of the ECO timer's pessimism (Port-Register Skew of clk_core, ECO
-Timing Against Sign-off).
+Against 1.0.1, the frozen design draws 104.9 mW on the workload in place of
+150.7 mW (estimates on the SRAM's typical model), and the port-register
+skew of clk_core is 0.267 ns in place of 0.370 ns. The ports, the bench's
+figures (2.545 samples per cycle, no dropped row) and every cycle at the
+ports are unchanged: `make equiv-gating` proves each changed module equal to
+its 1.0.1 RTL register by register (Clock Gating and Power Runs, Power
+Breakdown of R11).
 
 ## Targets and results
 
 The targets are the specification's (Requirements, sections 1 to 4, 8 and
-exit criteria). Frozen figures come from the whole sign-off run of R11
-(Closure Sign-off), ECO figures from that of E6 on the updated extraction
-rules and technology LEF (Kit Update ECO Runs), unless the source names
-another run. Power and IR drop rest on the SRAM's typical-only model and
-are estimates.
+exit criteria), with the power goals, the port-register skew, the
+global-route overflow and the floorplan that release 1.1 adds. Figures of
+the release 1.1 work come from the whole sign-off runs with `--record` of
+R13 and E7, on commit `cb28d41` (Sign-off of R13 and E7), those of 1.0.1
+from the runs on commits `3c51680` (R11) and `5c56395` (E6), unless the
+source names another run. Power and IR drop rest on the SRAM's typical-only
+model and are estimates.
 
-| Target | Limit | Frozen (R11) | ECO (E6) | Source |
-|---|---|---|---|---|
-| Sustained throughput, far-field densest six rows | >= 0.625 samples per lane per cycle | 2.545 per cycle at 3 lanes, 0.848 per lane | same RTL | bench workload run |
-| Dropped rows on the workload | 0 | 0 | same RTL | bench workload run |
-| Resolve lanes | 3 to 5 | 3 | 3 | Choice of the lane count |
-| Cells | about 36,000 | 41,411 synthesized, 48,855 placed | 48,904 placed | sign-off size, placement |
-| Starting utilization, outline | 46%, die at most 6,040,113 um2 | 45.98%, die 4,254.08 x 1,419.84 um (6,040,113 um2) | same outline | `make check-limits`, sign-off goals |
-| Setup, func, ss_100C_1v60, 5% OCV, 3% uncertainty | >= 0 | +0.965 ns | +0.643 ns | sign-off slack |
-| Hold, func, ff_n40C_1v95 (ss, tt) | >= 0 | +0.134 ns (+0.551, +0.264) | +0.146 ns (+0.549, +0.271) | sign-off slack |
-| Setup and hold, shift, ss / ff | >= 0 | +16.780 ns / +0.134 ns | +16.764 ns / +0.146 ns | sign-off slack |
-| Port budgets, skew at port registers | as specified | met, 0.370 ns | met, 0.399 ns | sign-off sdc, clocks |
-| Clock slew at registers, typical | <= 150 ps | 113.9 ps | 118.4 ps | sign-off clocks |
-| Static IR drop per rail at ss, fed at the met5 strap ends | 3% | VDD 0.41% (6.50 mV), VSS 0.41% (6.58 mV) | VDD 0.41% (6.55 mV), VSS 0.41% (6.64 mV) | sign-off ir (estimate) |
-| Power on the workload, ss_100C_1v60 | reported | 150.7 mW | 151.6 mW | sign-off power (estimate) |
-| Hold buffers | < 8% of cell area | 0.52% (621) | 0.55% (667) | `make check-limits`, `make check-eco` |
-| Banned instances | 0 after the ECO | 95 drive-1 AOI/OAI, no delay cells | 0 | `make check-limits`, `make check-eco` |
-| Instances changed by the ECO | < 10% of placed | | 0.29% by the own check (49 added, 95 resized, 53 of them moved); 0.40% by the sign-off goal, which counts a moved resized cell twice | `make check-eco`, sign-off frozen and goals |
-| Macros, pins, outline moved by the ECO | none | | none | sign-off frozen, `make check-eco` |
-| Router DRC, antennas | clean | 0, clean | 0, clean | sign-off routing, antenna |
-| DRC (KLayout deck), LVS | clean | 3 of 3, 10 of 10 (density not checked) | 3 of 3, 10 of 10 (density not checked) | sign-off drc, lvs |
-| Scan shift through every chain | all chains | 8 chains, 9,108 flops, 0 wrong | 8 chains, 0 wrong | `make check-scan`, `make check-eco` |
-| No unknown control output after reset | none | none, each domain alone | same RTL | `make check-xreset` |
+| Target | Limit | 1.1 work, frozen (R13) | 1.1 work, ECO (E7) | 1.0.1, frozen / ECO (R11 / E6) | Source |
+|---|---|---|---|---|---|
+| Power on the workload, ss_100C_1v60 | at most 135.6 mW frozen, 136.4 mW ECO | 104.9 mW | 105.6 mW | 150.7 / 151.6 mW | sign-off power and goals (estimate) |
+| Sustained throughput, far-field densest six rows | >= 0.625 samples per lane per cycle | 2.545 per cycle at 3 lanes, 0.848 per lane | same RTL | 2.545, 0.848 | bench workload run |
+| Dropped rows on the workload | 0 | 0 | same RTL | 0 | bench workload run |
+| Resolve lanes | 3 to 5 | 3 | 3 | 3 | Choice of the lane count |
+| Cells | about 36,000 | 38,752 synthesized, 48,279 placed | 48,438 placed | 41,411 synthesized, 48,855 / 48,904 placed | sign-off size, placement |
+| Starting utilization, outline | 46%, die at most 6,040,113 um2 | 45.52%, die 4,254.08 x 1,419.84 um (6,040,113 um2) | same outline | 45.98%, same die | `make check-limits`, sign-off goals |
+| Setup, func, ss_100C_1v60, 5% OCV, 3% uncertainty | >= 0 | +1.447 ns | +1.300 ns | +0.965 / +0.643 ns | sign-off slack |
+| Hold, func, ff_n40C_1v95 (ss, tt) | >= 0 | +0.068 ns (+0.333, +0.187) | +0.143 ns (+0.394, +0.216) | +0.134 / +0.146 ns | sign-off slack |
+| Setup and hold, shift, ss / ff | >= 0 | +16.805 ns / +0.068 ns | +16.875 ns / +0.143 ns | +16.780 / +0.134 ns, +16.764 / +0.146 ns | sign-off slack |
+| Port budgets; port-register skew of clk_core, ss | as specified; at most 0.370 ns (3% of the period) | met; 0.267 ns (tt 0.135, ff 0.107) | met; 0.241 ns (tt 0.117, ff 0.095) | met; 0.370 / 0.399 ns | sign-off sdc, clocks |
+| Clock slew at registers, typical | <= 150 ps | 110.0 ps | 115.5 ps | 113.9 / 118.4 ps | sign-off clocks |
+| Static IR drop per rail at ss, fed at the met5 strap ends | 3% | VDD 0.29% (4.58 mV), VSS 0.28% (4.43 mV) | VDD 0.29% (4.61 mV), VSS 0.28% (4.50 mV) | VDD 0.41%, VSS 0.41% / same | sign-off ir (estimate) |
+| Hold buffers | < 8% of cell area | 1.83% (2,248) | 1.93% (2,407) | 0.52% (621) / 0.55% (667) | `make check-limits`, `make check-eco` |
+| Banned instances | 0 after the ECO | 94 drive-1 AOI/OAI, no delay cells | 0 | 95 / 0 | `make check-limits`, `make check-eco` |
+| Instances changed by the ECO | < 10% of placed |  | 0.52% by the own check (159 added, 94 resized, 55 of them moved); 0.64% by the sign-off goal | 0.29% (own check), 0.40% (sign-off goal) | `make check-eco`, sign-off goals |
+| Macros, pins, outline | equal to R11's | equal (`scripts/compare_floorplan.py`) | equal, and sign-off frozen: 0 changes |  | Clock Gating and Power Runs |
+| Global-route overflow | not above 37 tracks | 33 tracks | incremental, not reported by the ECO | 37 / incremental | layout log |
+| Router DRC, antennas | clean | 0, clean | 0, clean | 0, clean / 0, clean | sign-off routing, antenna |
+| DRC (KLayout deck), LVS | clean | 3 of 3, 10 of 10 (density not checked) | 3 of 3, 10 of 10 (density not checked) | same | sign-off drc, lvs |
+| Scan shift through every chain | all chains | 8 chains, 9,108 flops, 0 wrong | 8 chains, 0 wrong | same | `make check-scan`, `make check-eco` |
+| No unknown control output after reset | none | none, each domain alone | same RTL | none | `make check-xreset` |
+| Gated modules equal to their 1.0.1 RTL | every register, scan_en at 0 | 7 of 7 modules | same RTL |  | `make equiv-gating` |
+
+The power groups of R11 and R13 are compared below, in mW (Sign-off of R13
+and E7). The macros' Liberty part is the saving of the port clock gates,
+and rests on the model's flat energy for each clock edge.
+
+| Group | R11 (1.0.1) | R13 (1.1 work) | Saved |
+|---|---|---|---|
+| Clock network | 19.01 | 15.10 | 3.92 |
+| Registers | 27.22 | 17.07 | 10.15 |
+| Combinational logic | 4.21 | 3.75 | 0.46 |
+| Macros, Liberty (clock pins) | 35.81 | 4.46 | 31.36 |
+| Macros, fixed 8 mW each | 64.00 | 64.00 | 0 |
+| Leakage | 0.49 | 0.48 | 0.00 |
+| Total | 150.74 | 104.86 | 45.88 |
 
 ## Known weaknesses
 
-- Global routing leaves 37 tracks of overflow against the capacity that the
-  layer adjustments leave, on the slot CAM's tag nets (0.8% of the die
-  above 100%). Of three different placement fixes, padding the CAM's logic
-  brought it from 64 to 37 and the other two did not help; the detailed
-  route is clean (Global-Route Overflow at the Slot CAM).
-- The port-register skew is 0.370 ns (R11) and 0.399 ns (E6), against
-  0.139 ns in R10, within the sign-off bound for a design with macros. The
-  balance step after the tree builder left the two die-edge leaf trees,
-  which hold ten clk_core scan-chain ends, undelayed. The fix (chain ends on
-  the port tap, balance against the mean of all registers) needs a new clock
-  tree and was not run (Port-Register Skew of clk_core).
+- Release 1.1 is not signed off: its release run from a fresh clone with an
+  empty build folder has not been made. Until then 1.0.1 is the signed-off
+  release.
+- The power goal rests on the SRAM's typical-only model. Of the 45.9 mW
+  saved on R13 against R11, 31.4 mW come from the macro port gates, which
+  the model prices at 13.8 pJ an edge whether the port is selected or not.
+  A macro that gates its own clock with the select saves less in silicon.
+  Without that part R13 would draw about 136.2 mW, above the 135.6 mW goal
+  (Power Breakdown of R11, Clock Gating and Power Runs).
+- The slot CAM's tags and stamps (1,472 registers) and the pixel FIFO storage
+  (544 registers at clk_pix) are not gated. Behind gates the tags raised the
+  global-route overflow at the CAM by about 50 tracks, and clk_pix has no
+  balance step for its gated storage.
+- The port tree now lies at the mean of all registers, where R11's lay
+  0.17 ns before it, so the inputs of the cell stream take hold buffers at
+  ff: hold buffers are 1.83% of cell area (R13) against 0.52% (R11), and
+  hold slack at ff is +0.068 ns against +0.134 ns.
+- The 16 macro port gates join the register tree after it is built, so the
+  tree builder's slew and skew bounds do not cover them. A leaf that takes
+  one is raised to drive 4. The macro clock pins are not registers and are
+  not judged by the clock slew limit; their slew at tt reached about 0.2 ns
+  by the flow's extraction of R12.
 - The design keeps the cells' 1.5 ns transition limit. A derived 1.0 ns
   limit cost 7.8% more cells with no setup gain (Slew Limit).
 - tile_tready reaches the output hold enable and the drain FIFO pop before
   a flop, as a registered AXI4-Stream master needs; its budget is met.
-- The rtl check proves all but 72 of 28,117 compare points (the lanes'
+- The rtl check proves all but 71 of 28,133 compare points (the lanes'
   results), which rest on 20,000 random cycles.
-- Three mutants survive. Two change nothing at the ports. The third
-  (`snapshot_capture` stuck at 1) changes a counter read only within the
-  window that Ports and Registers leaves free, so no check at the ports can
-  catch it, and the real hardware risk it stands for (a counter read torn
-  across the crossing) is not simulated.
+- Six mutants of the sign-off draw survive (13, 21 and 31 of the general
+  draw, 97, 98 and 109 of the control draw), and the check passes with 27 of
+  30 and 16 of 20. Two are in the new gate enables: the counter snapshot's
+  gate enable inverted (13), and the accept term of the configuration gate's
+  enable stuck true (97). The bench is locked for release
+  1.1, so no test was added for them.
 - The ECO's own timer reads setup at ss 200 ps lower than the sign-off
   command on E6. The ECO takes the kit update once; its extraction reads
   6.5% more capacitance than the sign-off extractor on both rule sets,
@@ -115,7 +147,8 @@ The continuous-integration test command is `make ci` (called by `.ci/run`
 after it installs what it uses). It runs the reference model's self-test,
 checks that the bench cases equal a fresh run of their generator, runs the
 sign-off command's lock, design, bench, coverage and mutant checks,
-synthesizes, places with the floorplan and scan check
+proves each clock-gated module equal to its release 1.0.1 RTL
+(`make equiv-gating`), synthesizes, places with the floorplan and scan check
 (`scripts/check_floorplan.py`), proves the placed netlist equal to the RTL,
 and runs the sign-off command's early constraint and tap check on the placed
 DEF.
@@ -126,6 +159,7 @@ DEF.
 | `make synth` | synthesis to `build/synth/navsari_dwp.v` |
 | `make place` | floorplan, scan, global and detailed placement to `build/pnr/` |
 | `make equiv-placed` | proof of the placed netlist against the RTL |
+| `make equiv-gating` | proof of each clock-gated module against its release 1.0.1 RTL |
 | `make pnr-final` | clock tree, routing, fill and GDS |
 | `make kit-update` | the late kit update from the installed kit, into `build/kit/` |
 | `make eco` | the ECO on the frozen routed database, to `build/eco/` |
@@ -156,7 +190,8 @@ and the main figures must lie within 2% of `runs/signoff.csv`. After a
 change that moves those figures, `make signoff SIGNOFF_ARGS=--record`
 renews the file first (the two options can't be combined). Each part runs
 at a pinned thread count, so its results repeat exactly. The times below
-are those of the release run of 1.0.1 (Release Runs).
+are those of the release run of 1.0.1 (Release Runs); the run with
+`--record` of R13 and E7 took about two hours in all.
 
 | Part | Threads | Time |
 |---|---|---|
@@ -189,5 +224,7 @@ OpenSTA, KLayout, Verilator, Python 3 with pytest, and the sky130A kit under
 - `doc/integration.rst`: integration notes and the hand-off views
 - `doc/design_review.rst`: review findings and the runs that cover them
 - `runs/runs.rst`: the table of layout runs, with a record of each run that
-  decided something
+  decided something; `runs/power_r11.rst` (Power Breakdown of R11),
+  `runs/clock_gating.rst` (Clock Gating and Power Runs) and
+  `runs/signoff_r13.rst` (Sign-off of R13 and E7) are those of release 1.1
 - `model/README.rst`: reference model, geometry, throughput model and cases
