@@ -118,11 +118,11 @@ and rests on the model's flat energy for each clock edge.
 - The rtl check proves all but 71 of 28,133 compare points (the lanes'
   results), which rest on 20,000 random cycles.
 - Six mutants of the sign-off draw survive (13, 21 and 31 of the general
-  draw, 97, 98 and 109 of the control draw), and the check passes with 27 of
-  30 and 16 of 20. Two are in the new gate enables: the counter snapshot's
-  gate enable inverted (13), and the accept term of the configuration gate's
-  enable stuck true (97). The bench is locked for release
-  1.1, so no test was added for them.
+  draw, 97, 98 and 109 of the control draw; R13's sign-off run counted 27 of
+  30 and 17 of 20 caught). Two are in the new gate enables: the counter
+  snapshot's gate enable inverted (13), and the accept term of the
+  configuration gate's enable stuck true (97). The bench is locked for
+  release 1.1, so no test was added for them.
 - The ECO's own timer reads setup at ss 200 ps lower than the sign-off
   command on E6. The ECO takes the kit update once; its extraction reads
   6.5% more capacitance than the sign-off extractor on both rule sets,
