@@ -101,3 +101,38 @@ check-limits: $(CHECK_LAYOUT) $(CHECK_SYNTH)
 	    $(addprefix --lef ,$(CHECK_LEFS)) --config flow/config.mk --netlist $(CHECK_SYNTH) \
 	    $(addprefix --hold-log ,$(CHECK_HOLD_LOGS)) \
 	    $(CHECK_LIMITS_ARGS) --json $(CHECKS_DIR)/limits.json
+
+# -----------------------------------------------------------------------------
+# Global-route overflow of both routed layouts
+# -----------------------------------------------------------------------------
+# Each routed database is routed globally again from the start in a session
+# of laypnr that writes nothing back (flow/overflow.tcl), with the flow's
+# layers and capacity adjustments. The overflow is the last field of the
+# Total row of the final congestion report; a log without that row fails.
+# The target of release 1.1 is no more than R11's 37 tracks on each layout
+# (Specification, section 11.1).
+OVERFLOW_LIMIT   ?= 37
+OVERFLOW_THREADS ?= 4
+OVERFLOW_DIR     ?= $(CHECKS_DIR)/overflow
+OVERFLOW_LAYOUTS ?= frozen=build/pnr/results/sky130hd/navsari_dwp/base/6_final.odb \
+                    eco=build/eco/navsari_dwp_eco.odb
+OVERFLOW_ADJUST  := $(shell sed -n 's/^export ROUTE_LAYER_ADJUSTMENTS *= *//p' flow/route.mk)
+
+.PHONY: check-overflow
+check-overflow: pnr-final eco-db
+	@mkdir -p $(OVERFLOW_DIR)
+	@status=0; \
+	for entry in $(OVERFLOW_LAYOUTS); do \
+	    name=$${entry%%=*}; db=$${entry#*=}; log=$(OVERFLOW_DIR)/$$name.log; \
+	    OVERFLOW_DB=$$db OVERFLOW_THREADS=$(OVERFLOW_THREADS) ROUTE_LAYER_ADJUSTMENTS='$(OVERFLOW_ADJUST)' \
+	      timeout $(CHECKS_TIMEOUT) laypnr -threads $(OVERFLOW_THREADS) -exit flow/overflow.tcl > $$log 2>&1 \
+	      || { echo "FAIL  overflow $$name: the global route did not finish, see $$log"; status=1; continue; }; \
+	    tracks=$$(awk '/Final congestion report/{on=1} on && $$1=="Total"{print $$NF; exit}' $$log); \
+	    case "$$tracks" in \
+	      ''|*[!0-9]*) echo "FAIL  overflow $$name: no Total row in the final congestion report of $$log"; status=1 ;; \
+	      *) if [ $$tracks -le $(OVERFLOW_LIMIT) ] && grep -q '^overflow measure done' $$log; then \
+	           echo "PASS  overflow $$name: $$tracks tracks (limit $(OVERFLOW_LIMIT)), $$db"; \
+	         else echo "FAIL  overflow $$name: $$tracks tracks (limit $(OVERFLOW_LIMIT)), $$db"; status=1; fi ;; \
+	    esac; \
+	done; \
+	exit $$status
