@@ -7,7 +7,8 @@
 # routing layers and capacity adjustments of the flow's global route
 # (route_setup.tcl) and the global router's default iterations. Nothing is
 # written back. The final congestion report in the log gives the overflow in
-# tracks on its Total row; the make rule reads it from there.
+# tracks on its Total row; the make rule reads it from there. The edges over
+# capacity, with the nets on each, go to OVERFLOW_REPORT.
 #
 # The flow's own figure comes from its last incremental route during timing
 # repair. This measure routes every net of the final netlist at once, so
@@ -38,5 +39,6 @@ set_routing_layers -signal met1-met4 -clock met3-met4
 foreach {layer adjustment} $::env(ROUTE_LAYER_ADJUSTMENTS) {
   set_global_routing_layer_adjustment $layer $adjustment
 }
-global_route -congestion_iterations 30 -verbose -allow_congestion
+global_route -congestion_iterations 30 -verbose -allow_congestion \
+  -congestion_report_file $::env(OVERFLOW_REPORT)
 puts "overflow measure done"
