@@ -124,7 +124,7 @@ check-overflow: pnr-final eco-db
 	@status=0; \
 	for entry in $(OVERFLOW_LAYOUTS); do \
 	    name=$${entry%%=*}; db=$${entry#*=}; log=$(OVERFLOW_DIR)/$$name.log; \
-	    OVERFLOW_DB=$$db OVERFLOW_THREADS=$(OVERFLOW_THREADS) ROUTE_LAYER_ADJUSTMENTS='$(OVERFLOW_ADJUST)' \
+	    OVERFLOW_DB=$$db OVERFLOW_REPORT=$(OVERFLOW_DIR)/$$name.rpt OVERFLOW_THREADS=$(OVERFLOW_THREADS) ROUTE_LAYER_ADJUSTMENTS='$(OVERFLOW_ADJUST)' \
 	      timeout $(CHECKS_TIMEOUT) laypnr -threads $(OVERFLOW_THREADS) -exit flow/overflow.tcl > $$log 2>&1 \
 	      || { echo "FAIL  overflow $$name: the global route did not finish, see $$log"; status=1; continue; }; \
 	    tracks=$$(awk '/Final congestion report/{on=1} on && $$1=="Total"{print $$NF; exit}' $$log); \
