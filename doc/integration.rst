@@ -179,20 +179,28 @@ clock pin earlier than its own registers by the insertion delay. The table
 below gives that delay for a rising edge with a 0 ns transition at the
 clock pin, from the least to the greatest register latency. It is read from
 the clock tree paths of the frozen layout's models in the hand-off views of
-release 1.0.1, which equal those of release 1.0.
+release 1.1 (release run of commit ``58fbda1``, Release Runs).
 
 =========  ===============  ===============  ===============
 Clock      ss_100C_1v60     tt_025C_1v80     ff_n40C_1v95
 =========  ===============  ===============  ===============
-clk_core   3.29 to 3.90 ns  1.80 to 2.13 ns  1.20 to 1.41 ns
-clk_pix    0.53 to 0.54 ns  0.30 to 0.32 ns  0.22 to 0.23 ns
-clk_reg    0.54 to 0.55 ns  0.31 to 0.32 ns  0.22 to 0.23 ns
+clk_core   4.21 to 4.82 ns  2.27 to 2.62 ns  1.49 to 1.72 ns
+clk_pix    0.67 to 0.70 ns  0.38 to 0.39 ns  0.26 to 0.27 ns
+clk_reg    0.56 to 1.32 ns  0.31 to 0.72 ns  0.21 to 0.48 ns
 =========  ===============  ===============  ===============
 
-The ECO layout's delays are up to 0.18 ns longer, and the figures at
-ss_100C_1v60 and ff_n40C_1v95 are estimates (section 6.5). At ss_100C_1v60,
-for example, the 4.9 ns budget of the tile outputs leaves 1.0 to 1.6 ns
-outside the block when the parent's clock is not advanced at the block.
+The ECO layout's delays are up to 0.20 ns longer (clk_core 4.34 to 5.02 ns
+at ss_100C_1v60), and the figures at ss_100C_1v60 and ff_n40C_1v95 are
+estimates (section 6.5). Against release 1.0.1 (clk_core 3.29 to 3.90 ns at
+ss_100C_1v60) the clock plan of release 1.1 (Specification, section 11)
+adds about 0.9 ns. The upper end of clk_reg is that of the configuration
+and snapshot registers behind their clock gates; the sign-off clocks check
+of the release run puts the clk_reg port registers at about 0.64 ns and the
+mean of all clk_reg registers at 0.98 ns, at ss_100C_1v60. At
+ss_100C_1v60, for example, the 4.9 ns budget of the tile outputs leaves 0.1
+to 0.7 ns outside the frozen block, and -0.1 to 0.6 ns outside the ECO
+block, when the parent's clock is not advanced at the block: the parent
+must advance it by the insertion delay, as the budgets assume.
 
 6.2 Abstract
 ------------
@@ -246,7 +254,11 @@ The arcs carry no derate, so the parent's 5% cell derate on the block
 brings them to the flat figure. The table below compares the model of the
 frozen layout at ff_n40C_1v95 with flat timing of the same layout, corner
 and constraints, for clk_core to tile_tdata[0] with a clock edge of 0 ns at
-the pin and a 20 fF load.
+the pin and a 20 fF load. It was measured on the views of release 1.0.1
+(R11), in a timing session whose script is not in the repository, and was
+not repeated on release 1.1,
+whose clock tree is about 0.9 ns longer at ss_100C_1v60 (section 6.1). The
+models of release 1.1 are written by the same script.
 
 ===================  ============  =======================  ==========
 Arc                  Flat timing   Flat, derate taken out   Model
