@@ -156,7 +156,13 @@ area (2,407), 253 of 48,279 placed instances changed (0.52%: 159 added, 94
 resized, 55 of them moved), and macros, pins and outline as in R13, which
 scripts/compare_floorplan.py also found equal to R11. Scan shift through
 all 8 chains gave 0 wrong bits. The ECO's log does not report a global
-route overflow for its incremental route, so none is given for E7.
+route overflow for its incremental route. ``make check-overflow``, added
+later (commit ``83aa43a``), routes each final database globally again from
+the start with the flow's layers and capacity and writes nothing back. On
+the databases of this run it read 36 tracks for R13 and 31 for E7, against
+the target of 37. R13's 36 lie at the slot CAM (24), around the cell
+ingress's stage registers (10) and elsewhere (2); the flow's own last
+incremental route of R13 read 33.
 
 Power by group
 ==============
