@@ -6,6 +6,134 @@
 Release Runs
 =============
 
+Release 1.1
+===========
+
+Release 1.1 was built and judged from a fresh clone of commit ``58fbda1``
+with an empty build folder, a link to a new empty folder under the
+machine's cache, with an empty HOME. ``make signoff SIGNOFF_ARGS=--release``
+synthesized, built the frozen layout R13 to GDS, ran its whole sign-off run
+with the release bars and its own checks, then built the kit update and the
+ECO E7 on R13, and ran E7's whole sign-off run with the release bars and its
+own checks. It exited 0. ``make handoff handoff-check`` followed in the same
+clone and exited 0. The verdicts were:
+
+::
+
+    SIGNOFF PASS navsari_dwp: 30 passed; not applicable: lock, frozen, levels, faults
+    SIGNOFF PASS navsari_dwp-eco: 31 passed; not applicable: lock, levels, faults
+
+The lock check had nothing to compare in the clone, because no lock folder
+lies beside it. In the working checkout it passed 3 of 3 on commit
+``cb28d41`` (Sign-off of R13 and E7), and no locked file has changed since.
+signoff/pending was empty on the release commit.
+
+Both layouts came out equal to those of the runs with ``--record`` on
+commit ``cb28d41``: the synthesized netlist has the same checksum, the
+frozen and ECO DEFs are identical apart from their header lines, the ECO
+netlists have the same checksum and the ECO wrote the same list of changes.
+The record check passed 19 of 19 and 20 of 20, and every figure of the
+reports equalled runs/signoff.csv to its printed precision. The frozen
+design read power 104.86 mW (goal 135.6 mW, an estimate on the SRAM's
+typical model), setup +1.447 ns at ss, hold +0.068 ns at ff, a
+port-register skew of clk_core of 0.267 ns at ss, clock slew 110.0 ps,
+IR drop 0.29% and 48,279 placed cells. The ECO read power 105.62 mW (goal
+136.4 mW), setup +1.300 ns, hold +0.143 ns, a port-register skew of clk_core
+of 0.241 ns at ss, clock slew 115.5 ps, IR drop 0.29%, 48,438 placed cells
+and a change share of 0.64% by the sign-off goal.
+
+The own checks passed on both. On the frozen design: scan shift through all
+eight chains (0 wrong bits), known outputs after each reset on the RTL and
+the synthesized netlist, and the layout limits (hold buffers 1.83%, 94
+banned cells projected for the ECO). On the ECO: no banned cell, hold
+buffers 1.93%, 253 instances changed (0.52%), macros, pins and outline as
+in R13, and scan shift through all eight chains (0 wrong bits).
+
+``make handoff-check`` passed 70 of 70 on the views of both layouts. The
+LEF abstracts, Liberty models, constraints and netlists of both layouts equal
+those written from the runs on commit ``cb28d41``, apart from date lines.
+The abstract is 249,497 bytes for each layout, and the two are identical.
+
+``make check-overflow`` did not exist on the release commit. Run from
+commit ``83aa43a`` on the two databases of this release run, it read 36
+tracks for R13 and 31 for E7, against the target of 37.
+
+The parts of the run took the times below, from the time stamps of its
+files and log.
+
+=========================================================  =======  ==========
+Part                                                       Threads  Time
+=========================================================  =======  ==========
+Synthesis                                                  4        20 s
+Frozen layout, floorplan to GDS, and its routed netlist    8        3.6 min
+Sign-off of the frozen design, its DRC check 64.2 min      8        64.2 min
+Own checks of the frozen design                            4        46 s
+Kit update, ECO, its GDS, netlist and timing               4        3.3 min
+Sign-off of the ECO, its DRC check 61.4 min                8        61.5 min
+Own checks of the ECO                                      4        43 s
+``make signoff`` in all                                             134.7 min
+``make handoff handoff-check``                             4, 1     4.9 min
+=========================================================  =======  ==========
+
+The other top targets were each run alone, in one call, from their own
+fresh clone of commit ``58fbda1`` with an empty build folder. They ran one
+after another beside the release run, at the lowest scheduling priority, so
+their times are longer than on an idle machine. Each exited 0.
+
+===================  ==========
+Target               Time
+===================  ==========
+kit-update           2 s
+early                7.8 min
+equiv-placed         2.0 min
+equiv-gating         2.0 min
+check-own            1.6 min
+equiv-routed         5.0 min
+check-eco            7.3 min
+handoff-check        11.6 min
+===================  ==========
+
+The checks of both runs are listed below, without times.
+
+===========  ==========================================================  ==========================================================
+Check        Frozen (R13)                                                ECO (E7)
+===========  ==========================================================  ==========================================================
+lock         N/A no lock folder lies beside the clone                    N/A no lock folder lies beside the clone
+design       PASS 14 of 14                                               PASS 14 of 14
+bench        PASS 17 of 17                                               PASS 17 of 17
+coverage     PASS 3 of 3                                                 PASS 3 of 3
+mutants      PASS 3 of 3                                                 PASS 3 of 3
+gatesim      PASS 24 of 24                                               PASS 24 of 24
+size         PASS 2 of 2                                                 PASS 2 of 2
+equiv        PASS 6 of 6                                                 PASS 6 of 6
+rtl          PASS 7 of 7                                                 PASS 7 of 7
+structure    PASS 7 of 7                                                 PASS 7 of 7
+crossings    PASS 11 of 11                                               PASS 11 of 11
+frozen       N/A the configuration freezes nothing                       PASS 6 of 6
+placement    PASS 4 of 4                                                 PASS 4 of 4
+macros       PASS 7 of 7                                                 PASS 7 of 7
+grid         PASS 7 of 7                                                 PASS 7 of 7
+routing      PASS 6 of 6                                                 PASS 6 of 6
+antenna      PASS 1 of 1                                                 PASS 1 of 1
+power        PASS 5 of 5                                                 PASS 5 of 5
+ir           PASS 2 of 2                                                 PASS 2 of 2
+drc          PASS 3 of 3                                                 PASS 3 of 3
+lvs          PASS 10 of 10                                               PASS 10 of 10
+corners      PASS 12 of 12                                               PASS 15 of 15
+parasitics   PASS 3 of 3                                                 PASS 3 of 3
+slack        PASS 45 of 45                                               PASS 45 of 45
+clocks       PASS 22 of 22                                               PASS 22 of 22
+electrical   PASS 19 of 19                                               PASS 19 of 19
+sdc          PASS 22 of 22                                               PASS 22 of 22
+constrained  PASS 19 of 19                                               PASS 19 of 19
+exceptions   PASS 3 of 3                                                 PASS 3 of 3
+rebuilt      PASS 1 of 1                                                 PASS 1 of 1
+levels       N/A no macro is a hardened block with a gds and no netlist  N/A no macro is a hardened block with a gds and no netlist
+goals        PASS 4 of 4                                                 PASS 5 of 5
+faults       N/A no [[fault]] is listed for this run                     N/A no [[fault]] is listed for this run
+record       PASS 19 of 19                                               PASS 20 of 20
+===========  ==========================================================  ==========================================================
+
 Release 1.0.1
 =============
 

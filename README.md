@@ -17,17 +17,19 @@ The picture is the routed frozen design of run R13 (commit `cb28d41`),
 drawn by `flow/layout_image.tcl` with `LAYOUT_VIEW=routing LAYOUT_WIDTH=800`.
 Its global-route congestion map is `doc/images/navsari_dwp_congestion.png`.
 
-**Release 1.0.1 is the signed-off release, at commit `41b058b`**, and its
-own checkout still builds it (Release Runs). **main holds the work of
-release 1.1, which is not released yet**: clock gates on the storage
-registers and the SRAM ports, a clock tree rebuilt with the port-register
-skew fix, the pins held at their 1.0.1 places, and a power goal 10% below
-1.0.1 in each configuration. The frozen layout R13 and its kit-update ECO
-E7, both built from commit `cb28d41`, each passed a whole sign-off run with
-`--record` (SIGNOFF PASS on both), and their figures are in
-`runs/signoff.csv`.
-The release run of 1.1 from a fresh clone with an empty build folder has
-not been made, so 1.1 is not signed off.
+**Release 1.1 is the signed-off release, at commit `58fbda1`.** It was
+built and judged from a fresh clone of that commit with an empty build
+folder, by `make signoff SIGNOFF_ARGS=--release` and then
+`make handoff handoff-check` (Release Runs): SIGNOFF PASS on the frozen
+layout R13 and on its kit-update ECO E7, the own checks passed on both, and
+the hand-off check passed 70 of 70. Release 1.1 adds clock gates on the
+storage registers and the SRAM ports, a clock tree rebuilt with the
+port-register skew fix, the pins held at their 1.0.1 places, and a power
+goal 10% below 1.0.1 in each configuration. **Release 1.0.1, at commit
+`41b058b`, is the previous signed-off release**, and its own checkout still
+builds it. The commits after `58fbda1` add a measure of the global-route
+overflow (`make check-overflow`), the project's own open items and the
+records; they change no input of the layouts or of the sign-off runs.
 
 Against 1.0.1, the frozen design draws 104.9 mW on the workload in place of
 150.7 mW (estimates on the SRAM's typical model), and the port-register
@@ -42,19 +44,20 @@ Breakdown of R11).
 The targets are the specification's (Requirements, sections 1 to 4, 8 and
 exit criteria), with the power goals, the port-register skew, the
 global-route overflow and the floorplan that release 1.1 adds. Figures of
-the release 1.1 work come from the whole sign-off runs with `--record` of
-R13 and E7, on commit `cb28d41` (Sign-off of R13 and E7), those of 1.0.1
-from the runs on commits `3c51680` (R11) and `5c56395` (E6), unless the
-source names another run. Power and IR drop rest on the SRAM's typical-only
-model and are estimates.
+release 1.1 come from its release run on commit `58fbda1`, which rebuilt R13
+and E7 equal to the runs with `--record` on commit `cb28d41` (Sign-off of
+R13 and E7) and read the same figures; those of 1.0.1 come from the runs on
+commits `3c51680` (R11) and `5c56395` (E6), unless the source names another
+run. Power and IR drop rest on the SRAM's typical-only model and are
+estimates.
 
-| Target | Limit | 1.1 work, frozen (R13) | 1.1 work, ECO (E7) | 1.0.1, frozen / ECO (R11 / E6) | Source |
+| Target | Limit | 1.1, frozen (R13) | 1.1, ECO (E7) | 1.0.1, frozen / ECO (R11 / E6) | Source |
 |---|---|---|---|---|---|
 | Power on the workload, ss_100C_1v60 | at most 135.6 mW frozen, 136.4 mW ECO | 104.9 mW | 105.6 mW | 150.7 / 151.6 mW | sign-off power and goals (estimate) |
 | Sustained throughput, far-field densest six rows | >= 0.625 samples per lane per cycle | 2.545 per cycle at 3 lanes, 0.848 per lane | same RTL | 2.545, 0.848 | bench workload run |
 | Dropped rows on the workload | 0 | 0 | same RTL | 0 | bench workload run |
 | Resolve lanes | 3 to 5 | 3 | 3 | 3 | Choice of the lane count |
-| Cells | about 36,000 | 38,752 synthesized, 48,279 placed | 48,438 placed | 41,411 synthesized, 48,855 / 48,904 placed | sign-off size, placement |
+| Cells | about 36,000 | 38,744 synthesized (38,734 without buffers and ties), 48,279 placed | 48,438 placed | 41,411 synthesized, 48,855 / 48,904 placed | sign-off size, placement |
 | Starting utilization, outline | 46%, die at most 6,040,113 um2 | 45.52%, die 4,254.08 x 1,419.84 um (6,040,113 um2) | same outline | 45.98%, same die | `make check-limits`, sign-off goals |
 | Setup, func, ss_100C_1v60, 5% OCV, 3% uncertainty | >= 0 | +1.447 ns | +1.300 ns | +0.965 / +0.643 ns | sign-off slack |
 | Hold, func, ff_n40C_1v95 (ss, tt) | >= 0 | +0.068 ns (+0.333, +0.187) | +0.143 ns (+0.394, +0.216) | +0.134 / +0.146 ns | sign-off slack |
@@ -66,7 +69,7 @@ model and are estimates.
 | Banned instances | 0 after the ECO | 94 drive-1 AOI/OAI, no delay cells | 0 | 95 / 0 | `make check-limits`, `make check-eco` |
 | Instances changed by the ECO | < 10% of placed |  | 0.52% by the own check (159 added, 94 resized, 55 of them moved); 0.64% by the sign-off goal | 0.29% (own check), 0.40% (sign-off goal) | `make check-eco`, sign-off goals |
 | Macros, pins, outline | equal to R11's | equal (`scripts/compare_floorplan.py`) | equal, and sign-off frozen: 0 changes |  | Clock Gating and Power Runs |
-| Global-route overflow | not above 37 tracks | 33 tracks | incremental, not reported by the ECO | 37 / incremental | layout log |
+| Global-route overflow | not above 37 tracks | 33 tracks in the flow; 36 routed afresh | 31 routed afresh (the ECO's own route is incremental) | 37 / not measured | layout log, `make check-overflow` |
 | Router DRC, antennas | clean | 0, clean | 0, clean | 0, clean / 0, clean | sign-off routing, antenna |
 | DRC (KLayout deck), LVS | clean | 3 of 3, 10 of 10 (density not checked) | 3 of 3, 10 of 10 (density not checked) | same | sign-off drc, lvs |
 | Scan shift through every chain | all chains | 8 chains, 9,108 flops, 0 wrong | 8 chains, 0 wrong | same | `make check-scan`, `make check-eco` |
@@ -74,10 +77,10 @@ model and are estimates.
 | Gated modules equal to their 1.0.1 RTL | every register, scan_en at 0 | 7 of 7 modules | same RTL |  | `make equiv-gating` |
 
 The power groups of R11 and R13 are compared below, in mW (Sign-off of R13
-and E7). The macros' Liberty part is the saving of the port clock gates,
+and E7; the release run read the same total). The macros' Liberty part is the saving of the port clock gates,
 and rests on the model's flat energy for each clock edge.
 
-| Group | R11 (1.0.1) | R13 (1.1 work) | Saved |
+| Group | R11 (1.0.1) | R13 (1.1) | Saved |
 |---|---|---|---|
 | Clock network | 19.01 | 15.10 | 3.92 |
 | Registers | 27.22 | 17.07 | 10.15 |
@@ -89,9 +92,6 @@ and rests on the model's flat energy for each clock edge.
 
 ## Known weaknesses
 
-- Release 1.1 is not signed off: its release run from a fresh clone with an
-  empty build folder has not been made. Until then 1.0.1 is the signed-off
-  release.
 - The power goal rests on the SRAM's typical-only model. Of the 45.9 mW
   saved on R13 against R11, 31.4 mW come from the macro port gates, which
   the model prices at 13.8 pJ an edge whether the port is selected or not.
@@ -102,6 +102,11 @@ and rests on the model's flat energy for each clock edge.
   (544 registers at clk_pix) are not gated. Behind gates the tags raised the
   global-route overflow at the CAM by about 50 tracks, and clk_pix has no
   balance step for its gated storage.
+- The fresh global route of R13 leaves 36 tracks of overflow against the
+  target of 37: 24 at the slot CAM, 10 around the cell ingress's stage
+  registers and 2 elsewhere, so one more track would miss it
+  (`make check-overflow`, its edge report). The flow's own last incremental
+  route read 33.
 - The port tree now lies at the mean of all registers, where R11's lay
   0.17 ns before it, so the inputs of the cell stream take hold buffers at
   ff: hold buffers are 1.83% of cell area (R13) against 0.52% (R11), and
@@ -121,8 +126,15 @@ and rests on the model's flat energy for each clock edge.
   draw, 97, 98 and 109 of the control draw; R13's sign-off run counted 27 of
   30 and 17 of 20 caught). Two are in the new gate enables: the counter
   snapshot's gate enable inverted (13), and the accept term of the
-  configuration gate's enable stuck true (97). The bench is locked for
-  release 1.1, so no test was added for them.
+  configuration gate's enable stuck true (97). A bench change would catch
+  each, so both stand in `signoff/pending` as the project's own rows under
+  `bench`, with figure and cause; the bench is locked for release 1.1, so no
+  test was added. 21 and 31 take away a reset from a register that reloads
+  from a reset register in every cycle, so they differ only while a reset
+  has no clock edge; 98 is 1.0.1's survivor 96, and 109 (the frame term of
+  the pixel accept) lets rows of a frame that was running when the pixel
+  reset ended into the pixel FIFO, where the core drops them uncounted in
+  the bench's pixel-reset run. Whether a port can show 109 was not traced.
 - The ECO's own timer reads setup at ss 200 ps lower than the sign-off
   command on E6. The ECO takes the kit update once; its extraction reads
   6.5% more capacitance than the sign-off extractor on both rule sets,
@@ -130,6 +142,14 @@ and rests on the model's flat energy for each clock edge.
   Timing Against Sign-off).
 - The ECO's branch that would replace a delay cell by a buffer never ran,
   since the frozen design holds no delay cell.
+- The clock insertion delay of clk_core at ss is 4.21 to 4.82 ns on R13
+  and 4.34 to 5.02 ns on E7, about 0.9 ns more than 1.0.1's 3.29 to
+  3.90 ns (integration notes, Use of the Views, from the release run's
+  models). The port budgets count from the block's registers, so a parent
+  whose clock is not advanced at the block leaves the tile outputs only 0.1
+  to 0.7 ns (R13) or -0.1 to 0.6 ns (E7) of their 4.9 ns budget. The
+  comparison of a model arc with flat timing in the integration notes
+  (Timing Models) was measured on 1.0.1 and not repeated on 1.1.
 - The hand-off constraints give each port delay against a register clock
   pin inside the block, so they serve timing of the block's own netlist.
   The parent times the block from its Liberty models, whose arcs include
@@ -166,6 +186,7 @@ DEF.
 | `make handoff` | hand-off views of both databases, into `build/handoff/` |
 | `make signoff` | both databases to GDS, the whole sign-off run and the own checks on each |
 | `make check-own`, `make check-eco` | own checks of the frozen design and of the ECO |
+| `make check-overflow` | global-route overflow of both routed layouts, routed afresh, against 37 tracks |
 
 Every stage is redone when the content of its inputs changes, not their
 dates, and every target builds from an empty `build/`, through synthesis.
@@ -190,21 +211,19 @@ and the main figures must lie within 2% of `runs/signoff.csv`. After a
 change that moves those figures, `make signoff SIGNOFF_ARGS=--record`
 renews the file first (the two options can't be combined). Each part runs
 at a pinned thread count, so its results repeat exactly. The times below
-are those of the release run of 1.0.1 (Release Runs); the run with
-`--record` of R13 and E7 took about two hours in all.
+are those of the release run of 1.1 (Release Runs).
 
 | Part | Threads | Time |
 |---|---|---|
-| Synthesis | 4 | 21 s |
-| Frozen layout to GDS, and its routed netlist | 8 | 3.4 min |
-| Sign-off of the frozen design (DRC 60.5 min of it) | 8 | 60.6 min |
-| Own checks of the frozen design | 4 | 19 s |
-| Kit update, ECO, its GDS, netlist and timing | 4 | 3.5 min |
-| Sign-off of the ECO (DRC 62.2 min of it) | 8 | 62.3 min |
-| Own checks of the ECO | 4 | under 1 min |
-| `make signoff` in all | | 131.6 min |
-| `make handoff` | 4 | 4.9 min |
-| `make handoff-check` | 1 | 21 s |
+| Synthesis | 4 | 20 s |
+| Frozen layout to GDS, and its routed netlist | 8 | 3.6 min |
+| Sign-off of the frozen design (DRC 64.2 min of it) | 8 | 64.2 min |
+| Own checks of the frozen design | 4 | 46 s |
+| Kit update, ECO, its GDS, netlist and timing | 4 | 3.3 min |
+| Sign-off of the ECO (DRC 61.4 min of it) | 8 | 61.5 min |
+| Own checks of the ECO | 4 | 43 s |
+| `make signoff` in all | | 134.7 min |
+| `make handoff handoff-check` | 4, 1 | 4.9 min |
 
 ## Tools
 
