@@ -69,6 +69,41 @@ handoff-check: handoff
 	  --corners $(HANDOFF_CORNERS) --modes $(HANDOFF_MODES)
 
 # -----------------------------------------------------------------------------
+# One model arc against flat timing of the frozen layout
+# -----------------------------------------------------------------------------
+# From a rising edge at clk_core to tile_tdata[0] with a 20 fF load, at one
+# corner: flat with the model constraints (edge of 0 ns transition), flat
+# with the written constraints and their driving cell, and through the model
+# alone (integration notes, Timing Models). Each in a session of its own;
+# the rows go to the log and the screen.
+HANDOFF_COMPARE_CORNER ?= ff_n40C_1v95
+HC_DIR   = $(HANDOFF_DIR)/frozen
+HC_WORK  = $(HC_DIR)/work
+HC_RUN   = COMPARE_CLOCK=clk_core COMPARE_OUTPUT='tile_tdata[0]' COMPARE_LOAD=0.020 \
+  COMPARE_WORK=$(HC_WORK) COMPARE_LIBERTY=$(HC_DIR)/navsari_dwp_$(HANDOFF_COMPARE_CORNER).lib \
+  COMPARE_LEFS="$(HANDOFF_FROZEN_TECH_LEF) $(HC_DIR)/navsari_dwp.lef" \
+  HANDOFF_DEF=$(HANDOFF_FROZEN).def HANDOFF_CELL_LIB_DIR=$(HANDOFF_CELL_LIBS) \
+  HANDOFF_LEFS="$(HANDOFF_FROZEN_TECH_LEF) $(HANDOFF_PLATFORM)/lef/sky130_fd_sc_hd_merged.lef \
+    $(HANDOFF_SRAM_VIEWS)/$(HANDOFF_SRAM).lef" \
+  HANDOFF_SRAM_LIB=$(HANDOFF_SRAM_VIEWS)/$(HANDOFF_SRAM)_TT_1p8V_25C.lib \
+  HANDOFF_CORNERS=$(HANDOFF_COMPARE_CORNER) HANDOFF_SPEFS=$(HC_DIR)/navsari_dwp_$(HANDOFF_COMPARE_CORNER).spef
+
+.PHONY: handoff-compare
+handoff-compare: handoff-frozen
+	@rm -f $(HC_WORK)/compare.log
+	@for part in model-sdc written-sdc model; do \
+	  case $$part in \
+	    model-sdc)   extra="COMPARE_PART=flat HANDOFF_MODEL_SDC=$(HC_WORK)/model_$(HANDOFF_COMPARE_CORNER).sdc" ;; \
+	    written-sdc) extra="COMPARE_PART=flat HANDOFF_MODEL_SDC=$(HC_DIR)/navsari_dwp_func.sdc COMPARE_DRIVER=1" ;; \
+	    model)       extra="COMPARE_PART=model" ;; \
+	  esac; \
+	  echo "-- $$part" >> $(HC_WORK)/compare.log; \
+	  env $(HC_RUN) $$extra laypnr -threads $(HANDOFF_THREADS) -exit flow/handoff/model_compare.tcl \
+	    >> $(HC_WORK)/compare.log 2>&1 || { tail -n 20 $(HC_WORK)/compare.log; exit 1; }; \
+	done; \
+	grep -E '^(-- |compare )' $(HC_WORK)/compare.log
+
+# -----------------------------------------------------------------------------
 # Views of one layout (HANDOFF_NAME, HANDOFF_LAYOUT, HANDOFF_TECH_LEF,
 # HANDOFF_RULES and HANDOFF_SET_RC are given by the calls above)
 # -----------------------------------------------------------------------------
