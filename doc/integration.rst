@@ -254,22 +254,25 @@ The arcs carry no derate, so the parent's 5% cell derate on the block
 brings them to the flat figure. The table below compares the model of the
 frozen layout at ff_n40C_1v95 with flat timing of the same layout, corner
 and constraints, for clk_core to tile_tdata[0] with a clock edge of 0 ns at
-the pin and a 20 fF load. It was measured on the views of release 1.0.1
-(R11), in a timing session whose script is not in the repository, and was
-not repeated on release 1.1,
-whose clock tree is about 0.9 ns longer at ss_100C_1v60 (section 6.1). The
-models of release 1.1 are written by the same script.
+the pin and a 20 fF load. ``make handoff-compare``
+(flow/handoff/model_compare.tcl) times the arc flat and through the model
+alone, each in a session of its own. It ran on the frozen views written
+from the record run of commit ``cb28d41``, which equal those of the release
+run of 1.1.
 
 ===================  ============  =======================  ==========
 Arc                  Flat timing   Flat, derate taken out   Model
 ===================  ============  =======================  ==========
-Late, rising         1.920 ns      1.829 ns                 1.829 ns
-Early, falling       1.679 ns      1.767 ns                 1.767 ns
+Late, rising         2.167 ns      2.064 ns                 2.065 ns
+Early, falling       1.919 ns      2.020 ns                 2.020 ns
 ===================  ============  =======================  ==========
 
 With the boundary's driving cell on clk_core, flat timing of the same arc
-reads 1.947 ns late and 1.703 ns early, 27 and 24 ps more. The unread inputs
-have no arc, nor do scan_en and scan_mode, which the func mode holds at 0.
+reads 2.194 ns late and 1.943 ns early, 27 and 24 ps more. On release
+1.0.1's views the same arc read 1.829 and 1.767 ns through the model; over
+the same change the clock insertion delay at ff_n40C_1v95 grew by about
+0.3 ns (section 6.1). The unread inputs have no arc, nor do scan_en and
+scan_mode, which the func mode holds at 0.
 The shift mode has no model.
 
 6.4 Constraints

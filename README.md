@@ -147,9 +147,7 @@ and rests on the model's flat energy for each clock edge.
   3.90 ns (integration notes, Use of the Views, from the release run's
   models). The port budgets count from the block's registers, so a parent
   whose clock is not advanced at the block leaves the tile outputs only 0.1
-  to 0.7 ns (R13) or -0.1 to 0.6 ns (E7) of their 4.9 ns budget. The
-  comparison of a model arc with flat timing in the integration notes
-  (Timing Models) was measured on 1.0.1 and not repeated on 1.1.
+  to 0.7 ns (R13) or -0.1 to 0.6 ns (E7) of their 4.9 ns budget.
 - The hand-off constraints give each port delay against a register clock
   pin inside the block, so they serve timing of the block's own netlist.
   The parent times the block from its Liberty models, whose arcs include
@@ -184,6 +182,7 @@ DEF.
 | `make kit-update` | the late kit update from the installed kit, into `build/kit/` |
 | `make eco` | the ECO on the frozen routed database, to `build/eco/` |
 | `make handoff` | hand-off views of both databases, into `build/handoff/` |
+| `make handoff-compare` | one arc of the frozen layout's ff model against flat timing of the layout |
 | `make signoff` | both databases to GDS, the whole sign-off run and the own checks on each |
 | `make check-own`, `make check-eco` | own checks of the frozen design and of the ECO |
 | `make check-overflow` | global-route overflow of both routed layouts, routed afresh, against 37 tracks |
