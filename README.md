@@ -27,9 +27,11 @@ storage registers and the SRAM ports, a clock tree rebuilt with the
 port-register skew fix, the pins held at their 1.0.1 places, and a power
 goal 10% below 1.0.1 in each configuration. **Release 1.0.1, at commit
 `41b058b`, is the previous signed-off release**, and its own checkout still
-builds it. The commits after `58fbda1` add a measure of the global-route
-overflow (`make check-overflow`), the project's own open items and the
-records; they change no input of the layouts or of the sign-off runs.
+builds it. The commits after `58fbda1` add two measures, the global-route
+overflow of both layouts (`make check-overflow`) and a model arc against
+flat timing (`make handoff-compare`), the project's own open items and the
+records; they change no input of the layouts, the views or the sign-off
+runs.
 
 Against 1.0.1, the frozen design draws 104.9 mW on the workload in place of
 150.7 mW (estimates on the SRAM's typical model), and the port-register
