@@ -170,7 +170,8 @@ clk_pix cycles plus 5 clk_core cycles, after pix_frame_valid rises.
 6. Register Map
 ===============
 
-The registers are listed below. Addresses are byte addresses. Reads of
+The registers of revision 1 are listed below (revision 2 is given in
+section 16). Addresses are byte addresses. Reads of
 unmapped addresses return zero. Writes to read-only or unmapped addresses
 are ignored and still acknowledged. Bits outside the listed fields read as
 zero and ignore writes.
@@ -504,3 +505,60 @@ After a core reset alone, the frame in progress is lost, because the core
 waits for the next frame start. The cell source may go on with its table,
 whose remaining beats are accepted and discarded up to the next cell_tuser
 beat, or it may start the next table at once.
+
+16. Register Map Revision 2
+===========================
+
+The frozen layout and its kit-update ECO implement revision 1 of the
+register map, as given in sections 6 and 7. The metal-only ECO of the
+kit-update database implements revision 2, which checks the source geometry
+as it is written. The differences are listed below.
+
+========================================  ===========================  =====================================
+Item                                      Revision 1                   Revision 2
+========================================  ===========================  =====================================
+ID                                        0x44575001                   0x44575002
+Write to SRC_WIDTH, field out of range    Stored as written            Acknowledged, ignored, STATUS[3] set
+Write to SRC_HEIGHT, field out of range   Stored as written            Acknowledged, ignored, STATUS[3] set
+Write to either, field in range           Stored                       Stored, STATUS[3] cleared
+STATUS[3]                                 Reads 0                      Geometry write rejected
+========================================  ===========================  =====================================
+
+A write to SRC_WIDTH is in range when its field [10:0] is a multiple of 4
+from 8 to 1280, and a write to SRC_HEIGHT when its field [9:0] is from 2 to
+960. Only the field is judged, and the bits above it are ignored as in
+revision 1, so a SRC_WIDTH write of 0x800 (field 0) is out of range and one
+of 0x1500 (field 1280) is in range. The geometry registers therefore never
+hold a value outside these ranges, and no frame start can copy one.
+
+Every write, in range or not, is acknowledged within the bounds of section
+7. An out-of-range write leaves the register and the configuration copy as
+they were. STATUS[3] is set by such a write and cleared by an in-range
+write to SRC_WIDTH or SRC_HEIGHT and by the register reset. Writes to
+CONTROL, FIRST_ROW, read-only and unmapped addresses, and core and pixel
+resets, leave it unchanged. The reset values of the geometry registers are
+in range.
+
+STATUS[3] is held in the clk_reg domain and is not part of the core
+snapshot. A STATUS read still waits for its snapshot as in section 12, and
+its bit 3 carries the flag as it stands when the read is answered. Only one
+request is outstanding at a time, so that is the value after every write
+acknowledged before the read was taken. A STATUS read answered without a
+snapshot, while the core is in reset, returns bit 0 set and bit 3 as in a
+read with a snapshot.
+
+The outcomes where a revision 2 write meets another event are listed below.
+
+=============================================  ==========================================================
+Meeting                                        Outcome
+=============================================  ==========================================================
+Out-of-range write and configuration capture   The copy holds the kept value, whichever comes first
+In-range write and configuration capture       This copy or the next, free (section 8)
+Write held across the end of rst_reg_n         Taken as in section 7 and judged like any other write
+STATUS read held across the end of rst_reg_n   STATUS[3] reads 0, because no write is acknowledged first
+STATUS read and start of rst_reg_n             Taken again if still requested, STATUS[3] reads 0
+=============================================  ==========================================================
+
+A write held across the end of a register reset is applied over the reset
+values, so an out-of-range one leaves SRC_WIDTH at 1280 or SRC_HEIGHT at
+960, and sets STATUS[3].
