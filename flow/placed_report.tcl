@@ -2,6 +2,8 @@
 # placed_report.tcl        Placed DEF, slack per clock, ECO exposure
 # =============================================================================
 
+source [file join [file dirname [info script]] spare_cells.tcl]
+
 write_def $::env(RESULTS_DIR)/3_place.def
 
 set report [open $::env(REPORTS_DIR)/3_place_summary.rpt w]

@@ -36,6 +36,23 @@ PORT_SIDES = [
     ("east", ["scan_out*"]),
 ]
 SIGNAL_LAYERS = {"met1", "met2", "met3", "met4"}
+
+# Spare-cell pool: the cells of one cluster, the inputs tied in each, and
+# the spread over the logic
+SPARE_MIX = {"inv_2": 2, "buf_2": 1, "buf_4": 1, "nand2_2": 2, "nor2_2": 2, "and2_2": 2,
+             "or2_2": 1, "nand3_2": 2, "nor3_2": 2, "xor2_2": 1, "mux2_2": 1, "a21oi_2": 1,
+             "o21ai_2": 1, "dfrtp_2": 1, "dfxtp_2": 1}
+SPARE_INPUTS = {"inv": "A", "buf": "A", "nand2": "A B", "nor2": "A B", "and2": "A B", "or2": "A B",
+                "nand3": "A B C", "nor3": "A B C", "xor2": "A B", "mux2": "A0 A1 S",
+                "a21oi": "A1 A2 B1", "o21ai": "A1 A2 B1", "dfrtp": "CLK D RESET_B", "dfxtp": "CLK D"}
+SPARE_CLUSTERS_MIN = 64
+SPARE_CLUSTERS_MAX = 96
+SPARE_NAME = re.compile(r"^spare_(\d+)_(\w+?)_(\d+)$")
+SPARE_REACH_P95 = 175.0
+SPARE_REACH_MAX = 450.0
+SPARE_DOMAIN_REACH = 150.0
+SPARE_KEEPOUTS = [("u_slot_cam.tag_q", "u_slot_cam.open_q"), ("u_cell_ingress.stage_b_q",)]
+SPARE_KEEPOUT_MARGIN = 25.0
 PHYSICAL_CELLS = re.compile(r"__(tapvpwrvgnd|fill|decap|diode)")
 
 
@@ -393,7 +410,8 @@ def check_scan(report, design, lef):
         return None
 
     flops = {n for n, c in components.items() if "SCD" in lef.get(c["master"], {}).get("pins", {})}
-    plain = [n for n, c in components.items() if re.search(r"__e?df\w+_\d+$", c["master"])]
+    plain = [n for n, c in components.items()
+             if re.search(r"__e?df\w+_\d+$", c["master"]) and not SPARE_NAME.match(n)]
     report.check("scan flops", not plain and flops, f"{len(flops)} scan flops, {len(plain)} flops without scan")
 
     port_of_flop = {f: clock_port(f) for f in flops}
@@ -463,6 +481,105 @@ def check_scan(report, design, lef):
         depth += 1
     report.check("scan enable tree", largest <= SCAN_ENABLE_FANOUT_MAX and sinks >= len(flops),
                  f"{sinks} loads, largest fanout {largest} (limit {SCAN_ENABLE_FANOUT_MAX}), {depth} levels")
+    return port_of_flop
+
+
+def check_spares(report, design, lef, port_of_flop):
+    components = design["components"]
+    clusters = collections.defaultdict(lambda: collections.defaultdict(list))
+    for name, component in components.items():
+        match = SPARE_NAME.match(name)
+        if match:
+            clusters[match.group(1)][match.group(2)].append(name)
+    wrong = []
+    for cluster, kinds in sorted(clusters.items()):
+        counts = {kind: len(names) for kind, names in kinds.items()}
+        if counts != SPARE_MIX:
+            wrong.append(f"spare_{cluster} holds {counts}")
+        for kind, names in kinds.items():
+            for name in names:
+                if components[name]["master"] != f"sky130_fd_sc_hd__{kind}":
+                    wrong.append(f"{name} is a {components[name]['master']}")
+    spares = sum(SPARE_MIX.values()) * len(clusters)
+    report.check("spare pool", SPARE_CLUSTERS_MIN <= len(clusters) <= SPARE_CLUSTERS_MAX and not wrong,
+                 "; ".join(wrong[:3]) if wrong else
+                 f"{len(clusters)} clusters ({SPARE_CLUSTERS_MIN} to {SPARE_CLUSTERS_MAX}), {spares} spares")
+
+    # Every input of a spare on its cluster's tie, driven by the tie's LO pin
+    pins = collections.defaultdict(dict)
+    for net, terminals in design["nets"].items():
+        for component, pin in terminals:
+            pins[component][pin] = net
+    untied = []
+    for cluster, kinds in sorted(clusters.items()):
+        tie = f"spare_{cluster}_tie"
+        low = pins.get(tie, {}).get("LO")
+        if low is None or components.get(tie, {}).get("master") != "sky130_fd_sc_hd__conb_1":
+            untied.append(f"{tie} missing or not driving")
+            continue
+        for kind, names in kinds.items():
+            inputs = set(SPARE_INPUTS[kind.rsplit("_", 1)[0]].split())
+            for name in names:
+                connected = pins.get(name, {})
+                if any(connected.get(pin) != low for pin in inputs) or set(connected) - inputs:
+                    untied.append(f"{name} {connected}")
+    report.check("spare ties", not untied and clusters,
+                 "; ".join(untied[:3]) if untied else "every spare input on its cluster's tie, outputs open")
+
+    # Spread: distance from each logic cell to the nearest cluster centre
+    centres = []
+    for cluster, kinds in clusters.items():
+        points = [(components[n]["x"], components[n]["y"]) for names in kinds.values() for n in names]
+        centres.append((sum(p[0] for p in points) / len(points), sum(p[1] for p in points) / len(points)))
+    logic = [(c["x"], c["y"]) for n, c in components.items()
+             if c["placed"] and c["master"] != MACRO and not PHYSICAL_CELLS.search(c["master"])
+             and not n.startswith("spare_")]
+    if not centres or not logic:
+        report.check("spare spread", False, "no clusters or no logic")
+        return
+    reach = sorted(min(math.hypot(x - cx, y - cy) for cx, cy in centres) for x, y in logic)
+    p95 = reach[int(0.95 * (len(reach) - 1))]
+    report.check("spare spread", p95 <= SPARE_REACH_P95 and reach[-1] <= SPARE_REACH_MAX,
+                 f"cluster within {p95:.0f} um of 95% of logic cells (limit {SPARE_REACH_P95:.0f}), "
+                 f"farthest {reach[-1]:.0f} um (limit {SPARE_REACH_MAX:.0f})")
+
+    # Clear of the congested registers
+    def centre(component):
+        width, height = lef.get(component["master"], {}).get("size", (0.0, 0.0))
+        return component["x"] + width / 2, component["y"] + height / 2
+
+    inside = []
+    for groups in SPARE_KEEPOUTS:
+        points = [centre(c) for n, c in components.items()
+                  if unescape(n).startswith(groups) and c["placed"]]
+        if not points:
+            inside.append(f"no register of {groups}")
+            continue
+        xs = sorted(p[0] for p in points)
+        ys = sorted(p[1] for p in points)
+        box = (xs[int(0.05 * (len(xs) - 1))] - SPARE_KEEPOUT_MARGIN, ys[int(0.05 * (len(ys) - 1))] - SPARE_KEEPOUT_MARGIN,
+               xs[int(0.95 * (len(xs) - 1))] + SPARE_KEEPOUT_MARGIN, ys[int(0.95 * (len(ys) - 1))] + SPARE_KEEPOUT_MARGIN)
+        for name, component in components.items():
+            x, y = centre(component) if name.startswith("spare_") else (0.0, 0.0)
+            if name.startswith("spare_") and box[0] < x < box[2] and box[1] < y < box[3]:
+                inside.append(f"{name} in the box of {groups[0]}")
+    report.check("spare keep-out", not inside, "; ".join(inside[:3]) if inside else
+                 "no spare among the slot CAM's tags or the cell ingress's second stage")
+
+    # A cluster near the registers of each clock domain
+    far = []
+    for domain in sorted({d for d in port_of_flop.values() if d}):
+        points = [(components[f]["x"], components[f]["y"]) for f, d in port_of_flop.items() if d == domain]
+        xs = sorted(p[0] for p in points)
+        ys = sorted(p[1] for p in points)
+        x, y = xs[len(xs) // 2], ys[len(ys) // 2]
+        nearest = min(math.hypot(x - cx, y - cy) for cx, cy in centres)
+        if nearest > SPARE_DOMAIN_REACH:
+            far.append(f"{domain} {nearest:.0f} um")
+        else:
+            far.append(None)
+    report.check("spare domains", not any(far), "; ".join(f for f in far if f) if any(far) else
+                 f"a cluster within {SPARE_DOMAIN_REACH:.0f} um of the median register of each clock domain")
 
 
 def main():
@@ -492,7 +609,8 @@ def main():
     else:
         report.check("pin sides", False, "no macro rows to place the gaps")
     check_settings(report, settings)
-    check_scan(report, design, lef)
+    port_of_flop = check_scan(report, design, lef)
+    check_spares(report, design, lef, port_of_flop)
 
     print(f"{report.failures} failed" if report.failures else "floorplan and scan checks passed")
     return 1 if report.failures else 0
