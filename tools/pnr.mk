@@ -49,7 +49,7 @@ $(PNR_VIEWS)/sky130_sram_2kbyte_1rw1r_32x512_8.lef: $(PNR_STAMP_VIEWS)
 PNR_INPUTS = $(PNR_NETLIST) $(PNR_SDC) constraints/boundary.tcl flow/config.mk \
   $(addprefix flow/,outline.tcl scan_replace.tcl macro_place.tcl macro_halo.tcl \
   tapcell.tcl pdn.tcl pdn_check.tcl pins.tcl scan_stitch.tcl placed_checks.tcl \
-  padding.tcl placed_report.tcl cam_padding.tcl pin_places.tcl)
+  padding.tcl placed_report.tcl spare_cells.tcl cam_padding.tcl pin_places.tcl)
 PNR_CTS_INPUTS   = $(addprefix flow/,clock.mk clock_trunk.tcl clock_post.tcl clock_balance.tcl stage_report.tcl)
 PNR_GRT_INPUTS   = $(addprefix flow/,route.mk route_setup.tcl route_antennas.tcl clock_balance.tcl)
 PNR_FINAL_INPUTS = flow/finish.mk flow/final_summary.tcl flow/gds_top.py
