@@ -27,6 +27,7 @@ Item                 Name
 ===================  ==================================================
 Top module           navsari_dwp
 ECO configuration    navsari_dwp_eco
+Metal ECO            navsari_dwp_metal
 Clocks               clk_core (12.345 ns), clk_pix (24.691 ns), clk_reg (40.0 ns)
 Resets               rst_core_n, rst_pix_n, rst_reg_n (asserted low, asynchronously)
 Modes                func, shift
@@ -798,3 +799,145 @@ routes those nets again incrementally, repairs antennas until the check is
 clean, and writes fill, the database, DEF, netlist and GDS. The replaced
 cells that had to move are written out as the exceptions of the sign-off
 configuration's frozen placement.
+
+15. Spare Cells
+===============
+
+The frozen layout carries a pool of unconnected spare cells, so that a
+functional fix found after the masks are made can be taken by changing
+only the metal and via layers. The pool is sized for the changes that a
+block of this kind needs late: a fix in the control logic of one unit, such
+as revision 2 of the register map (Ports and Registers, section 16). That
+change needs about 40 gates and one flop with a reset, all beside the
+register block. The pool is meant to take a change of about three times
+that size at any place in the logic, and several smaller ones.
+
+15.1 Cluster Mix
+----------------
+
+The spares are placed in clusters of 18 cells with one tie cell. Every gate,
+inverter and buffer has a drive of 2 or more, and no cell is of a type that
+the late kit update bans (section 14). The mix of one cluster is listed
+below.
+
+==========  =====  ===========================================================
+Cell        Count  Use
+==========  =====  ===========================================================
+inv_2       2      Inversions, and the complement of a decode
+buf_2       1      Hold delay on a new short path, or a small load
+buf_4       1      A new net with a long route or a large load
+nand2_2     2      Decode and AND-OR logic, the most frequent gate of a fix
+nor2_2      2      Decode of zero fields and range limits
+and2_2      1      Enables
+or2_2       1      Enables and set terms
+nand3_2     1      Three-input decode, or a nand2 with one input tied high
+nor3_2      1      Three-input zero detection
+xor2_2      1      Compare and parity
+mux2_2      1      Hold or select of a register's next state
+a21oi_2     1      Set and clear terms of a flag
+o21ai_2     1      Enable and guard terms
+dfrtp_2     1      Flop with an asynchronous reset, for a new flag or state bit
+dfxtp_2     1      Flop without a reset, for a data stage
+==========  =====  ===========================================================
+
+64 clusters are shared out by the density of the logic, one for about 600
+logic cells. About four of them lie within 200 um of the register block,
+which gives 64 gates and 8 flops against revision 2's need of about 40 gates
+and one flop. Logic far from the centre, such as the write flops beside
+each macro, is sparse and gets one more cluster for each block of about
+530 x 354 um that holds 40 or more logic cells and no cluster by density.
+
+15.2 Placement
+--------------
+
+flow/spare_cells.tcl places the pool after detailed placement, so that the
+logic is placed as without it. It cuts the core into 16 x 8 bins, counts
+the logic cells of each and shares out the 64 clusters by largest
+remainder. A bin with several clusters is cut into equal parts along x,
+and each cluster goes to the median of its part. The sparse blocks get
+their cluster in their fullest bin. The clock domains clk_pix and clk_reg
+each need a cluster within 150 um of the median of their registers, and
+get one if the density share gave none.
+
+The fresh global route of R13 overflowed at the slot CAM's tags and open
+flags and at the second stage of the cell ingress. No spare is placed in
+the box of the middle 90% of those registers, widened by 25 um, and a
+cluster whose centre falls there is moved to the nearest edge. The script
+finds free sites by query of each row's placed cells and blockages, and
+keeps one free site on each side of every spare, which the padding of the
+tie cells and of the slot CAM allows. The floorplan check in CI holds the
+pool's count and mix, the ties, the spread (95% of the logic cells within
+175 um of a cluster, none farther than 450 um), the keep-out boxes and the
+cluster near each clock domain.
+
+15.3 Ties, Scan and Cost
+------------------------
+
+Every input of a spare, clock and reset pins included, is tied to the LO
+pin of its cluster's tie cell. A spare flop with a reset is thus held in
+reset with its output low, and one without a reset holds a static value.
+Outputs are left open. The gates are marked so that no repair step sizes or
+removes them. The flops are left free, because the clock tree builder stops
+on a marked flop, and it does not take them because their clock pin is
+tied.
+
+Spare flops are not stitched into the scan chains, because a chain would
+need their clock pins on the tree. A spare flop that a metal ECO takes into
+use therefore stays outside the chains, and its faults are not covered by
+scan.
+
+The pool costs 1,530 spares and 85 tie cells, 14,570 um2 or 3.1% of the
+synthesized cell area (flow/spare_cells.tcl on the placement of R13's
+inputs). Its inputs never switch, so it adds only leakage to the power.
+
+16. Metal-Only ECO
+==================
+
+A metal-only ECO takes a functional change into the kit-update database by
+connecting spare cells, and changes only met1 to met4, the vias between
+them and the contacts at cell pins. Cells, fill cells, met5 and its vias,
+pins and outline stay as they are. The frozen design's RTL and scripts stay
+as they are too.
+
+16.1 Patch and Reference
+------------------------
+
+The change to the RTL, the reference model, the testbench and the cases is
+kept as a patch in eco/, which the build applies to a copy of the sources
+in build/metal/src. The patched RTL is synthesized with the frozen design's
+settings, and that netlist is the reference of the equivalence check. The
+patched bench runs on the patched RTL in the function checks of the metal
+ECO's sign-off configuration, navsari_dwp_metal.
+
+16.2 Gate Change and Spare Mapping
+----------------------------------
+
+The gate-level change is written by hand from the spare cell types, as a
+list of gates with their pins on existing pins or new nets, and of existing
+pins that move to a new net. Existing nets are named by a register or gate
+pin on them, since registers keep their names and net names do not.
+
+eco/metal_eco.tcl maps the gates in the order of the list. Each gate takes
+the free spare of its type nearest to the centre of the existing pins that
+it connects to, or to the cluster of a gate it drives or reads when it has
+none. The script stops with an error when no spare of a type is left. The
+change is then written again with other types (a nand3 with one input on
+the tie's HI pin for a nand2, for example), so that the mapping stays a
+readable list.
+
+Every net that gains or loses a pin has its wires destroyed. The metal
+fill on met1 to met4 is removed, the changed nets are routed again on met1
+to met4 by the incremental global route and the detailed router, antennas
+are repaired until the check is clean, and the fill on met1 to met4 is
+made again. The met5 fill and straps are not touched. Hold on a new path
+is met by the choice of spares and by spare buffers written into the
+change, since no cell can be added.
+
+16.3 Checks
+-----------
+
+The metal ECO database (M1) is judged with the kit update's technology and
+extraction rules. Its frozen check holds base layers, pins, pin order and
+outline to the kit-update database E8, with met5 and via4 held, and its
+goals are zero cells added, removed, moved or resized and power at most
+136.4 mW. Every target of the kit-update database applies too.
