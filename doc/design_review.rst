@@ -11,7 +11,10 @@ constraints, flow scripts, run records and pictures). RL-1 to RL-7 were
 found when release 1.0 was built from a fresh clone with an empty build
 folder, and in its documents and views. CG-1 to CG-7 were found by a review
 of the changed clock and power plan of release 1.1 (clock gating), from the
-Specification, Ports and Registers and the limits alone. Each fix is
+Specification, Ports and Registers and the limits alone. SC-1 to SC-23
+were found by a review of the spare-cell and metal-ECO sections of the
+Specification and of register-map revision 2, from the Specification and
+Ports and Registers alone. Each fix is
 written into the Specification or Ports and Registers. The last column names the testbench run (+test=NAME)
 or the layout run that covers the case. Whether it passes is recorded with
 the runs and the sign-off results, not here.
@@ -337,3 +340,129 @@ The findings are listed below.
        unchanged, and the recovery is reported by source, with the macro
        part marked as resting on the typical-only model.
      - Power Breakdown of R11, Power Recovery run record
+   * - SC-1
+     - Width 1284 is rejected and sets STATUS[3], then height 720 is accepted and clears it, so software sees no rejection and enables a frame with width 1280.
+     - High
+     - Kept as the revision is specified: one flag for both registers. Ports and Registers, sections 8 and 16, now tell software to read STATUS after each geometry write and to write enable 1 only when STATUS[3] reads 0.
+     - revision 2 bench runs (flag set and cleared by each register)
+   * - SC-2
+     - The geometry change procedure of section 8 writes enable 1 after a rejected write.
+     - Medium
+     - Section 8 adds the STATUS read after each geometry write under revision 2.
+     - revision 2 bench runs
+   * - SC-3
+     - A STATUS read waiting for its snapshot when the core enters reset has no outcome for bits 0 and 3.
+     - Medium
+     - Section 16 gives each bit: STATUS[2:1] zero or from the last snapshot, STATUS[0] 1 or 0 (free), STATUS[3] the flag at the answer, within the section 7 bounds.
+     - revision 2 bench runs (STATUS read with the core in reset)
+   * - SC-4
+     - A request raised one or two cycles after rst_reg_n rises, not held across the reset, has no stated edge 0.
+     - Medium
+     - Section 16 states that it is taken at the same edge as a held request, and that STATUS[3] reads 0 there.
+     - revision 2 bench runs (access in the first cycle after each reset)
+   * - SC-5
+     - SRC_HEIGHT 100 with FIRST_ROW 500 is accepted and leaves every cell illegal, with STATUS[3] at 0.
+     - Low
+     - Section 16 states that FIRST_ROW and FIRST_ROW against SRC_HEIGHT are not checked and stay undefined as in revision 1.
+     - none (not checked by design)
+   * - SC-6
+     - Sections 6, 12 and 13 still describe only revision 1.
+     - Low
+     - Each now points to section 16 where revision 2 differs.
+     - none (documents)
+   * - SC-7
+     - No list of revision 2 tests exists.
+     - Medium
+     - The revision 2 bench covers both range edges of each field, field-only judging, the flag set and cleared, a frame after a rejected write, a rejected write in traffic and an access in the first cycle after each reset.
+     - revision 2 bench runs
+   * - SC-8
+     - Nothing shows before the masks that the pool beside the register block can take revision 2.
+     - High
+     - Revision 2's gate change is mapped and routed on E8 by the metal ECO, with a 400 um bound on every gate's distance to its anchors.
+     - make metal-eco (run M1)
+   * - SC-9
+     - A change three times revision 2's size at any place is not shown to fit.
+     - Medium
+     - The Specification states the pool's reach as measured (95% of logic cells within 175 um of a cluster, five clusters and 100 gates within 200 um of the register block) and no longer claims more.
+     - floorplan check in CI (spare spread)
+   * - SC-10
+     - Keep-out boxes leave the CAM's middle far from spares, and macros or channels could take spares.
+     - Medium
+     - The box sizes and the resulting distance (about 190 um) are stated. Macros and the channel blockages count as taken sites.
+     - floorplan check in CI (spare keep-out, spread)
+   * - SC-11
+     - Spares placed after detailed placement could be moved by later legalization, and tie nets buffered by repair.
+     - Medium
+     - The pool is placed FIRM, and gates, ties and tie nets are marked against repair. The ECO's own check holds every spare of E8 equal to R14.
+     - make check-eco (spares), floorplan check in CI (spare ties)
+   * - SC-12
+     - A spare flop taken into use is a non-scan flop, so its faults are not covered.
+     - Medium
+     - Accepted and listed: revision 2's flag flop is outside the chains, and the chains of M1 equal E8's.
+     - make check-metal (scan shift), README weaknesses
+   * - SC-13
+     - A spare flop without reset holds an unknown value.
+     - Low
+     - The Specification restricts it to data stages.
+     - none (documents)
+   * - SC-14
+     - Each tie drives about 40 inputs, which repair could buffer.
+     - Low
+     - Tie cells and nets are marked against repair, and the floorplan check holds every spare input on its cluster's tie.
+     - floorplan check in CI (spare ties)
+   * - SC-15
+     - Hold on a new short path can fail at ff, and no cell can be added.
+     - Medium
+     - A second buf_2 is added to each cluster, the new flop sits on a neighbour's clock leaf, and the metal ECO reports the worst hold slack at the endpoints it drives.
+     - make metal-eco (spare report), sign-off slack of M1
+   * - SC-16
+     - Antenna repair inserts diode cells, which breaks the zero-cells goal.
+     - High
+     - The metal ECO runs no antenna repair, and stops on any antenna violation.
+     - make metal-eco, sign-off antenna of M1
+   * - SC-17
+     - Nets that gain a pin, a clock leaf among them, are routed again whole, and the fill below met5 is made again.
+     - Medium
+     - Accepted: M1 is timed again at every corner, clock slew and port skew included, by the sign-off run.
+     - sign-off slack and clocks of M1
+   * - SC-18
+     - The new flop's clock and reset nets are not named.
+     - Medium
+     - The gate change takes them from the pins of u_regs.ack_q, a clk_reg register behind the register reset synchronizer and its scan bypass.
+     - sign-off slack (recovery and removal) of M1
+   * - SC-19
+     - The equivalence reference and its scope are weak: a spare's name,
+       scan constants, unused spares.
+     - Medium
+     - The sign-off equivalence compares M1 with the patched RTL's own
+       netlist, scan held at 0 by the inserted-logic settings, and the own
+       proof compares it with the patched RTL.
+     - sign-off equiv and rtl of M1, make equiv-metal
+   * - SC-20
+     - Greedy mapping has no distance bound and no order rule.
+     - Medium
+     - Gates are mapped in list order, each from the anchors it has, and a
+       gate farther than 400 um from its anchors stops the ECO.
+     - make metal-eco
+   * - SC-21
+     - The M1 checks are incomplete: base layers, all instance kinds,
+       floating inputs, DRC and LVS.
+     - Medium
+     - The sign-off frozen check holds base layers and met5 with via4 to E8,
+       the own check holds every instance (fill and taps too), the ECO stops
+       on an open spare input or a new net without one driver, and M1 has a
+       whole sign-off run.
+     - sign-off frozen, goals, drc, lvs of M1, make check-metal
+   * - SC-22
+     - The layout that carries the pool is not named, and spares count into
+       the ECO's 10% share.
+     - Medium
+     - R14, E8 and M1 are named in the Specification. Spares are placed
+       instances and count in the share's denominator, as every placed cell
+       does.
+     - sign-off goals of E8
+   * - SC-23
+     - The names table lacks E8, M1 and the spare names.
+     - Low
+     - Added to section 1.
+     - none (documents)

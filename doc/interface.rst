@@ -184,7 +184,7 @@ Addr   Name            Access  Reset       Fields
 0x008  SRC_WIDTH       RW      1280        [10:0] source width in pixels, a multiple of 4 from 8 to 1280
 0x00C  SRC_HEIGHT      RW      960         [9:0] source height in rows, 2 to 960
 0x010  FIRST_ROW       RW      0           [9:0] first source row stored in the ring
-0x014  STATUS          RO      0x0         [0] core in reset, [1] a table is bound, [2] enable in use by the core
+0x014  STATUS          RO      0x0         [0] core in reset, [1] a table is bound, [2] enable in use by the core, [3] revision 2 only
 0x020  DROPPED_ROWS    RO      0           Rows dropped (section 9)
 0x024  OVERFLOW_TILES  RO      0           Forced closes (section 11)
 0x028  ORPHAN_CELLS    RO      0           Orphan cells (section 11)
@@ -200,7 +200,8 @@ issued. STATUS[2] is the enable of the configuration that the core applied
 at its last frame start, which is the configuration it kept if that frame
 start skipped the copy (section 8). Values of SRC_WIDTH, SRC_HEIGHT and
 FIRST_ROW outside the listed ranges are stored as written, and the block's
-behaviour with them is undefined.
+behaviour with them is undefined. Revision 2 rejects such writes to
+SRC_WIDTH and SRC_HEIGHT and reports them in STATUS[3] (section 16).
 
 7. Register Protocol and Latency
 ================================
@@ -258,7 +259,9 @@ table that is still issuing against an earlier frame, so results are
 undefined when it changes while a table is bound. To change the geometry,
 software holds the cell source at a table boundary, waits until STATUS[1]
 reads 0, writes enable 0, waits until STATUS[2] reads 0, writes the
-geometry, writes enable 1 last and then releases the cell source.
+geometry, writes enable 1 last and then releases the cell source. Under
+revision 2, software reads STATUS after each write to SRC_WIDTH or
+SRC_HEIGHT and writes enable 1 only when STATUS[3] reads 0 (section 16).
 
 While the register side is in reset, the core does not wait for it. A
 frame start that finds the register side in reset skips the copy, and the
@@ -394,7 +397,8 @@ ACTIVE_CYCLES   A cycle with the head bound and both its rows passed       1
 
 A read of a counter or of STATUS copies all counters and STATUS[2:1] in one
 core cycle, so the values of one read, and of reads served by one snapshot,
-belong to a single core cycle. An event in the same core cycle as the
+belong to a single core cycle. STATUS[3] of revision 2 is not part of the
+snapshot (section 16). An event in the same core cycle as the
 snapshot may be in the value or not (the order is free). While the core is
 in reset, STATUS[0] reads 1 and all counters and STATUS[2:1] read zero
 without a snapshot.
@@ -561,4 +565,19 @@ STATUS read and start of rst_reg_n             Taken again if still requested, S
 
 A write held across the end of a register reset is applied over the reset
 values, so an out-of-range one leaves SRC_WIDTH at 1280 or SRC_HEIGHT at
-960, and sets STATUS[3].
+960, and sets STATUS[3]. A request raised in the first or second clk_reg
+cycle after rst_reg_n rises is taken at the same edge as a held one
+(section 7), and a STATUS read taken there reads STATUS[3] as 0. The register
+reset clears STATUS[3], and core and pixel resets leave it.
+
+A STATUS read that is waiting for its snapshot when the core enters reset
+returns STATUS[2:1] as zero or from a snapshot taken before the reset, and
+STATUS[0] as 1 or 0, each as in section 13 (the order is free). Its
+STATUS[3] is the flag as it stands when the read is answered, in every
+case. The bounds of section 7 hold in every case.
+
+STATUS[3] is one flag for both registers, so a rejected write to one is no
+longer shown once the other is written in range. Software therefore reads
+STATUS after each geometry write (section 8). FIRST_ROW is not checked, nor
+is FIRST_ROW against SRC_HEIGHT, and the block's behaviour with FIRST_ROW at
+or above SRC_HEIGHT is undefined as in revision 1.

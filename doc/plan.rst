@@ -28,6 +28,8 @@ Item                 Name
 Top module           navsari_dwp
 ECO configuration    navsari_dwp_eco
 Metal ECO            navsari_dwp_metal
+Layouts of 1.2       R14 (frozen, with spares), E8 (kit update on R14), M1 (revision 2 on E8)
+Spare cells          spare_NN_CELL_K (cluster NN, cell type CELL, copy K), tie spare_NN_tie (conb_1)
 Clocks               clk_core (12.345 ns), clk_pix (24.691 ns), clk_reg (40.0 ns)
 Resets               rst_core_n, rst_pix_n, rst_reg_n (asserted low, asynchronously)
 Modes                func, shift
@@ -808,14 +810,14 @@ functional fix found after the masks are made can be taken by changing
 only the metal and via layers. The pool is sized for the changes that a
 block of this kind needs late: a fix in the control logic of one unit, such
 as revision 2 of the register map (Ports and Registers, section 16). That
-change needs about 40 gates and one flop with a reset, all beside the
-register block. The pool is meant to take a change of about three times
+change needs 46 gates and one flop with a reset, all beside the register
+block. The pool is meant to take a change of about three times
 that size at any place in the logic, and several smaller ones.
 
 15.1 Cluster Mix
 ----------------
 
-The spares are placed in clusters of 18 cells with one tie cell. Every gate,
+The spares are placed in clusters of 22 cells with one tie cell. Every gate,
 inverter and buffer has a drive of 2 or more, and no cell is of a type that
 the late kit update bans (section 14). The mix of one cluster is listed
 below.
@@ -824,14 +826,14 @@ below.
 Cell        Count  Use
 ==========  =====  ===========================================================
 inv_2       2      Inversions, and the complement of a decode
-buf_2       1      Hold delay on a new short path, or a small load
+buf_2       2      Hold delay on a new short path, or a small load
 buf_4       1      A new net with a long route or a large load
 nand2_2     2      Decode and AND-OR logic, the most frequent gate of a fix
 nor2_2      2      Decode of zero fields and range limits
-and2_2      1      Enables
+and2_2      2      Enables
 or2_2       1      Enables and set terms
-nand3_2     1      Three-input decode, or a nand2 with one input tied high
-nor3_2      1      Three-input zero detection
+nand3_2     2      Three-input decode, or a nand2 with one input tied high
+nor3_2      2      Three-input zero detection, the most frequent gate of a range check
 xor2_2      1      Compare and parity
 mux2_2      1      Hold or select of a register's next state
 a21oi_2     1      Set and clear terms of a flag
@@ -841,9 +843,10 @@ dfxtp_2     1      Flop without a reset, for a data stage
 ==========  =====  ===========================================================
 
 64 clusters are shared out by the density of the logic, one for about 600
-logic cells. About four of them lie within 200 um of the register block,
-which gives 64 gates and 8 flops against revision 2's need of about 40 gates
-and one flop. Logic far from the centre, such as the write flops beside
+logic cells. Five of them lie within 200 um of the middle of the register
+block, which gives 100 gates and 10 flops against revision 2's need of 46
+gates (12 of them nor3) and one flop. The mix follows revision 2's gates,
+which are mostly two- and three-input decode. Logic far from the centre, such as the write flops beside
 each macro, is sparse and gets one more cluster for each block of about
 530 x 354 um that holds 40 or more logic cells and no cluster by density.
 
@@ -861,8 +864,12 @@ get one if the density share gave none.
 
 The fresh global route of R13 overflowed at the slot CAM's tags and open
 flags and at the second stage of the cell ingress. No spare is placed in
-the box of the middle 90% of those registers, widened by 25 um, and a
-cluster whose centre falls there is moved to the nearest edge. The script
+the box of the middle 90% of those registers, widened by 25 um (about 380
+x 690 um at the CAM and 240 x 470 um at the cell ingress on R14), and a
+cluster whose centre falls there is moved to the nearest edge. A change
+inside the CAM's box therefore takes spares from its edge, up to about
+190 um away. Macros and the soft blockages over the side channels count as
+taken sites, so no spare lands there. The script
 finds free sites by query of each row's placed cells and blockages, and
 keeps one free site on each side of every spare, which the padding of the
 tie cells and of the slot CAM allows. The floorplan check in CI holds the
@@ -875,20 +882,21 @@ cluster near each clock domain.
 
 Every input of a spare, clock and reset pins included, is tied to the LO
 pin of its cluster's tie cell. A spare flop with a reset is thus held in
-reset with its output low, and one without a reset holds a static value.
-Outputs are left open. The gates are marked so that no repair step sizes or
-removes them. The flops are left free, because the clock tree builder stops
-on a marked flop, and it does not take them because their clock pin is
-tied.
+reset with its output low. One without a reset holds an unknown value until
+an ECO connects it, so it serves a data stage and never a state or flag
+bit. Outputs are left open. The pool is placed FIRM, so that no later
+legalization moves it, and the gates, the tie cells and the tie nets are
+marked so that no repair step sizes, buffers or removes them. The flops are
+not marked, because the clock tree builder stops on a marked flop, and it
+does not take them because their clock pin is tied.
 
 Spare flops are not stitched into the scan chains, because a chain would
 need their clock pins on the tree. A spare flop that a metal ECO takes into
 use therefore stays outside the chains, and its faults are not covered by
 scan.
 
-The pool costs 1,530 spares and 85 tie cells, 14,570 um2 or 3.1% of the
-synthesized cell area (flow/spare_cells.tcl on the placement of R13's
-inputs). Its inputs never switch, so it adds only leakage to the power.
+The pool costs 1,870 spares and 85 tie cells, 17,335 um2 or 3.9% of
+the synthesized cell area (run R14). Its inputs never switch, so it adds only leakage to the power.
 
 16. Metal-Only ECO
 ==================
@@ -920,16 +928,22 @@ pin on them, since registers keep their names and net names do not.
 eco/metal_eco.tcl maps the gates in the order of the list. Each gate takes
 the free spare of its type nearest to the centre of the existing pins that
 it connects to, or to the cluster of a gate it drives or reads when it has
-none. The script stops with an error when no spare of a type is left. The
-change is then written again with other types (a nand3 with one input on
-the tie's HI pin for a nand2, for example), so that the mapping stays a
-readable list.
+none. The script stops with an error when no spare of a type is left, or when
+the nearest one lies more than 400 um from the gate's anchors, so that no
+new net needs a repeater. The change is then written again with other types
+(a nand3 with one input on the tie's HI pin for a nand2, for example), so
+that the mapping stays a readable list. A new flop takes its clock and
+reset from the pins of a neighbouring register of the same domain, so that
+it sits on the same clock leaf and behind the same reset synchronizer and
+scan bypass.
 
 Every net that gains or loses a pin has its wires destroyed. The metal
 fill on met1 to met4 is removed, the changed nets are routed again on met1
-to met4 by the incremental global route and the detailed router, antennas
-are repaired until the check is clean, and the fill on met1 to met4 is
-made again. The met5 fill and straps are not touched. Hold on a new path
+to met4 by the incremental global route and the detailed router, and the
+fill on met1 to met4 is made again. Antenna repair would add diode cells,
+so an antenna violation stops the ECO. A net that gains a pin is routed
+again whole, a clock leaf included, so the whole design is timed again at
+every corner after the change. The met5 fill and straps are not touched. Hold on a new path
 is met by the choice of spares and by spare buffers written into the
 change, since no cell can be added.
 

@@ -9,7 +9,7 @@ global dbu keepouts row_list row_height taken search_rows
 # One cluster: its cells and how many of each
 set cluster_mix {
   inv_2    2
-  buf_2    1
+  buf_2    2
   buf_4    1
   nand2_2  2
   nor2_2   2
@@ -392,7 +392,7 @@ proc place_at { inst row_index start } {
   set width_sites [expr {[[$inst getMaster] getWidth] / $site_width}]
   $inst setOrient $orient
   $inst setLocation [expr {$row_x + $start * $site_width}] $row_y
-  $inst setPlacementStatus PLACED
+  $inst setPlacementStatus FIRM
   take $row_index [expr {$start - 1}] [expr {$start + $width_sites}]
   dict set ::taken $row_index [lsort -integer -index 0 [dict get $::taken $row_index]]
 }
@@ -401,8 +401,10 @@ proc place_at { inst row_index start } {
 # Pool
 # -----------------------------------------------------------------------------
 # Every input of a spare, clock and reset pins too, is tied low by the
-# cluster's tie cell, so a spare flop with a reset is held in it. Gates are
-# kept from the repair steps, while flops stay free for the tree builder.
+# cluster's tie cell, so a spare flop with a reset is held in it. The pool
+# is placed FIRM, so that no later legalization moves it. Gates, ties and
+# tie nets are kept from the repair steps, while flops stay free because a
+# marked flop stops the tree builder.
 set tie [$db findMaster $tie_master]
 set tie_sites [expr {[$tie getWidth] / [lindex [lindex $row_list 0] 2]}]
 set spares 0
@@ -415,6 +417,7 @@ foreach centre $centres {
   place_at $tie_inst {*}[free_site $x $y $tie_sites]
   set low [odb::dbNet_create $block ${name}_low]
   [$tie_inst findITerm LO] connect $low
+  $tie_inst setDoNotTouch 1
   foreach {kind count} $cluster_mix {
     set master [$db findMaster $cell_prefix$kind]
     if { $master eq "NULL" } {
@@ -436,6 +439,7 @@ foreach centre $centres {
       set spare_area [expr {$spare_area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
     }
   }
+  $low setDoNotTouch 1
   incr cluster
 }
 global_connect

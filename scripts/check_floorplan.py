@@ -39,7 +39,7 @@ SIGNAL_LAYERS = {"met1", "met2", "met3", "met4"}
 
 # Spare-cell pool: the cells of one cluster, the inputs tied in each, and
 # the spread over the logic
-SPARE_MIX = {"inv_2": 2, "buf_2": 1, "buf_4": 1, "nand2_2": 2, "nor2_2": 2, "and2_2": 2,
+SPARE_MIX = {"inv_2": 2, "buf_2": 2, "buf_4": 1, "nand2_2": 2, "nor2_2": 2, "and2_2": 2,
              "or2_2": 1, "nand3_2": 2, "nor3_2": 2, "xor2_2": 1, "mux2_2": 1, "a21oi_2": 1,
              "o21ai_2": 1, "dfrtp_2": 1, "dfxtp_2": 1}
 SPARE_INPUTS = {"inv": "A", "buf": "A", "nand2": "A B", "nor2": "A B", "and2": "A B", "or2": "A B",
