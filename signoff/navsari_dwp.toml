@@ -3,11 +3,13 @@
 # =============================================================================
 
 include = ["signoff/navsari_dwp_common.toml"]
+design  = "design.json"
 
 [vars]
 layout = "build/pnr/results/sky130hd/navsari_dwp/base"
 
 [files]
+synth = "build/synth/navsari_dwp.v"
 def = "$layout/6_final.def"
 gds = "$layout/6_final.gds"
 

@@ -1,14 +1,9 @@
 # =============================================================================
-# navsari_dwp_common.toml  Sign-off settings of the frozen design and its ECO
+# navsari_dwp_common.toml  Sign-off settings of the layouts and their ECOs
 # =============================================================================
 
 include  = ["signoff/navsari_dwp.limits.toml", "signoff/navsari_dwp_supply.toml"]
-design   = "design.json"
 patience = 3
-
-# The ECO changes no function, so the synthesized netlist is the reference of both.
-[files]
-synth = "build/synth/navsari_dwp.v"
 
 # -----------------------------------------------------------------------------
 # Modes

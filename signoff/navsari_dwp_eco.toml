@@ -3,15 +3,17 @@
 # =============================================================================
 
 # The ECO writes the list of replaced cells that it had to move.
-include = ["signoff/navsari_dwp_common.toml", "$eco/navsari_dwp_eco_frozen.toml"]
+include = ["signoff/navsari_dwp_common.toml", "signoff/navsari_dwp_kit.toml", "$eco/navsari_dwp_eco_frozen.toml"]
 name    = "navsari_dwp-eco"
+design  = "design.json"
 
 [vars]
 start = "build/pnr/results/sky130hd/navsari_dwp/base"
 eco   = "build/eco"
-kit   = "build/kit"
 
+# The ECO changes no function, so the synthesized netlist is its reference.
 [files]
+synth = "build/synth/navsari_dwp.v"
 def = "$eco/navsari_dwp_eco.def"
 gds = "$eco/navsari_dwp_eco.gds"
 
@@ -19,24 +21,6 @@ gds = "$eco/navsari_dwp_eco.gds"
 [[rebuilt]]
 committed = "signoff/navsari_dwp_supply.toml"
 built     = "$eco/navsari_dwp_supply.toml"
-
-# -----------------------------------------------------------------------------
-# Kit update: met1 to met3 capacitance raised by 12%
-# -----------------------------------------------------------------------------
-[platform]
-lef = ["$kit/sky130_fd_sc_hd.tlef", "$FLOW_HOME/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef"]
-
-[[corner]]
-name = "ss_100C_1v60"
-rcx  = "$kit/rules.openrcx.sky130A.max.calibre"
-
-[[corner]]
-name = "tt_025C_1v80"
-rcx  = "$kit/rules.openrcx.sky130A.nom.calibre"
-
-[[corner]]
-name = "ff_n40C_1v95"
-rcx  = "$kit/rules.openrcx.sky130A.min.calibre"
 
 # -----------------------------------------------------------------------------
 # Frozen layout
