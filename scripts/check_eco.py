@@ -176,6 +176,27 @@ def check_changes(report, eco, frozen, macros):
                  share=share, resized_and_moved=resized_and_moved, **kinds)
 
 
+def check_spares(report, eco, frozen):
+    before = {name: place for name, place in frozen["components"].items() if name.startswith("spare_")}
+    after = {name: place for name, place in eco["components"].items() if name.startswith("spare_")}
+    differ = sorted(name for name in set(before) | set(after) if before.get(name) != after.get(name))
+    detail = f"{len(before)} spare and tie cells in the start layout, {len(differ)} differ"
+    if differ:
+        detail += ": " + ", ".join(differ[:5]) + (" ..." if len(differ) > 5 else "")
+    report.check("spares", before and not differ, detail, count=len(before), differ=len(differ))
+
+
+def check_metal_only(report, eco, frozen):
+    """Every instance, fill and tap cells too, with the same cell and place."""
+    before = frozen["components"]
+    after = eco["components"]
+    differ = sorted(name for name in set(before) | set(after) if before.get(name) != after.get(name))
+    detail = f"{len(before)} instances in the start layout, {len(differ)} added, removed, resized or moved"
+    if differ:
+        detail += ": " + ", ".join(differ[:5]) + (" ..." if len(differ) > 5 else "")
+    report.check("metal_only", not differ, detail, count=len(before), differ=len(differ))
+
+
 def check_macros(report, eco, frozen, macros):
     def blocks(components):
         return {name: place for name, place in components.items()
@@ -216,6 +237,8 @@ def main():
     parser.add_argument("--banned", required=True, help="banned cells, one a line")
     parser.add_argument("--hold-names", required=True, help="regular expression of hold buffer names")
     parser.add_argument("--json", required=True)
+    parser.add_argument("--metal-only", action="store_true",
+                        help="a metal-only change: no instance may differ from the start layout")
     args = parser.parse_args()
 
     report = Report()
@@ -227,6 +250,9 @@ def main():
         check_banned(report, eco, banned)
         check_hold(report, eco, macros, re.compile(args.hold_names))
         check_changes(report, eco, frozen, macros)
+        check_spares(report, eco, frozen)
+        if args.metal_only:
+            check_metal_only(report, eco, frozen)
         check_macros(report, eco, frozen, macros)
         check_pins(report, eco, frozen)
         check_outline(report, eco, frozen)
