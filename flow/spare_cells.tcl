@@ -43,9 +43,12 @@ set keepout_groups {
 }
 set keepout_margin 25.0
 
-# Each minor clock domain gets a cluster within this distance of the centre
-# of its registers.
-set domain_reach 150.0
+# The register block and the pixel ingress hold the control logic behind
+# the register map and the pixel port, where late fixes are most likely, so
+# each minor clock domain gets this many clusters within this distance of
+# the median of its registers.
+set domain_clusters 3
+set domain_reach    100.0
 
 set db    [ord::get_db]
 set block [ord::get_db_block]
@@ -258,12 +261,14 @@ foreach port [lsort [dict keys $domain_points]] {
   }
   lassign [clear_of_keepouts [percentile $xs 0.5] [percentile $ys 0.5]] x y
   puts [format "spare_cells: %s, %d registers, centre %.1f %.1f" $port [llength $points] $x $y]
-  set nearest 1e9
+  set near 0
   foreach centre $centres {
     lassign $centre cx cy
-    set nearest [expr {min($nearest, hypot($cx - $x, $cy - $y))}]
+    if { hypot($cx - $x, $cy - $y) <= $domain_reach } {
+      incr near
+    }
   }
-  if { $nearest > $domain_reach } {
+  for {set added $near} {$added < $domain_clusters} {incr added} {
     lappend centres [list $x $y]
     puts "spare_cells: cluster added for $port at [format {%.1f %.1f} $x $y]"
   }

@@ -50,7 +50,9 @@ SPARE_CLUSTERS_MAX = 96
 SPARE_NAME = re.compile(r"^spare_(\d+)_(\w+?)_(\d+)$")
 SPARE_REACH_P95 = 175.0
 SPARE_REACH_MAX = 450.0
-SPARE_DOMAIN_REACH = 150.0
+SPARE_DOMAIN_REACH = 100.0
+SPARE_DOMAIN_CLUSTERS = 3
+SPARE_MAIN_REACH = 150.0
 SPARE_KEEPOUTS = [("u_slot_cam.tag_q", "u_slot_cam.open_q"), ("u_cell_ingress.stage_b_q",)]
 SPARE_KEEPOUT_MARGIN = 25.0
 PHYSICAL_CELLS = re.compile(r"__(tapvpwrvgnd|fill|decap|diode)")
@@ -566,20 +568,23 @@ def check_spares(report, design, lef, port_of_flop):
     report.check("spare keep-out", not inside, "; ".join(inside[:3]) if inside else
                  "no spare among the slot CAM's tags or the cell ingress's second stage")
 
-    # A cluster near the registers of each clock domain
+    # Clusters near the registers of each clock domain: one for the main
+    # domain, three for each of the others
     far = []
-    for domain in sorted({d for d in port_of_flop.values() if d}):
+    domains = collections.Counter(d for d in port_of_flop.values() if d)
+    main_domain = domains.most_common(1)[0][0] if domains else None
+    for domain in sorted(domains):
         points = [(components[f]["x"], components[f]["y"]) for f, d in port_of_flop.items() if d == domain]
         xs = sorted(p[0] for p in points)
         ys = sorted(p[1] for p in points)
         x, y = xs[len(xs) // 2], ys[len(ys) // 2]
-        nearest = min(math.hypot(x - cx, y - cy) for cx, cy in centres)
-        if nearest > SPARE_DOMAIN_REACH:
-            far.append(f"{domain} {nearest:.0f} um")
-        else:
-            far.append(None)
+        reach, wanted = ((SPARE_MAIN_REACH, 1) if domain == main_domain
+                         else (SPARE_DOMAIN_REACH, SPARE_DOMAIN_CLUSTERS))
+        near = sum(1 for cx, cy in centres if math.hypot(x - cx, y - cy) <= reach)
+        far.append(f"{domain} {near} within {reach:.0f} um" if near < wanted else None)
     report.check("spare domains", not any(far), "; ".join(f for f in far if f) if any(far) else
-                 f"a cluster within {SPARE_DOMAIN_REACH:.0f} um of the median register of each clock domain")
+                 f"{SPARE_DOMAIN_CLUSTERS} clusters within {SPARE_DOMAIN_REACH:.0f} um of the median register of each "
+                 f"minor clock domain, one within {SPARE_MAIN_REACH:.0f} um of the main one's")
 
 
 def main():
