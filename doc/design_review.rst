@@ -341,29 +341,43 @@ The findings are listed below.
        part marked as resting on the typical-only model.
      - Power Breakdown of R11, Power Recovery run record
    * - SC-1
-     - Width 1284 is rejected and sets STATUS[3], then height 720 is accepted and clears it, so software sees no rejection and enables a frame with width 1280.
+     - Width 1284 is rejected and sets STATUS[3], then height 720 is
+       accepted and clears it, so software sees no rejection and enables a
+       frame with width 1280.
      - High
-     - Kept as the revision is specified: one flag for both registers. Ports and Registers, sections 8 and 16, now tell software to read STATUS after each geometry write and to write enable 1 only when STATUS[3] reads 0.
+     - Kept as the revision is specified: one flag for both registers. Ports
+       and Registers, sections 8 and 16, now tell software to read STATUS
+       after each geometry write and to write enable 1 only when STATUS[3]
+       reads 0.
      - revision 2 bench runs (flag set and cleared by each register)
    * - SC-2
-     - The geometry change procedure of section 8 writes enable 1 after a rejected write.
+     - The geometry change procedure of section 8 writes enable 1 after a
+       rejected write.
      - Medium
-     - Section 8 adds the STATUS read after each geometry write under revision 2.
+     - Section 8 adds the STATUS read after each geometry write under
+       revision 2.
      - revision 2 bench runs
    * - SC-3
-     - A STATUS read waiting for its snapshot when the core enters reset has no outcome for bits 0 and 3.
+     - A STATUS read waiting for its snapshot when the core enters reset has
+       no outcome for bits 0 and 3.
      - Medium
-     - Section 16 gives each bit: STATUS[2:1] zero or from the last snapshot, STATUS[0] 1 or 0 (free), STATUS[3] the flag at the answer, within the section 7 bounds.
+     - Section 16 gives each bit: STATUS[2:1] zero or from the last
+       snapshot, STATUS[0] 1 or 0 (free), STATUS[3] the flag at the answer,
+       within the section 7 bounds.
      - revision 2 bench runs (STATUS read with the core in reset)
    * - SC-4
-     - A request raised one or two cycles after rst_reg_n rises, not held across the reset, has no stated edge 0.
+     - A request raised one or two cycles after rst_reg_n rises, not held
+       across the reset, has no stated edge 0.
      - Medium
-     - Section 16 states that it is taken at the same edge as a held request, and that STATUS[3] reads 0 there.
+     - Section 16 states that it is taken at the same edge as a held
+       request, and that STATUS[3] reads 0 there.
      - revision 2 bench runs (access in the first cycle after each reset)
    * - SC-5
-     - SRC_HEIGHT 100 with FIRST_ROW 500 is accepted and leaves every cell illegal, with STATUS[3] at 0.
+     - SRC_HEIGHT 100 with FIRST_ROW 500 is accepted and leaves every cell
+       illegal, with STATUS[3] at 0.
      - Low
-     - Section 16 states that FIRST_ROW and FIRST_ROW against SRC_HEIGHT are not checked and stay undefined as in revision 1.
+     - Section 16 states that FIRST_ROW and FIRST_ROW against SRC_HEIGHT are
+       not checked and stay undefined as in revision 1.
      - none (not checked by design)
    * - SC-6
      - Sections 6, 12 and 13 still describe only revision 1.
@@ -373,32 +387,48 @@ The findings are listed below.
    * - SC-7
      - No list of revision 2 tests exists.
      - Medium
-     - The revision 2 bench covers both range edges of each field, field-only judging, the flag set and cleared, a frame after a rejected write, a rejected write in traffic and an access in the first cycle after each reset.
+     - The revision 2 bench covers both range edges of each field, field-
+       only judging, the flag set and cleared, a frame after a rejected
+       write, a rejected write in traffic and an access in the first cycle
+       after each reset.
      - revision 2 bench runs
    * - SC-8
-     - Nothing shows before the masks that the pool beside the register block can take revision 2.
+     - Nothing shows before the masks that the pool beside the register
+       block can take revision 2.
      - High
-     - Revision 2's gate change is mapped and routed on E8 by the metal ECO, with a 400 um bound on every gate's distance to its anchors.
+     - Revision 2's gate change is mapped and routed on E8 by the metal ECO,
+       with a 400 um bound on every gate's distance to its anchors.
      - make metal-eco (run M1)
    * - SC-9
-     - A change three times revision 2's size at any place is not shown to fit.
+     - A change three times revision 2's size at any place is not shown to
+       fit.
      - Medium
-     - The Specification states the pool's reach as measured (95% of logic cells within 175 um of a cluster, five clusters and 100 gates within 200 um of the register block) and no longer claims more.
-     - floorplan check in CI (spare spread)
+     - The Specification states the pool's reach as built (95% of logic
+       cells within 175 um of a cluster, three clusters with 60 gates and 6
+       flops within 100 um of each minor clock domain's registers) and no
+       longer claims more. Revision 2 itself maps within that reach.
+     - floorplan check in CI (spare spread, spare domains), make metal-eco
    * - SC-10
-     - Keep-out boxes leave the CAM's middle far from spares, and macros or channels could take spares.
+     - Keep-out boxes leave the CAM's middle far from spares, and macros or
+       channels could take spares.
      - Medium
-     - The box sizes and the resulting distance (about 190 um) are stated. Macros and the channel blockages count as taken sites.
+     - The box sizes and the resulting distance (about 190 um) are stated.
+       Macros and the channel blockages count as taken sites.
      - floorplan check in CI (spare keep-out, spread)
    * - SC-11
-     - Spares placed after detailed placement could be moved by later legalization, and tie nets buffered by repair.
+     - Spares placed after detailed placement could be moved by later
+       legalization, and tie nets buffered by repair.
      - Medium
-     - The pool is placed FIRM, and gates, ties and tie nets are marked against repair. The ECO's own check holds every spare of E8 equal to R14.
+     - The pool is placed FIRM, and gates, ties and tie nets are marked
+       against repair. The ECO's own check holds every spare of E8 equal to
+       R14.
      - make check-eco (spares), floorplan check in CI (spare ties)
    * - SC-12
-     - A spare flop taken into use is a non-scan flop, so its faults are not covered.
+     - A spare flop taken into use is a non-scan flop, so its faults are not
+       covered.
      - Medium
-     - Accepted and listed: revision 2's flag flop is outside the chains, and the chains of M1 equal E8's.
+     - Accepted and listed: revision 2's flag flop is outside the chains,
+       and the chains of M1 equal E8's.
      - make check-metal (scan shift), README weaknesses
    * - SC-13
      - A spare flop without reset holds an unknown value.
@@ -408,27 +438,34 @@ The findings are listed below.
    * - SC-14
      - Each tie drives about 40 inputs, which repair could buffer.
      - Low
-     - Tie cells and nets are marked against repair, and the floorplan check holds every spare input on its cluster's tie.
+     - Tie cells and nets are marked against repair, and the floorplan check
+       holds every spare input on its cluster's tie.
      - floorplan check in CI (spare ties)
    * - SC-15
      - Hold on a new short path can fail at ff, and no cell can be added.
      - Medium
-     - A second buf_2 is added to each cluster, the new flop sits on a neighbour's clock leaf, and the metal ECO reports the worst hold slack at the endpoints it drives.
+     - A second buf_2 is added to each cluster, the new flop sits on a
+       neighbour's clock leaf, and the metal ECO reports the worst hold
+       slack at the endpoints it drives.
      - make metal-eco (spare report), sign-off slack of M1
    * - SC-16
      - Antenna repair inserts diode cells, which breaks the zero-cells goal.
      - High
-     - The metal ECO runs no antenna repair, and stops on any antenna violation.
+     - The metal ECO runs no antenna repair, and stops on any antenna
+       violation.
      - make metal-eco, sign-off antenna of M1
    * - SC-17
-     - Nets that gain a pin, a clock leaf among them, are routed again whole, and the fill below met5 is made again.
+     - Nets that gain a pin, a clock leaf among them, are routed again
+       whole, and the fill below met5 is made again.
      - Medium
-     - Accepted: M1 is timed again at every corner, clock slew and port skew included, by the sign-off run.
+     - Accepted: M1 is timed again at every corner, clock slew and port skew
+       included, by the sign-off run.
      - sign-off slack and clocks of M1
    * - SC-18
      - The new flop's clock and reset nets are not named.
      - Medium
-     - The gate change takes them from the pins of u_regs.ack_q, a clk_reg register behind the register reset synchronizer and its scan bypass.
+     - The gate change takes them from the pins of u_regs.ack_q, a clk_reg
+       register behind the register reset synchronizer and its scan bypass.
      - sign-off slack (recovery and removal) of M1
    * - SC-19
      - The equivalence reference and its scope are weak: a spare's name,
@@ -466,3 +503,4 @@ The findings are listed below.
      - Low
      - Added to section 1.
      - none (documents)
+

@@ -810,7 +810,7 @@ functional fix found after the masks are made can be taken by changing
 only the metal and via layers. The pool is sized for the changes that a
 block of this kind needs late: a fix in the control logic of one unit, such
 as revision 2 of the register map (Ports and Registers, section 16). That
-change needs 46 gates and one flop with a reset, all beside the register
+change needs 50 gates and one flop with a reset, all beside the register
 block. The pool is meant to take a change of about three times
 that size at any place in the logic, and several smaller ones.
 
@@ -843,12 +843,17 @@ dfxtp_2     1      Flop without a reset, for a data stage
 ==========  =====  ===========================================================
 
 64 clusters are shared out by the density of the logic, one for about 600
-logic cells. Five of them lie within 200 um of the middle of the register
-block, which gives 100 gates and 10 flops against revision 2's need of 46
-gates (12 of them nor3) and one flop. The mix follows revision 2's gates,
-which are mostly two- and three-input decode. Logic far from the centre, such as the write flops beside
-each macro, is sparse and gets one more cluster for each block of about
-530 x 354 um that holds 40 or more logic cells and no cluster by density.
+logic cells. Logic far from the centre, such as the write flops beside each
+macro, is sparse and gets one more cluster for each block of about 530 x 354
+um that holds 40 or more logic cells and no cluster by density. The
+register block and the pixel ingress hold the control logic behind the
+register map and the pixel port, where late fixes are most likely, so each
+of the minor clock domains clk_reg and clk_pix has three clusters within
+100 um of the median of its registers. That gives 88 clusters on R14, and
+60 gates and 6 flops within 100 um of the register block against revision
+2's need of 50 gates and one flop. The mix follows revision 2's gates,
+which are mostly two- and three-input decode and buffers for drive-1
+sources.
 
 15.2 Placement
 --------------
@@ -858,9 +863,9 @@ logic is placed as without it. It cuts the core into 16 x 8 bins, counts
 the logic cells of each and shares out the 64 clusters by largest
 remainder. A bin with several clusters is cut into equal parts along x,
 and each cluster goes to the median of its part. The sparse blocks get
-their cluster in their fullest bin. The clock domains clk_pix and clk_reg
-each need a cluster within 150 um of the median of their registers, and
-get one if the density share gave none.
+their cluster in their fullest bin. Each of the clock domains clk_pix and
+clk_reg gets clusters at the median of its registers until three lie
+within 100 um of it.
 
 The fresh global route of R13 overflowed at the slot CAM's tags and open
 flags and at the second stage of the cell ingress. No spare is placed in
@@ -873,9 +878,10 @@ taken sites, so no spare lands there. The script
 finds free sites by query of each row's placed cells and blockages, and
 keeps one free site on each side of every spare, which the padding of the
 tie cells and of the slot CAM allows. The floorplan check in CI holds the
-pool's count and mix, the ties, the spread (95% of the logic cells within
-175 um of a cluster, none farther than 450 um), the keep-out boxes and the
-cluster near each clock domain.
+pool's count (64 to 96 clusters) and mix, the ties, the spread (95% of the
+logic cells within 175 um of a cluster, none farther than 450 um), the
+keep-out boxes, three clusters within 100 um of each minor clock domain and
+one within 150 um of clk_core's registers.
 
 15.3 Ties, Scan and Cost
 ------------------------
@@ -895,8 +901,8 @@ need their clock pins on the tree. A spare flop that a metal ECO takes into
 use therefore stays outside the chains, and its faults are not covered by
 scan.
 
-The pool costs 1,870 spares and 85 tie cells, 17,335 um2 or 3.9% of
-the synthesized cell area (run R14). Its inputs never switch, so it adds only leakage to the power.
+The pool costs 1,936 spares and 88 tie cells, 17,947 um2 or 4.0% of the
+synthesized cell area (run R14). Its inputs never switch, so it adds only leakage to the power.
 
 16. Metal-Only ECO
 ==================
