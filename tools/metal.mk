@@ -20,7 +20,7 @@ METAL_NET  = $(METAL_WORK)/navsari_dwp_metal.v
 METAL_SYNTH = $(METAL_DIR)/synth/navsari_dwp.v
 
 .PHONY: metal-src metal-synth metal-eco metal-db metal-gds metal-netlist metal-timing check-metal \
-  equiv-metal-synth equiv-metal signoff-metal signoff-metal-run
+  check-metal-exhaust equiv-metal-synth equiv-metal signoff-metal signoff-metal-run
 
 # -----------------------------------------------------------------------------
 # Patched copy of the sources
@@ -139,14 +139,14 @@ $(METAL_NET): $(METAL_WORK)/netlist.sha256
 	LAYOUT_DB=$(METAL_DB) NETLIST=$@ laypnr -threads $(METAL_THREADS) -exit tools/netlist.tcl \
 	  > $(METAL_WORK)/logs/netlist.log 2>&1 || { tail -n 20 $(METAL_WORK)/logs/netlist.log; rm -f $@; exit 1; }
 
-$(METAL_WORK)/navsari_dwp_supply.toml: $(METAL_GDS) scripts/power_sources.py
+$(METAL_DIR)/navsari_dwp_supply.toml: $(METAL_GDS) scripts/power_sources.py
 	python3 scripts/power_sources.py --def $(METAL_DEF) --out $@
 
 # -----------------------------------------------------------------------------
-# Own checks: no cell changed, scan shift, and the netlist against the
-# patched RTL
+# Own checks: no cell changed, scan shift, and known outputs after each
+# reset on the patched RTL and the metal ECO's netlist
 # -----------------------------------------------------------------------------
-check-metal: metal-db metal-netlist
+check-metal: metal-db metal-netlist metal-src
 	@status=0; \
 	python3 scripts/check_eco.py --def $(METAL_DEF) --frozen-def $(ECO_DEF) \
 	    --lef $(ECO_PLATFORM)/lef/sky130_fd_sc_hd_merged.lef --lef $(ECO_SRAM_LEF) \
@@ -154,6 +154,8 @@ check-metal: metal-db metal-netlist
 	    --metal-only --json $(METAL_WORK)/check_metal.json || status=1; \
 	$(MAKE) --no-print-directory -f tools/checks.mk check-scan CHECK_NETLIST=$(METAL_NET) \
 	    CHECK_CHAINS=$(ECO_START_CHAINS) CHECKS_DIR=$(METAL_WORK)/checks || status=1; \
+	$(MAKE) --no-print-directory -f tools/checks.mk check-xreset CHECK_RTL_LIST=$(METAL_SRC)/rtl/files.f \
+	    CHECK_XNETLIST=$(METAL_NET) CHECKS_DIR=$(METAL_WORK)/checks || status=1; \
 	exit $$status
 
 # The patched RTL's netlist against the patched RTL, and the metal ECO's
@@ -166,12 +168,28 @@ equiv-metal: $(METAL_NET) $(METAL_SYNTH) $(SYNTH_LIB)
 	EQ_DIR=build/eq_metal N_LANES=$(N_LANES) SRAM_LIB=$(SYNTH_LIB) FILE_LIST=$(METAL_SRC)/rtl/files.f \
 	    tools/eqcheck/prove.sh $(METAL_NET) $(METAL_DIR)/synth/stages
 
+# The mapping must stop when a spare type runs out: a change that needs one
+# flop more than the pool holds, with no distance bound, must fail with that
+# error before any routing.
+check-metal-exhaust: $(ECO_DB)
+	@mkdir -p $(METAL_WORK)/exhaust
+	@status=0; \
+	ECO_THREADS=$(METAL_THREADS) ECO_DIR=$(METAL_WORK)/exhaust ECO_KIT_DIR=$(abspath $(ECO_KIT_DIR)) \
+	  ECO_LIB_DIR=$(ECO_LIB_DIR) ECO_SRAM_LIB=$(abspath $(ECO_SRAM_LIB)) \
+	  ROUTE_LAYER_ADJUSTMENTS='$(ECO_ROUTE_ADJUST)' ECO_START_DB=$(ECO_DB) \
+	  ECO_CHANGE=$(abspath tests/cases/metal_eco/exhaust.tcl) ECO_SDC=$(abspath constraints/func.sdc) \
+	  ECO_FILL_RULES=$(METAL_FILL_RULES) ECO_SPARE_REACH=100000 ECO_HOLD_NAMES='$(ECO_HOLD_NAMES)' \
+	  laypnr -threads $(METAL_THREADS) -exit eco/metal_eco.tcl > $(METAL_WORK)/exhaust/metal.log 2>&1 || status=$$?; \
+	if [ $$status -ne 0 ] && grep -q 'ECO-0023.*no spare dfrtp_2 left' $(METAL_WORK)/exhaust/metal.log; then \
+	  echo "PASS  spare exhaustion: $$(grep -o 'no spare dfrtp_2 left for [a-z_0-9]*' $(METAL_WORK)/exhaust/metal.log)"; \
+	else echo "FAIL  spare exhaustion: exit $$status, no ECO-0023 error in $(METAL_WORK)/exhaust/metal.log"; exit 1; fi
+
 # -----------------------------------------------------------------------------
 # Sign-off of the metal ECO
 # -----------------------------------------------------------------------------
 METAL_SIGNOFF_CONFIG := signoff/navsari_dwp_metal.toml
 
-signoff-metal: metal-eco $(METAL_WORK)/navsari_dwp_supply.toml
+signoff-metal: metal-eco $(METAL_DIR)/navsari_dwp_supply.toml
 	status=0; \
 	$(MAKE) --no-print-directory signoff-metal-run || status=1; \
 	$(MAKE) --no-print-directory check-metal || status=1; \
