@@ -38,6 +38,7 @@ include tools/checks.mk
 include tools/handoff.mk
 include tools/eco.mk
 include tools/gating_equiv.mk
+include tools/metal.mk
 
 .PHONY: test ci model-test cases-check function place early signoff signoff-frozen signoff-eco signoff-run \
   signoff-eco-run clean
@@ -48,7 +49,7 @@ include tools/gating_equiv.mk
 
 test: ci
 
-ci: model-test cases-check function equiv-gating place equiv-placed early
+ci: model-test cases-check function equiv-gating place equiv-placed early metal-function equiv-metal-synth
 	@echo "ci: all steps passed"
 
 model-test:
@@ -60,6 +61,13 @@ cases-check:
 function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants \
 	    --out build/ci/function -j 8
+
+# Revision 2: the patched model's tests, and the function checks of the
+# patched RTL with the patched bench
+metal-function: metal-src
+	python3 -m pytest -q $(METAL_SRC)/tests/test_model.py
+	signoff run $(METAL_SIGNOFF_CONFIG) --only design,bench,coverage,mutants \
+	    --out build/ci/function_metal -j 8
 
 # -----------------------------------------------------------------------------
 # Layout through placement
@@ -76,12 +84,14 @@ early: place
 
 FINAL_RESULTS = build/pnr/results/sky130hd/navsari_dwp/base
 
-# The frozen design, then the kit update's ECO on its routed database. Each
-# part runs its sign-off and its own checks even when the other fails.
+# The frozen design, the kit update's ECO on its routed database, and
+# revision 2 taken as a metal-only ECO on that. Each part runs its sign-off
+# and its own checks even when another fails.
 signoff:
 	status=0; \
 	$(MAKE) --no-print-directory signoff-frozen || status=1; \
 	$(MAKE) --no-print-directory signoff-eco || status=1; \
+	$(MAKE) --no-print-directory signoff-metal || status=1; \
 	exit $$status
 
 signoff-frozen: pnr-final pnr-routed-netlist build/pnr/navsari_dwp_supply.toml
