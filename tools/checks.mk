@@ -103,7 +103,7 @@ check-limits: $(CHECK_LAYOUT) $(CHECK_SYNTH)
 	    $(CHECK_LIMITS_ARGS) --json $(CHECKS_DIR)/limits.json
 
 # -----------------------------------------------------------------------------
-# Global-route overflow of both routed layouts
+# Global-route overflow of the routed layouts
 # -----------------------------------------------------------------------------
 # Each routed database is routed globally again from the start in a session
 # of laypnr that writes nothing back (flow/overflow.tcl), with the flow's
@@ -115,11 +115,12 @@ OVERFLOW_LIMIT   ?= 37
 OVERFLOW_THREADS ?= 4
 OVERFLOW_DIR     ?= $(CHECKS_DIR)/overflow
 OVERFLOW_LAYOUTS ?= frozen=build/pnr/results/sky130hd/navsari_dwp/base/6_final.odb \
-                    eco=build/eco/navsari_dwp_eco.odb
+                    eco=build/eco/navsari_dwp_eco.odb \
+                    metal=build/metal/navsari_dwp_metal.odb
 OVERFLOW_ADJUST  := $(shell sed -n 's/^export ROUTE_LAYER_ADJUSTMENTS *= *//p' flow/route.mk)
 
 .PHONY: check-overflow
-check-overflow: pnr-final eco-db
+check-overflow: pnr-final eco-db metal-db
 	@mkdir -p $(OVERFLOW_DIR)
 	@status=0; \
 	for entry in $(OVERFLOW_LAYOUTS); do \
