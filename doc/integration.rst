@@ -10,7 +10,9 @@ sky130_sram_2kbyte_1rw1r_32x512_8 macros. It sits between the ISP pipeline
 on its north side and the camera DMA on its south side. The outline is
 3:1, east-west, about 4,200 by 1,410 um until it is fixed at RTL freeze
 (the Specification, section 9). Its function, ports and registers are given
-in the Specification and in Ports and Registers.
+in the Specification and in Ports and Registers. The frozen layout and
+its kit-update ECO implement revision 1 of the register map, and the
+metal-only ECO implements revision 2 (Ports and Registers, section 16).
 
 2. Clocks and Resets
 ====================
@@ -108,8 +110,12 @@ estimates.
 =================
 
 The hand-off views are written from the routed layout by ``make handoff``,
-once for the frozen layout and once for the ECO layout, into
-``build/handoff/frozen`` and ``build/handoff/eco``. Each view is made from
+once for each of the frozen layout, its kit-update ECO and the metal-only
+ECO of register-map revision 2, into ``build/handoff/frozen``,
+``build/handoff/eco`` and ``build/handoff/metal``. The metal ECO's views
+have the same pins, abstract outline and power straps as the kit-update
+ECO's, and differ from them in the register block's function (Ports and
+Registers, section 16), its netlist and its wiring on met1 to met4. Each view is made from
 the layout's DEF, read with its technology LEF, the cell LEF and the SRAM's
 run-time views, as the table below gives. CORNER stands for ss_100C_1v60,
 tt_025C_1v80 and ff_n40C_1v95, and MODE for func and shift.
@@ -133,7 +139,7 @@ SDC                      navsari_dwp_MODE.sdc        Constraints of the mode wit
 =======================  ==========================  ==========================================
 
 The frozen views take the platform's technology LEF and the kit's extraction
-rules. The ECO views take the technology LEF, extraction rules and layer RC
+rules. The views of both ECOs take the technology LEF, extraction rules and layer RC
 settings of the late kit update, which raises the capacitance of met1 to met3
 by 12%. Via resistances come from the layer RC settings of each layout,
 because the technology LEF gives none for most vias.

@@ -27,11 +27,12 @@ storage registers and the SRAM ports, a clock tree rebuilt with the
 port-register skew fix, the pins held at their 1.0.1 places, and a power
 goal 10% below 1.0.1 in each configuration. **Release 1.0.1, at commit
 `41b058b`, is the previous signed-off release**, and its own checkout still
-builds it. The commits after `58fbda1` add two measures, the global-route
-overflow of both layouts (`make check-overflow`) and a model arc against
-flat timing (`make handoff-compare`), the project's own open items and the
-records; they change no input of the layouts, the views or the sign-off
-runs.
+builds it. **Main holds the work in progress of release 1.2, which is not signed
+off.** Release 1.2 adds a pool of spare cells to the frozen layout (R14),
+takes the kit update on it as before (E8), and builds revision 2 of the
+register map into E8 as a metal-only ECO from those spares (M1). Until its
+release run passes, release 1.1 at `58fbda1` is the signed-off release, and
+its own checkout builds it.
 
 Against 1.0.1, the frozen design draws 104.9 mW on the workload in place of
 150.7 mW (estimates on the SRAM's typical model), and the port-register
