@@ -14,7 +14,8 @@ of the changed clock and power plan of release 1.1 (clock gating), from the
 Specification, Ports and Registers and the limits alone. SC-1 to SC-23
 were found by a review of the spare-cell and metal-ECO sections of the
 Specification and of register-map revision 2, from the Specification and
-Ports and Registers alone. Each fix is
+Ports and Registers alone. Runs marked revision 2 are those of the bench
+with the changes of eco/rev2/bench.patch. Each fix is
 written into the Specification or Ports and Registers. The last column names the testbench run (+test=NAME)
 or the layout run that covers the case. Whether it passes is recorded with
 the runs and the sign-off results, not here.
@@ -349,14 +350,14 @@ The findings are listed below.
        and Registers, sections 8 and 16, now tell software to read STATUS
        after each geometry write and to write enable 1 only when STATUS[3]
        reads 0.
-     - revision 2 bench runs (flag set and cleared by each register)
+     - regs (revision 2 bench)
    * - SC-2
      - The geometry change procedure of section 8 writes enable 1 after a
        rejected write.
      - Medium
      - Section 8 adds the STATUS read after each geometry write under
        revision 2.
-     - revision 2 bench runs
+     - regs (revision 2 bench)
    * - SC-3
      - A STATUS read waiting for its snapshot when the core enters reset has
        no outcome for bits 0 and 3.
@@ -364,14 +365,14 @@ The findings are listed below.
      - Section 16 gives each bit: STATUS[2:1] zero or from the last
        snapshot, STATUS[0] 1 or 0 (free), STATUS[3] the flag at the answer,
        within the section 7 bounds.
-     - revision 2 bench runs (STATUS read with the core in reset)
+     - regs, rst_core (revision 2 bench)
    * - SC-4
      - A request raised one or two cycles after rst_reg_n rises, not held
        across the reset, has no stated edge 0.
      - Medium
      - Section 16 states that it is taken at the same edge as a held
        request, and that STATUS[3] reads 0 there.
-     - revision 2 bench runs (access in the first cycle after each reset)
+     - rst_reg, rst_core, rst_pix (revision 2 bench)
    * - SC-5
      - SRC_HEIGHT 100 with FIRST_ROW 500 is accepted and leaves every cell
        illegal, with STATUS[3] at 0.
@@ -387,11 +388,11 @@ The findings are listed below.
    * - SC-7
      - No list of revision 2 tests exists.
      - Medium
-     - The revision 2 bench covers both range edges of each field, field-
-       only judging, the flag set and cleared, a frame after a rejected
+     - The revision 2 bench covers both range edges of each field,
+       field-only judging, the flag set and cleared, a frame after a rejected
        write, a rejected write in traffic and an access in the first cycle
        after each reset.
-     - revision 2 bench runs
+     - regs, rst_core, rst_pix, rst_reg (revision 2 bench)
    * - SC-8
      - Nothing shows before the masks that the pool beside the register
        block can take revision 2.
