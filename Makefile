@@ -63,8 +63,9 @@ function:
 	    --out build/ci/function -j 8
 
 # Revision 2: the patched model's tests, and the function checks of the
-# patched RTL with the patched bench
-metal-function: metal-src
+# patched RTL with the patched bench. Its configuration reads the kit
+# update's rules, so those are written first.
+metal-function: metal-src kit-update
 	python3 -m pytest -q $(METAL_SRC)/tests/test_model.py
 	signoff run $(METAL_SIGNOFF_CONFIG) --only design,bench,coverage,mutants \
 	    --out build/ci/function_metal -j 8
