@@ -13,9 +13,10 @@ taken by ECO on the frozen routed database.
 
 ![Routed layout: ring macros along the north edge, staging macros along the south edge, logic and its wiring between them](doc/images/navsari_dwp_routed.png)
 
-The picture is the routed frozen design of run R13 (commit `cb28d41`),
-drawn by `flow/layout_image.tcl` with `LAYOUT_VIEW=routing LAYOUT_WIDTH=800`.
-Its global-route congestion map is `doc/images/navsari_dwp_congestion.png`.
+The picture is the routed frozen design of run R14, with its spare-cell
+pool (commit `5d516b3`, sign-off with `--record`), drawn by
+`flow/layout_image.tcl` with `LAYOUT_VIEW=routing LAYOUT_WIDTH=800`. Its
+global-route congestion map is `doc/images/navsari_dwp_congestion.png`.
 
 **Release 1.1 is the signed-off release, at commit `58fbda1`.** It was
 built and judged from a fresh clone of that commit with an empty build
