@@ -14,7 +14,7 @@ taken by ECO on the frozen routed database.
 ![Routed layout: ring macros along the north edge, staging macros along the south edge, logic and its wiring between them](doc/images/navsari_dwp_routed.png)
 
 The picture is the routed frozen design of run R14, with its spare-cell
-pool (commit `5d516b3`, sign-off with `--record`), drawn by
+pool (its inputs as of commit `b96d20b`), drawn by
 `flow/layout_image.tcl` with `LAYOUT_VIEW=routing LAYOUT_WIDTH=800`. Its
 global-route congestion map is `doc/images/navsari_dwp_congestion.png`.
 
