@@ -1,5 +1,5 @@
 diff --git a/tb/navsari_dwp_tb.sv b/tb/navsari_dwp_tb.sv
-index ce3d8c1..188834f 100644
+index 654f3d3..98fddae 100644
 --- a/tb/navsari_dwp_tb.sv
 +++ b/tb/navsari_dwp_tb.sv
 @@ -43,7 +43,7 @@ module navsari_dwp_tb;
@@ -11,7 +11,7 @@ index ce3d8c1..188834f 100644
    localparam logic [31:0] WIDTH_DEFAULT      = 32'd1280;
    localparam logic [31:0] HEIGHT_DEFAULT     = 32'd960;
  
-@@ -983,6 +983,42 @@ module navsari_dwp_tb;
+@@ -996,6 +996,42 @@ module navsari_dwp_tb;
      reg_ack_last = reg_ack;
    end
  
@@ -52,9 +52,9 @@ index ce3d8c1..188834f 100644
 +  end
 +
    // Answers are sampled at the falling edge of clk_reg and requests change
-   // just after it, away from the port checks.
-   task automatic reg_raise(input bit write, input logic [11:0] address, input logic [31:0] data);
-@@ -1055,6 +1091,31 @@ module navsari_dwp_tb;
+   // just after it, away from the port checks. Between requests reg_we,
+   // reg_addr and reg_wdata carry random levels, which the port must ignore
+@@ -1070,6 +1106,31 @@ module navsari_dwp_tb;
        fail($sformatf("%s (0x%03h): expected %h, got %h", name, address, expected, data));
    endtask
  
@@ -86,7 +86,7 @@ index ce3d8c1..188834f 100644
    // ==========================================================================
    // Sequencing tasks
    // ==========================================================================
-@@ -1511,6 +1572,8 @@ module navsari_dwp_tb;
+@@ -1627,6 +1688,8 @@ module navsari_dwp_tb;
    task automatic run_rst_core();
      counters_t   expected;
      logic [31:0] status;
@@ -95,7 +95,7 @@ index ce3d8c1..188834f 100644
      int          frame;
      int          next_table;
      int          next_frame;
-@@ -1531,7 +1594,9 @@ module navsari_dwp_tb;
+@@ -1647,7 +1710,9 @@ module navsari_dwp_tb;
        start_traffic_after_ignored_frame(m_frames);
      end
  
@@ -105,7 +105,7 @@ index ce3d8c1..188834f 100644
      deadline = $realtime + 0.75 * real'(m_height * m_row_period) * PIX_PERIOD_NS;
      found    = 1'b0;
      while (!found && $realtime < deadline) begin
-@@ -1563,16 +1628,30 @@ module navsari_dwp_tb;
+@@ -1679,16 +1744,30 @@ module navsari_dwp_tb;
      rst_core_n = 1'b0;
      core_cycles(5);
      #(core_period_ns / 3.0);
@@ -142,7 +142,7 @@ index ce3d8c1..188834f 100644
      if (pix_frames_started <= next_frame)
        check_equal("STATUS[2] after core reset, before the next frame start", status[2], 0);
      wait (pix_frames_started > next_frame);
-@@ -1580,6 +1659,11 @@ module navsari_dwp_tb;
+@@ -1696,6 +1775,11 @@ module navsari_dwp_tb;
      read_status(status);
      check_equal("STATUS[2] after the first frame start following the core reset", status[2], 1);
  
@@ -154,10 +154,10 @@ index ce3d8c1..188834f 100644
      finish_traffic();
      expected = meta_counters(tables - next_table);
      check_counters(expected);
-@@ -1588,14 +1672,17 @@ module navsari_dwp_tb;
+@@ -1707,14 +1791,17 @@ module navsari_dwp_tb;
+     localparam int CUT_FRAME  = 6;
+     localparam int NEXT_FRAME = 7;
  
-   // Pixel reset in mid-row: the frame ends early and its cells read zeros
-   task automatic run_rst_pix();
 -    counters_t expected;
 -    int        frame;
 -    int        cut_row;
@@ -180,7 +180,7 @@ index ce3d8c1..188834f 100644
  
      if (tables < 2) begin
        fail("rst_pix case needs two frames");
-@@ -1616,20 +1703,36 @@ module navsari_dwp_tb;
+@@ -1735,20 +1822,36 @@ module navsari_dwp_tb;
      $display("rst_pix run: reset in frame %0d row %0d held until its table has left", held_frame, held_cut_row);
      model_table(held_frame, held_frame, held_frame % m_frames_pix, held_cut_row);
  
@@ -221,7 +221,7 @@ index ce3d8c1..188834f 100644
  
      // A reset that ends the next frame is held until that frame's tiles
      // have all left, or at the latest until its last row starts.
-@@ -1642,13 +1745,27 @@ module navsari_dwp_tb;
+@@ -1761,13 +1864,27 @@ module navsari_dwp_tb;
        @(posedge clk_pix);
      repeat (2) @(posedge clk_pix);
      #(PIX_PERIOD_NS / 3.0);
@@ -249,7 +249,7 @@ index ce3d8c1..188834f 100644
      finish_traffic();
      expected         = meta_counters(tables);
      expected.dropped = expected.dropped + rows_dropped_from(cut_row) + rows_dropped_from(held_cut_row);
-@@ -1821,12 +1938,12 @@ module navsari_dwp_tb;
+@@ -1969,12 +2086,12 @@ module navsari_dwp_tb;
                       release_ns, expected, core_enable));
    endtask
  
@@ -266,7 +266,7 @@ index ce3d8c1..188834f 100644
      early = 1'b0;
      repeat (3) begin
        @(negedge clk_reg);
-@@ -1836,8 +1953,8 @@ module navsari_dwp_tb;
+@@ -1984,8 +2101,8 @@ module navsari_dwp_tb;
      #(REG_PERIOD_NS / 8.0);
      rst_reg_n = 1'b0;
      if (early)
@@ -277,7 +277,7 @@ index ce3d8c1..188834f 100644
    endtask
  
    // A DROPPED_ROWS read pending when the register reset asserts and held
-@@ -1852,7 +1969,7 @@ module navsari_dwp_tb;
+@@ -2000,7 +2117,7 @@ module navsari_dwp_tb;
      int          edge_count;
      int          acks;
  
@@ -286,7 +286,7 @@ index ce3d8c1..188834f 100644
  
      core_cycles(20);
      frame_pulse(rise_ns);
-@@ -1872,7 +1989,7 @@ module navsari_dwp_tb;
+@@ -2020,7 +2137,7 @@ module navsari_dwp_tb;
      check_equal("STATUS[2] after a frame start under the register reset", status[2], 1);
      core_enable = status[2];
  
@@ -295,7 +295,7 @@ index ce3d8c1..188834f 100644
      repeat (2) @(negedge clk_reg);
      #1.0;
      reg_req = 1'b0;
-@@ -1888,6 +2005,74 @@ module navsari_dwp_tb;
+@@ -2036,6 +2153,74 @@ module navsari_dwp_tb;
      check_equal("reg_ack cycles for a DROPPED_ROWS read dropped during the register reset", acks, 0);
    endtask
  
@@ -370,7 +370,7 @@ index ce3d8c1..188834f 100644
    // Register reset during a configuration write, after an even number of
    // configuration writes and configuration copies. Once the traffic is done,
    // frames without rows meet register resets.
-@@ -1980,6 +2165,8 @@ module navsari_dwp_tb;
+@@ -2128,6 +2313,8 @@ module navsari_dwp_tb;
        rising_trial(-110.0 + 11.0 * real'(i));
      $display("rst_reg run: register reset rising %0d to %0d ns after pix_frame_valid rose gave the copy, %0d to %0d ns kept the last configuration",
               copy_low_ns, copy_high_ns, kept_low_ns, kept_high_ns);
@@ -379,13 +379,10 @@ index ce3d8c1..188834f 100644
    endtask
  
    // Register reset held in mid-traffic across three frame starts. The frames
-@@ -2126,17 +2313,90 @@ module navsari_dwp_tb;
+@@ -2274,6 +2461,72 @@ module navsari_dwp_tb;
      check_counters(expected);
    endtask
  
--  // Register map, protocol, counters while counting and during a core reset
--  task automatic run_regs();
--    counters_t   expected;
 +  // ==========================================================================
 +  // Register map
 +  // ==========================================================================
@@ -393,14 +390,7 @@ index ce3d8c1..188834f 100644
 +  // A geometry write and the register value that it leaves
 +  typedef struct {
 +    logic [11:0] address;
-     logic [31:0] data;
--    logic [31:0] last_issued;
--    logic [31:0] last_active;
--    logic [31:0] status;
--    bit          seen_between;
--    bit          seen_bound;
--    logic [11:0] unmapped [0:7];
--    logic [11:0] counters [0:6];
++    logic [31:0] data;
 +    logic [31:0] stored;
 +    bit          rejected;
 +  } geometry_trial_t;
@@ -459,9 +449,30 @@ index ce3d8c1..188834f 100644
 +    reg_expect(REG_SRC_HEIGHT, height, "SRC_HEIGHT after writes beside the geometry");
 +  endtask
 +
+   // reg_we high on a configuration address with random data, and no request
+   task automatic offer_writes_without_request(input int cycles);
+     logic [11:0] targets [0:3];
+@@ -2358,21 +2611,28 @@ module navsari_dwp_tb;
+     wait_tiles($sformatf("tile of frame %0d after the pixel reset", frame));
+   endtask
+ 
+-  // Register map, protocol, counters while counting and during a core reset
 +  // Register map, geometry ranges, protocol, counters while counting and
 +  // during core resets
-+  task automatic run_regs();
+   task automatic run_regs();
+     localparam int SNAPSHOT_TRIALS = 6;
+ 
+-    counters_t   expected;
+-    logic [31:0] data;
+-    logic [31:0] last_issued;
+-    logic [31:0] last_active;
+-    logic [31:0] status;
+-    bit          seen_between;
+-    bit          seen_bound;
+-    logic [11:0] unmapped [0:7];
+-    logic [11:0] counters [0:6];
+-    bit          trial_decisive;
+-    int          decisive;
 +    counters_t       expected;
 +    logic [31:0]     data;
 +    logic [31:0]     last_issued;
@@ -477,10 +488,12 @@ index ce3d8c1..188834f 100644
 +    logic [11:0]     unmapped [0:7];
 +    logic [11:0]     counters [0:6];
 +    geometry_trial_t trials   [0:42];
++    bit              trial_decisive;
++    int              decisive;
  
      unmapped = '{12'h018, 12'h01C, 12'h03C, 12'h040, 12'h100, 12'h400, 12'h7FC, 12'hFFC};
      counters = '{REG_DROPPED_ROWS, REG_OVERFLOW_TILES, REG_ORPHAN_CELLS, REG_STALL_CYCLES,
-@@ -2158,15 +2418,18 @@ module navsari_dwp_tb;
+@@ -2394,15 +2654,18 @@ module navsari_dwp_tb;
      reg_expect(12'h003, ID_VALUE,      "ID at byte offset 3");
      reg_expect(12'h00A, WIDTH_DEFAULT, "SRC_WIDTH at byte offset 2");
  
@@ -503,7 +516,7 @@ index ce3d8c1..188834f 100644
      reg_write(REG_SRC_HEIGHT, 32'hFFFF_FD55);
      reg_expect(REG_SRC_HEIGHT, 32'h0000_0155, "SRC_HEIGHT pattern");
      reg_write(REG_SRC_HEIGHT, 32'h0000_02AA);
-@@ -2192,20 +2455,94 @@ module navsari_dwp_tb;
+@@ -2428,27 +2691,101 @@ module navsari_dwp_tb;
      foreach (unmapped[i])
        reg_expect(unmapped[i], 32'h0, "unmapped after write");
      reg_expect(REG_CONTROL,    32'h0,          "CONTROL after other writes");
@@ -511,6 +524,14 @@ index ce3d8c1..188834f 100644
 +    reg_expect(REG_SRC_WIDTH,  32'h0000_04A8,  "SRC_WIDTH after other writes");
      reg_expect(REG_SRC_HEIGHT, 32'h0000_0123,  "SRC_HEIGHT after other writes");
      reg_expect(REG_FIRST_ROW,  32'h0000_02AA,  "FIRST_ROW after other writes");
+ 
+     // write levels without a request
+     offer_writes_without_request(200);
+     reg_expect(REG_CONTROL,    32'h0,          "CONTROL after writes offered with reg_req low");
+-    reg_expect(REG_SRC_WIDTH,  32'h0000_02A8,  "SRC_WIDTH after writes offered with reg_req low");
++    reg_expect(REG_SRC_WIDTH,  32'h0000_04A8,  "SRC_WIDTH after writes offered with reg_req low");
+     reg_expect(REG_SRC_HEIGHT, 32'h0000_0123,  "SRC_HEIGHT after writes offered with reg_req low");
+     reg_expect(REG_FIRST_ROW,  32'h0000_02AA,  "FIRST_ROW after writes offered with reg_req low");
  
 +    // ------------------------------------------------------------------------
 +    // Geometry ranges
@@ -603,7 +624,7 @@ index ce3d8c1..188834f 100644
      wait (pix_frame == 0 && pix_row >= m_height / 4);
      reg_write(REG_CONTROL,    32'h0);
      reg_write(REG_SRC_WIDTH,  WIDTH_DEFAULT);
-@@ -2216,7 +2553,22 @@ module navsari_dwp_tb;
+@@ -2459,7 +2796,22 @@ module navsari_dwp_tb;
      if (pix_frame != 0)
        fail("bench: configuration not restored within frame 0");
  
@@ -627,7 +648,7 @@ index ce3d8c1..188834f 100644
      last_issued  = 0;
      last_active  = 0;
      seen_between = 1'b0;
-@@ -2228,6 +2580,8 @@ module navsari_dwp_tb;
+@@ -2471,6 +2823,8 @@ module navsari_dwp_tb;
        if (data > 0 && data < m_cells * tables - m_orphans)
          seen_between = 1'b1;
        last_issued = data;
@@ -636,7 +657,7 @@ index ce3d8c1..188834f 100644
        reg_read(REG_ACTIVE_CYCLES, data);
        if (data < last_active)
          fail($sformatf("ACTIVE_CYCLES went back from %0d to %0d", last_active, data));
-@@ -2248,23 +2602,52 @@ module navsari_dwp_tb;
+@@ -2491,24 +2845,53 @@ module navsari_dwp_tb;
      check_counters(expected);
      scan_mode = 1'b0;
  
@@ -673,7 +694,7 @@ index ce3d8c1..188834f 100644
 +    reg_expect(REG_STATUS, 32'h8, "STATUS after core reset");
      foreach (counters[i])
        reg_expect(counters[i], 32'h0, "counter after core reset");
-+
+ 
 +    // geometry write in the first clk_reg cycle after another core reset
 +    reg_write(REG_SRC_WIDTH, 32'(m_width));
 +    core_step();
@@ -689,6 +710,7 @@ index ce3d8c1..188834f 100644
 +    repeat (8) @(posedge clk_reg);
 +    reg_expect(REG_SRC_WIDTH, 32'(m_width), "SRC_WIDTH after a rejected write just after a core reset");
 +    reg_expect(REG_STATUS,    32'h8,        "STATUS after a rejected write just after a core reset");
-   endtask
- 
-   // ==========================================================================
++
+     // STATUS reads against pixel resets, one bench-made frame and table each
+     pix_manual = 1'b1;
+     decisive   = 0;
