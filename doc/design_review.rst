@@ -15,7 +15,10 @@ Specification, Ports and Registers and the limits alone. SC-1 to SC-23
 were found by a review of the spare-cell and metal-ECO sections of the
 Specification and of register-map revision 2, from the Specification and
 Ports and Registers alone. Runs marked revision 2 are those of the bench
-with the changes of eco/rev2/bench.patch. Each fix is
+with the changes of eco/rev2/bench.patch. MU-1 to MU-6 are the mutants that
+survived the locked bench of release 1.1, traced to a port or to the reason
+no port can show them, and PI-1 and PI-2 were found by the simulations of
+that tracing. Each fix is
 written into the Specification or Ports and Registers. The last column names the testbench run (+test=NAME)
 or the layout run that covers the case. Whether it passes is recorded with
 the runs and the sign-off results, not here.
@@ -504,4 +507,82 @@ The findings are listed below.
      - Low
      - Added to section 1.
      - none (documents)
-
+   * - MU-1
+     - Mutant 13: the counter snapshot's clock gate enable inverted, so the
+       held values follow the live ones and a read returns values from after
+       the snapshot.
+     - Medium
+     - A STATUS read is raised with a pixel reset falling less than two
+       clk_reg cycles before reg_ack, while a table waits for a row that
+       never comes. STATUS[1] was taken at the snapshot and must read 1. Six
+       trials, and the run fails if none meets the timing. The test rests on
+       today's latencies (reg_ack at the fifth clk_reg edge, STATUS[1]
+       falling six clk_core edges after the reset).
+     - regs
+   * - MU-2
+     - Mutant 97: the configuration gate writes in every clk_reg cycle in
+       which reg_we is high, not only on the accepted one.
+     - Medium
+     - The bench drives reg_we, reg_addr and reg_wdata at random between
+       requests, as section 7 now allows in words, and holds reg_we high on
+       the configuration addresses for 200 cycles with reg_req low; the four
+       registers must read back unchanged.
+     - regs
+   * - MU-3
+     - Mutant 109: the pixel accept without its frame term. A frame cut by a
+       pixel reset continues after the reset with a partial row; its stray
+       word holds back the next frame's start word, and a one-pixel row 0 of
+       that frame is lost.
+     - Medium
+     - A frame cut before its first row, a 63-pixel row after the reset, one
+       low cycle, then a one-pixel row 0 that all 128 cells of a table read;
+       every tile byte must equal that pixel.
+     - rst_pix
+   * - MU-4
+     - Mutant 21: u_cell_ingress.tuser_q without its reset.
+     - Low
+     - None needed. tuser_q reloads from cell_tuser at every clk_core edge
+       and is read only when tvalid_q and ready_seen_q are high. Both reset
+       to 0, and ready_seen_q loads tready_q, so no read comes before the
+       second edge after the reset, by which the first edge has reloaded
+       tuser_q. No port can show it.
+     - none (traced by simulation with cell_tuser high through a core reset)
+   * - MU-5
+     - Mutant 31: u_drain.push_q without its reset.
+     - Low
+     - None needed in functional use. push_q reloads at every edge from
+       capture_q, which is reset, and the core reset synchronizer gives two
+       clk_core edges in reset before release, so push_q is 0 at release
+       either way, and every reader of it is held in reset until then. Only
+       scan_mode high with a core reset and no clk_core edge could show it.
+     - none (traced by simulation of all twelve runs)
+   * - MU-6
+     - Mutant 98: u_ring sets a slot's occupied bit again on later words of
+       a row.
+     - Low
+     - None needed. For a slot not yet occupied the store decision on later
+       words of a row equals the first word's, which already set the bit, so
+       the mutant only sets bits that are set. No port can show it.
+     - none (traced by simulation of all twelve runs)
+   * - PI-1
+     - A frame whose last row ends as pix_frame_valid falls, one low cycle,
+       then a frame with a one-pixel row 0: the ingress drops that pixel's
+       word, the FIFO assertion fires, and the row reads zero at the tile
+       port. Section 5 allows rows and blanking of any length.
+     - Medium
+     - Open. The frozen RTL of release 1.1 and 1.2 keeps it, and no test of
+       the bench holds it, because the sequence fails on the RTL. A fix
+       needs a change of the pixel ingress, as a new base or a metal ECO
+       from the spare pool. Camera rows are 1,280 pixels, so the case needs
+       an unusual source.
+     - none (seen in a scratch simulation only)
+   * - PI-2
+     - After a frame cut by a pixel reset that had stored row 0, row 0 of
+       the next frame was dropped and counted, because its slot is released
+       only when the waiting table binds at the frame start. Section 10 does
+       not say whether a waiting table counts as bound before its frame
+       starts.
+     - Low
+     - Open: the outcome is to be written into section 10 once it is judged,
+       and the bench then holds it.
+     - none (seen in a scratch simulation only)

@@ -211,7 +211,8 @@ four until reg_ack. reg_ack is high for exactly one clk_reg cycle, and
 reg_rdata carries the read data in that cycle and zero in all other cycles. The
 master lowers reg_req in the cycle after reg_ack and keeps it low for at
 least one cycle before the next request. Only one request is outstanding at
-a time.
+a time. While reg_req is low, reg_we, reg_addr and reg_wdata may take any
+value, and the block ignores them.
 
 The latency is counted in clk_reg cycles from the first rising edge at
 which reg_req is high (edge 0). The bounds are listed below.
