@@ -11,6 +11,8 @@ proc word { bit } {
   return [register_pin "word_q\[$bit\]" Q]
 }
 set write_enable   [register_pin we_q Q]
+set request        [register_pin req_q Q]
+set served         [register_pin served_q Q]
 set ack_next       [register_pin ack_q D]
 set register_clock [register_pin ack_q CLK]
 set register_reset [register_pin ack_q RESET_B]
@@ -106,15 +108,20 @@ gate rejected_flag        dfrtp_2 [list CLK $register_clock D rejected_next RESE
 # -----------------------------------------------------------------------------
 # Read data: STATUS[3] on every STATUS answer, ID 0x44575002
 # -----------------------------------------------------------------------------
+# The register block answers a STATUS read from its snapshot whatever
+# reg_we shows by then, so a STATUS answer is an acknowledge that is not an
+# accepted write. ID is answered only on the accepted read itself.
 gate answer_low           inv_2   [list A ack_copy Y answer_low]
-gate read_answer          nor2_2  [list A answer_low B $write_enable Y read_answer]
-gate status_answer_low    nand3_2 [list A read_answer B status_high C [word 0] Y status_answer_low]
+gate status_read          nor2_2  [list A answer_low B enable_copy Y status_read]
+gate status_answer_low    nand3_2 [list A status_read B status_high C [word 0] Y status_answer_low]
 gate rejected_low         inv_2   [list A geometry_rejected Y rejected_low]
 gate status_bit3          nor2_2  [list A rejected_low B status_answer_low Y status_bit3]
 gate rdata3_next          or2_2   [list A [register_pin "rdata_q\[3\]" D] B status_bit3 X rdata3_next]
 move [register_pin "rdata_q\[3\]" D] rdata3_next
 
-gate id_answer_low        nand2_2 [list A read_answer B id_word Y id_answer_low]
+gate request_low          inv_2   [list A $request Y request_low]
+gate accepted_read        nor3_2  [list A request_low B $served C $write_enable Y accepted_read]
+gate id_answer_low        nand2_2 [list A accepted_read B id_word Y id_answer_low]
 gate rdata0_next          and2_2  [list A [register_pin "rdata_q\[0\]" D] B id_answer_low X rdata0_next]
 move [register_pin "rdata_q\[0\]" D] rdata0_next
 gate id_answer            inv_2   [list A id_answer_low Y id_answer]
