@@ -477,7 +477,10 @@ The findings are listed below.
      - Medium
      - The sign-off equivalence compares M1 with the patched RTL's own
        netlist, scan held at 0 by the inserted-logic settings, and the own
-       proof compares it with the patched RTL.
+       proof compares it with the patched RTL. It found two read-data bits
+       of the first gate change differing from the RTL outside the
+       protocol (Spare Cells and the Revision 2 Metal ECO Runs, M1h), which
+       the change now matches.
      - sign-off equiv and rtl of M1, make equiv-metal
    * - SC-20
      - Greedy mapping has no distance bound and no order rule.

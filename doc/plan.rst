@@ -810,7 +810,7 @@ functional fix found after the masks are made can be taken by changing
 only the metal and via layers. The pool is sized for the changes that a
 block of this kind needs late: a fix in the control logic of one unit, such
 as revision 2 of the register map (Ports and Registers, section 16). That
-change needs 50 gates and one flop with a reset, all beside the register
+change needs 52 gates and one flop with a reset, all beside the register
 block. The pool is meant to take a change of about three times
 that size at any place in the logic, and several smaller ones.
 
@@ -851,7 +851,7 @@ register map and the pixel port, where late fixes are most likely, so each
 of the minor clock domains clk_reg and clk_pix has three clusters within
 100 um of the median of its registers. That gives 88 clusters on R14, and
 60 gates and 6 flops within 100 um of the register block against revision
-2's need of 50 gates and one flop. The mix follows revision 2's gates,
+2's need of 52 gates and one flop. The mix follows revision 2's gates,
 which are mostly two- and three-input decode and buffers for drive-1
 sources.
 

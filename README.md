@@ -23,25 +23,32 @@ built and judged from a fresh clone of that commit with an empty build
 folder, by `make signoff SIGNOFF_ARGS=--release` and then
 `make handoff handoff-check` (Release Runs): SIGNOFF PASS on the frozen
 layout R13 and on its kit-update ECO E7, the own checks passed on both, and
-the hand-off check passed 70 of 70. Release 1.1 adds clock gates on the
+the hand-off check passed 70 of 70. Release 1.1 added clock gates on the
 storage registers and the SRAM ports, a clock tree rebuilt with the
-port-register skew fix, the pins held at their 1.0.1 places, and a power
-goal 10% below 1.0.1 in each configuration. **Release 1.0.1, at commit
-`41b058b`, is the previous signed-off release**, and its own checkout still
-builds it. **Main holds the work in progress of release 1.2, which is not signed
-off.** Release 1.2 adds a pool of spare cells to the frozen layout (R14),
-takes the kit update on it as before (E8), and builds revision 2 of the
-register map into E8 as a metal-only ECO from those spares (M1). Until its
-release run passes, release 1.1 at `58fbda1` is the signed-off release, and
-its own checkout builds it.
+port-register skew fix, and a power goal 10% below 1.0.1. Release 1.0.1,
+at commit `41b058b`, is the one before it. Each release's own checkout
+still builds it.
 
-Against 1.0.1, the frozen design draws 104.9 mW on the workload in place of
-150.7 mW (estimates on the SRAM's typical model), and the port-register
-skew of clk_core is 0.267 ns in place of 0.370 ns. The ports, the bench's
-figures (2.545 samples per cycle, no dropped row) and every cycle at the
-ports are unchanged: `make equiv-gating` proves each changed module equal to
-its 1.0.1 RTL register by register (Clock Gating and Power Runs, Power
-Breakdown of R11).
+**Main holds the work in progress of release 1.2, which is not signed
+off.** Its three layouts each passed a whole sign-off run with `--record`
+in the working checkout (Sign-off of R14, E8 and M1), but release 1.2 has
+had no release run from a fresh clone.
+
+- **Spare cells (R14).** The frozen layout carries 88 clusters of 22 spare
+  cells (inverters, buffers, two- and three-input gates, AOI/OAI, a mux and
+  two flops, all of drive 2), 1,936 spares and 88 tie cells, 17,947 um2 or
+  4.0% of the synthesized cell area. They are placed after detailed
+  placement by logic density, three beside each of the register block and
+  the pixel ingress, none among the slot CAM's congested registers, with
+  every input tied low (Specification, section 15). Their power is leakage.
+- **Kit update (E8)** is taken on R14 as on R13, and keeps every spare.
+- **Register-map revision 2 (M1)** is built into E8 by connecting 53
+  spares and routing 88 nets again on met1 to met4, with no cell added,
+  removed, moved or resized and met5 and its vias unchanged (Specification,
+  section 16). Revision 2 reads ID 0x44575002, ignores SRC_WIDTH and
+  SRC_HEIGHT writes outside their ranges and flags them in STATUS[3]
+  (Ports and Registers, section 16). Its RTL, model and bench are the
+  patches in `eco/rev2/`, and the frozen RTL and scripts are unchanged.
 
 ## Targets and results
 
