@@ -113,11 +113,8 @@ and rests on the model's flat energy for each clock edge.
   (544 registers at clk_pix) are not gated. Behind gates the tags raised the
   global-route overflow at the CAM by about 50 tracks, and clk_pix has no
   balance step for its gated storage.
-- The fresh global route of R13 leaves 36 tracks of overflow against the
-  target of 37: 24 at the slot CAM, 10 around the cell ingress's stage
-  registers and 2 elsewhere, so one more track would miss it
-  (`make check-overflow`, its edge report). The flow's own last incremental
-  route read 33.
+- Routed afresh, R14, E8 and M1 overflow by 22, 30 and 32 tracks against
+  the target of 37, where R13 read 36 (`make check-overflow`).
 - The port tree now lies at the mean of all registers, where R11's lay
   0.17 ns before it, so the inputs of the cell stream take hold buffers at
   ff: hold buffers are 1.83% of cell area (R13) against 0.52% (R11), and
@@ -133,19 +130,35 @@ and rests on the model's flat energy for each clock edge.
   a flop, as a registered AXI4-Stream master needs; its budget is met.
 - The rtl check proves all but 71 of 28,133 compare points (the lanes'
   results), which rest on 20,000 random cycles.
-- Six mutants of the sign-off draw survive (13, 21 and 31 of the general
-  draw, 97, 98 and 109 of the control draw; R13's sign-off run counted 27 of
-  30 and 17 of 20 caught). Two are in the new gate enables: the counter
-  snapshot's gate enable inverted (13), and the accept term of the
-  configuration gate's enable stuck true (97). A bench change would catch
-  each, so both stand in `signoff/pending` as the project's own rows under
-  `bench`, with figure and cause; the bench is locked for release 1.1, so no
-  test was added. 21 and 31 take away a reset from a register that reloads
-  from a reset register in every cycle, so they differ only while a reset
-  has no clock edge; 98 is 1.0.1's survivor 96, and 109 (the frame term of
-  the pixel accept) lets rows of a frame that was running when the pixel
-  reset ended into the pixel FIFO, where the core drops them uncounted in
-  the bench's pixel-reset run. Whether a port can show 109 was not traced.
+- The bench now catches mutants 13, 97 and 109 of release 1.1's draw,
+  which survived it (Design Review, MU-1 to MU-3). Mutant 13's test rests
+  on today's latencies: a STATUS read whose pixel reset falls in a window
+  of about 5 ns before the snapshot's answer. Mutants 21, 31 and 98 stay
+  uncaught, because no port can show them: 21 and 31 take the reset from a
+  register that reloads from a reset register at every edge and is read
+  only after release, and 98 sets a slot's occupied bit only where it is
+  already set (MU-4 to MU-6). The record runs of R14 and E8 ran with the
+  bench before these tests (27 and 28 of 30, 17 of 20 caught); M1's ran
+  with them.
+- A frame whose last row ends as pix_frame_valid falls, then one low cycle
+  and a frame with a one-pixel row 0, loses that pixel: the row reads zero
+  at the tile port (Design Review, PI-1). It was seen in a simulation made
+  while tracing the mutants, is in the frozen RTL of 1.1 and 1.2, and no
+  bench run holds it. Whether a table waiting for its frame counts as bound
+  before the frame starts, which decides whether a row 0 is dropped after a
+  cut frame, is not written in Ports and Registers (PI-2).
+- Revision 2's STATUS[3] is one flag for both geometry registers, as the
+  revision specifies, so software must read STATUS after each geometry
+  write (Ports and Registers, section 8; Design Review, SC-1).
+- The flag flop that M1 takes from the pool is not on a scan chain, so its
+  faults are not covered by scan. The spare flops without reset hold an
+  unknown value until an ECO connects them.
+- M1 routes each net that gains a pin again whole, the clk_reg leaf of the
+  flag flop included, and makes the fill below met5 again; the sign-off
+  run times the whole layout again. The metal ECO runs no antenna repair
+  and would stop on a violation, since repair adds diode cells.
+- The crossings check runs only in the whole sign-off runs, since CI does
+  not route.
 - The ECO's own timer reads setup at ss 200 ps lower than the sign-off
   command on E6. The ECO takes the kit update once; its extraction reads
   6.5% more capacitance than the sign-off extractor on both rule sets,
@@ -156,7 +169,9 @@ and rests on the model's flat energy for each clock edge.
 - The clock insertion delay of clk_core at ss is 4.21 to 4.82 ns on R13
   and 4.34 to 5.02 ns on E7, about 0.9 ns more than 1.0.1's 3.29 to
   3.90 ns (integration notes, Use of the Views, from the release run's
-  models). The port budgets count from the block's registers, so a parent
+  models). The insertion delays of the 1.2 views were not read
+  out; their views of all three layouts were written by `make handoff` in
+  the working checkout, and `make handoff-check` passed 105 of 105. The port budgets count from the block's registers, so a parent
   whose clock is not advanced at the block leaves the tile outputs only 0.1
   to 0.7 ns (R13) or -0.1 to 0.6 ns (E7) of their 4.9 ns budget.
 - The hand-off constraints give each port delay against a register clock
@@ -180,7 +195,10 @@ proves each clock-gated module equal to its release 1.0.1 RTL
 (`make equiv-gating`), synthesizes, places with the floorplan and scan check
 (`scripts/check_floorplan.py`), proves the placed netlist equal to the RTL,
 and runs the sign-off command's early constraint and tap check on the placed
-DEF.
+DEF. For revision 2 it applies the patches of `eco/rev2/` to a copy of the
+sources, runs the patched model's self-test and the sign-off command's
+design, bench, coverage and mutant checks on the patched RTL and bench, and
+proves the patched RTL's netlist equal to the patched RTL.
 
 | Command | What it does |
 |---|---|
@@ -192,11 +210,14 @@ DEF.
 | `make pnr-final` | clock tree, routing, fill and GDS |
 | `make kit-update` | the late kit update from the installed kit, into `build/kit/` |
 | `make eco` | the ECO on the frozen routed database, to `build/eco/` |
-| `make handoff` | hand-off views of both databases, into `build/handoff/` |
+| `make metal-eco` | revision 2 from spare cells on the kit-update database, to `build/metal/` |
+| `make handoff` | hand-off views of the three databases, into `build/handoff/` |
 | `make handoff-compare` | one arc of the frozen layout's ff model against flat timing of the layout |
-| `make signoff` | both databases to GDS, the whole sign-off run and the own checks on each |
-| `make check-own`, `make check-eco` | own checks of the frozen design and of the ECO |
-| `make check-overflow` | global-route overflow of both routed layouts, routed afresh, against 37 tracks |
+| `make signoff` | the three databases to GDS, the whole sign-off run and the own checks on each |
+| `make check-own`, `make check-eco`, `make check-metal` | own checks of the frozen design and of the two ECOs |
+| `make check-metal-exhaust` | the spare mapping run with one flop more than the pool holds, which must stop |
+| `make equiv-metal-synth`, `make equiv-metal` | proofs of the patched netlist and of the metal ECO's netlist against the patched RTL |
+| `make check-overflow` | global-route overflow of the three routed layouts, routed afresh, against 37 tracks |
 
 Every stage is redone when the content of its inputs changes, not their
 dates, and every target builds from an empty `build/`, through synthesis.
@@ -214,14 +235,17 @@ make signoff SIGNOFF_ARGS=--release
 make handoff handoff-check
 ```
 
-`make signoff` synthesizes, builds the frozen layout to GDS and the ECO on
-it, and runs the sign-off command and the own checks on each. With
+`make signoff` synthesizes, builds the frozen layout to GDS, the kit-update
+ECO on it and the metal-only ECO of revision 2 on that, and runs the
+sign-off command and the own checks on each. With
 `--release` every check runs with the release bars: nothing may be open,
 and the main figures must lie within 2% of `runs/signoff.csv`. After a
 change that moves those figures, `make signoff SIGNOFF_ARGS=--record`
 renews the file first (the two options can't be combined). Each part runs
 at a pinned thread count, so its results repeat exactly. The times below
-are those of the release run of 1.1 (Release Runs).
+are those of the release run of 1.1 (Release Runs), which had two
+configurations. The record runs of 1.2 took 55.0 and 57.5 minutes for the
+sign-off of R14 and E8 (Sign-off of R14, E8 and M1).
 
 | Part | Threads | Time |
 |---|---|---|
@@ -238,22 +262,29 @@ are those of the release run of 1.1 (Release Runs).
 ## Tools
 
 The project needs the installed sign-off command `signoff` (configurations
-`signoff/navsari_dwp.toml` for the frozen design and
-`signoff/navsari_dwp_eco.toml` for the ECO, both including
+`signoff/navsari_dwp.toml` for the frozen design,
+`signoff/navsari_dwp_eco.toml` for the kit-update ECO and
+`signoff/navsari_dwp_metal.toml` for the metal-only ECO, all including
 `signoff/navsari_dwp_common.toml`, which holds their common settings and
-includes the specification's locked limits) and the tools named in `tools/README.rst`,
+includes the specification's locked limits, and the two ECOs including
+`signoff/navsari_dwp_kit.toml`, the kit update's views and rules) and the tools named in `tools/README.rst`,
 which also says which tool runs each step. OpenROAD-flow-scripts, OpenROAD,
 OpenSTA, KLayout, Verilator, Python 3 with pytest, and the sky130A kit under
 `$PDK_ROOT` are used where they lie.
 
 ## Documents
 
-- `doc/plan.rst`: the specification, with its floorplan, clocking and the late kit update
+- `doc/plan.rst`: the specification, with its floorplan, clocking, the late kit update, the spare cells and the metal-only ECO
 - `doc/interface.rst`: ports, registers and the behaviour seen at them
 - `doc/integration.rst`: integration notes and the hand-off views
 - `doc/design_review.rst`: review findings and the runs that cover them
 - `runs/runs.rst`: the table of layout runs, with a record of each run that
   decided something; `runs/power_r11.rst` (Power Breakdown of R11),
   `runs/clock_gating.rst` (Clock Gating and Power Runs) and
-  `runs/signoff_r13.rst` (Sign-off of R13 and E7) are those of release 1.1
+  `runs/signoff_r13.rst` (Sign-off of R13 and E7) are those of release 1.1,
+  and `runs/spare_cells.rst` (Spare Cells and the Revision 2 Metal ECO
+  Runs) and `runs/signoff_r14.rst` (Sign-off of R14, E8 and M1) those of
+  the 1.2 work
+- `eco/rev2/`: revision 2 as patches of the RTL, model and bench, and its
+  gate change from spare types
 - `model/README.rst`: reference model, geometry, throughput model and cases
