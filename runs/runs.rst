@@ -23,7 +23,10 @@ settings; their setup and hold come from the stage summary after global
 route. Runs G7 to R13 and E7 are those of release 1.1, with the clock
 gating. Their records are Clock Gating and Power Runs and Sign-off of R13
 and E7, and trials run in copies of the checkout at three or four threads
-are marked there.
+are marked there. R14, E8 and M1 are the work of release 1.2, with the
+spare cells and revision 2 (Spare Cells and the Revision 2 Metal ECO Runs,
+Sign-off of R14, E8 and M1), and the trials before them are in the first
+of those records.
 
 .. list-table::
    :header-rows: 1
@@ -364,6 +367,42 @@ are marked there.
      - 48,438
      - 0 (0.52% changed)
      - signoff_r13.rst
+   * - R14
+     - ``b96d20b``
+     - GDS, whole sign-off
+     - +0.952 / 0 (sign-off)
+     - met
+     - +0.069
+     - 35 (22 routed afresh)
+     - 0
+     - 591,093
+     - 50,496
+     - 43 (0.09%)
+     - spare_cells.rst, signoff_r14.rst
+   * - E8
+     - R14 with the kit update
+     - ECO to GDS, whole sign-off
+     - +0.579 / 0 (sign-off)
+     - met
+     - +0.128
+     - 30 routed afresh
+     - 0
+     - 592,268
+     - 50,742
+     - 0 (0.57% changed)
+     - signoff_r14.rst
+   * - M1
+     - E8 with revision 2, ``9d12edd``
+     - metal ECO to GDS, whole sign-off
+     - +0.579 / 0 (sign-off)
+     - met
+     - +0.128
+     - 32 routed afresh
+     - 0
+     - 592,268
+     - 50,742
+     - 0 (no cell changed)
+     - spare_cells.rst, signoff_r14.rst
 
 RTL freeze
 ==========

@@ -19,18 +19,35 @@ navsari_dwp,wire_length_um,3.95365e+06
 navsari_dwp-eco,bench_dropped_rows,0
 navsari_dwp-eco,bench_resolve_lanes,3
 navsari_dwp-eco,bench_sustained_samples_per_cycle,2.545
-navsari_dwp-eco,cell_area_um2,576488
+navsari_dwp-eco,cell_area_um2,592268
 navsari_dwp-eco,core_area_um2,5.97827e+06
 navsari_dwp-eco,die_area_um2,6.04011e+06
-navsari_dwp-eco,eco_changed_share,0.00635864
+navsari_dwp-eco,eco_changed_share,0.00624729
 navsari_dwp-eco,excepted_endpoints,17058
 navsari_dwp-eco,exceptions,28
-navsari_dwp-eco,hold_slack_ns,0.142995
+navsari_dwp-eco,hold_slack_ns,0.12832
 navsari_dwp-eco,max_delays_ns,77.036
 navsari_dwp-eco,period_ns,12.345
-navsari_dwp-eco,power_mw,105.617
-navsari_dwp-eco,setup_slack_ns,1.30021
+navsari_dwp-eco,power_mw,105.654
+navsari_dwp-eco,setup_slack_ns,0.57941
 navsari_dwp-eco,sustained_samples_per_lane,0.848333
 navsari_dwp-eco,synth_cells,38744
 navsari_dwp-eco,timed_endpoints,55213
-navsari_dwp-eco,wire_length_um,3.96343e+06
+navsari_dwp-eco,wire_length_um,3.95618e+06
+navsari_dwp-metal,bench_dropped_rows,0
+navsari_dwp-metal,bench_resolve_lanes,3
+navsari_dwp-metal,bench_sustained_samples_per_cycle,2.545
+navsari_dwp-metal,cell_area_um2,592268
+navsari_dwp-metal,core_area_um2,5.97827e+06
+navsari_dwp-metal,die_area_um2,6.04011e+06
+navsari_dwp-metal,excepted_endpoints,17060
+navsari_dwp-metal,exceptions,28
+navsari_dwp-metal,hold_slack_ns,0.12832
+navsari_dwp-metal,max_delays_ns,77.036
+navsari_dwp-metal,period_ns,12.345
+navsari_dwp-metal,power_mw,105.66
+navsari_dwp-metal,setup_slack_ns,0.579087
+navsari_dwp-metal,sustained_samples_per_lane,0.848333
+navsari_dwp-metal,synth_cells,38997
+navsari_dwp-metal,timed_endpoints,55217
+navsari_dwp-metal,wire_length_um,3.96285e+06
