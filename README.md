@@ -54,52 +54,55 @@ had no release run from a fresh clone.
 
 The targets are the specification's (Requirements, sections 1 to 4, 8 and
 exit criteria), with the power goals, the port-register skew, the
-global-route overflow and the floorplan that release 1.1 adds. Figures of
-release 1.1 come from its release run on commit `58fbda1`, which rebuilt R13
-and E7 equal to the runs with `--record` on commit `cb28d41` (Sign-off of
-R13 and E7) and read the same figures; those of 1.0.1 come from the runs on
-commits `3c51680` (R11) and `5c56395` (E6), unless the source names another
-run. Power and IR drop rest on the SRAM's typical-only model and are
-estimates.
+global-route overflow and the floorplan that release 1.1 added, and the
+spare-cell pool and metal-only ECO targets of the 1.2 work. The figures of
+R14, E8 and M1 come from their sign-off runs with `--record` in the working
+checkout (Sign-off of R14, E8 and M1), not from a release run. Those of
+release 1.1 come from its release run on commit `58fbda1`. Power and IR
+drop rest on the SRAM's typical-only model and are estimates.
 
-| Target | Limit | 1.1, frozen (R13) | 1.1, ECO (E7) | 1.0.1, frozen / ECO (R11 / E6) | Source |
-|---|---|---|---|---|---|
-| Power on the workload, ss_100C_1v60 | at most 135.6 mW frozen, 136.4 mW ECO | 104.9 mW | 105.6 mW | 150.7 / 151.6 mW | sign-off power and goals (estimate) |
-| Sustained throughput, far-field densest six rows | >= 0.625 samples per lane per cycle | 2.545 per cycle at 3 lanes, 0.848 per lane | same RTL | 2.545, 0.848 | bench workload run |
-| Dropped rows on the workload | 0 | 0 | same RTL | 0 | bench workload run |
-| Resolve lanes | 3 to 5 | 3 | 3 | 3 | Choice of the lane count |
-| Cells | about 36,000 | 38,744 synthesized (38,734 without buffers and ties), 48,279 placed | 48,438 placed | 41,411 synthesized, 48,855 / 48,904 placed | sign-off size, placement |
-| Starting utilization, outline | 46%, die at most 6,040,113 um2 | 45.52%, die 4,254.08 x 1,419.84 um (6,040,113 um2) | same outline | 45.98%, same die | `make check-limits`, sign-off goals |
-| Setup, func, ss_100C_1v60, 5% OCV, 3% uncertainty | >= 0 | +1.447 ns | +1.300 ns | +0.965 / +0.643 ns | sign-off slack |
-| Hold, func, ff_n40C_1v95 (ss, tt) | >= 0 | +0.068 ns (+0.333, +0.187) | +0.143 ns (+0.394, +0.216) | +0.134 / +0.146 ns | sign-off slack |
-| Setup and hold, shift, ss / ff | >= 0 | +16.805 ns / +0.068 ns | +16.875 ns / +0.143 ns | +16.780 / +0.134 ns, +16.764 / +0.146 ns | sign-off slack |
-| Port budgets; port-register skew of clk_core, ss | as specified; at most 0.370 ns (3% of the period) | met; 0.267 ns (tt 0.135, ff 0.107) | met; 0.241 ns (tt 0.117, ff 0.095) | met; 0.370 / 0.399 ns | sign-off sdc, clocks |
-| Clock slew at registers, typical | <= 150 ps | 110.0 ps | 115.5 ps | 113.9 / 118.4 ps | sign-off clocks |
-| Static IR drop per rail at ss, fed at the met5 strap ends | 3% | VDD 0.29% (4.58 mV), VSS 0.28% (4.43 mV) | VDD 0.29% (4.61 mV), VSS 0.28% (4.50 mV) | VDD 0.41%, VSS 0.41% / same | sign-off ir (estimate) |
-| Hold buffers | < 8% of cell area | 1.83% (2,248) | 1.93% (2,407) | 0.52% (621) / 0.55% (667) | `make check-limits`, `make check-eco` |
-| Banned instances | 0 after the ECO | 94 drive-1 AOI/OAI, no delay cells | 0 | 95 / 0 | `make check-limits`, `make check-eco` |
-| Instances changed by the ECO | < 10% of placed |  | 0.52% by the own check (159 added, 94 resized, 55 of them moved); 0.64% by the sign-off goal | 0.29% (own check), 0.40% (sign-off goal) | `make check-eco`, sign-off goals |
-| Macros, pins, outline | equal to R11's | equal (`scripts/compare_floorplan.py`) | equal, and sign-off frozen: 0 changes |  | Clock Gating and Power Runs |
-| Global-route overflow | not above 37 tracks | 33 tracks in the flow; 36 routed afresh | 31 routed afresh (the ECO's own route is incremental) | 37 / not measured | layout log, `make check-overflow` |
-| Router DRC, antennas | clean | 0, clean | 0, clean | 0, clean / 0, clean | sign-off routing, antenna |
-| DRC (KLayout deck), LVS | clean | 3 of 3, 10 of 10 (density not checked) | 3 of 3, 10 of 10 (density not checked) | same | sign-off drc, lvs |
-| Scan shift through every chain | all chains | 8 chains, 9,108 flops, 0 wrong | 8 chains, 0 wrong | same | `make check-scan`, `make check-eco` |
-| No unknown control output after reset | none | none, each domain alone | same RTL | none | `make check-xreset` |
-| Gated modules equal to their 1.0.1 RTL | every register, scan_en at 0 | 7 of 7 modules | same RTL |  | `make equiv-gating` |
+| Target | Limit | 1.2 frozen (R14) | 1.2 kit update (E8) | 1.2 metal ECO (M1) | 1.1 frozen / kit update (R13 / E7) | Source |
+|---|---|---|---|---|---|---|
+| Power on the workload, ss_100C_1v60 | at most 135.6 mW frozen, 136.4 mW for the ECOs | 104.9 mW | 105.7 mW | 105.7 mW | 104.9 / 105.6 mW | sign-off power and goals (estimate) |
+| Sustained throughput, far-field densest six rows | >= 0.625 samples per lane per cycle | 2.545 per cycle at 3 lanes, 0.848 per lane | same RTL | 2.545, 0.848 (revision 2 bench) | 2.545, 0.848 | bench workload run |
+| Dropped rows on the workload | 0 | 0 | same RTL | 0 | 0 | bench workload run |
+| Resolve lanes | 3 to 5 | 3 | 3 | 3 | 3 | Choice of the lane count |
+| Cells | about 36,000 | 38,744 synthesized, 50,496 placed | 50,742 placed | 38,997 synthesized from the patched RTL, 50,742 placed | 38,744 synthesized, 48,279 / 48,438 placed | sign-off size, placement |
+| Starting utilization, outline | 46%, die at most 6,040,113 um2 | 45.52%, die 4,254.08 x 1,419.84 um | same outline | same outline | 45.52%, same die | `make check-limits`, sign-off goals |
+| Setup, func, ss_100C_1v60, 5% OCV, 3% uncertainty | >= 0 | +0.952 ns | +0.579 ns | +0.579 ns | +1.447 / +1.300 ns | sign-off slack |
+| Hold, func, ff_n40C_1v95 (ss, tt) | >= 0 | +0.069 ns (+0.294, +0.177) | +0.128 ns (+0.367, +0.216) | +0.128 ns (+0.367, +0.216) | +0.068 / +0.143 ns | sign-off slack |
+| Setup and hold, shift, ss / ff | >= 0 | +16.812 / +0.069 ns | +16.883 / +0.128 ns | +16.883 / +0.128 ns | +16.805 / +0.068, +16.875 / +0.143 ns | sign-off slack |
+| Port budgets; port-register skew of clk_core, ss | as specified; at most 0.370 ns (3% of the period) | met; 0.235 ns (tt 0.109, ff 0.083) | met; 0.214 ns (tt 0.093, ff 0.071) | met; 0.212 ns (tt 0.092, ff 0.070) | met; 0.267 / 0.241 ns | sign-off sdc, clocks |
+| Clock slew at registers, typical | <= 150 ps | 110.1 ps | 115.1 ps | 115.1 ps | 110.0 / 115.5 ps | sign-off clocks |
+| Static IR drop per rail at ss, fed at the met5 strap ends | 3% | VDD 0.29% (4.58 mV), VSS 0.28% (4.45 mV) | VDD 0.29% (4.61 mV), VSS 0.28% (4.52 mV) | VDD 0.29% (4.61 mV), VSS 0.28% (4.52 mV) | VDD 0.29%, VSS 0.28% / same | sign-off ir (estimate) |
+| Hold buffers | < 8% of cell area | 1.71% (2,188) | 1.86% (2,434) | 1.86% (2,434), no cell added | 1.83% / 1.93% | `make check-limits`, `make check-eco`, `make check-metal` |
+| Banned instances | 0 after the ECO | 43 drive-1 AOI/OAI, no delay cells | 0 | 0 | 94 / 0 | `make check-limits`, `make check-eco`, `make check-metal` |
+| Instances changed by the ECO | < 10% of placed; none for the metal ECO |  | 0.57% by the own check (246 added, 43 resized, 28 of them moved); 0.62% by the sign-off goal | 0 added, removed, moved or resized (own check and sign-off goals) | 0.52% / 0.64% | `make check-eco`, `make check-metal`, sign-off goals |
+| Macros, pins, outline | equal to R13's; base layers, met5 and via4 equal to E8's for the metal ECO | equal (`scripts/compare_floorplan.py`) | equal, and sign-off frozen: 0 changes | sign-off frozen: base layers, pins, pin order, outline, met5 and via4 unchanged | equal to R11's | sign-off frozen |
+| Global-route overflow, routed afresh | not above 37 tracks | 22 tracks | 30 tracks | 32 tracks | 36 / 31 tracks | `make check-overflow` |
+| Router DRC, antennas | clean | 0, clean | 0, clean | 0, clean | 0, clean | sign-off routing, antenna |
+| DRC (KLayout deck), LVS | clean | 3 of 3, 10 of 10 (density not checked) | 3 of 3, 10 of 10 | 3 of 3, 10 of 10 | same | sign-off drc, lvs |
+| Scan shift through every chain | all chains | 8 chains, 9,108 flops, 0 wrong | 8 chains, 0 wrong | 8 chains, 0 wrong (the new flag flop is not on a chain) | same | `make check-scan`, `make check-eco`, `make check-metal` |
+| No unknown control output after reset | none | none, each domain alone | same RTL | none, on the patched RTL and M1's netlist | none | `make check-xreset`, `make check-metal` |
+| Mutants caught, general and control draw | 85% of 30, 70% of 20 | 27 of 30, 17 of 20 (bench before the mutant tests) | 28 of 30, 17 of 20 (same) | 28 of 30, 19 of 20 (revision 2 bench) | 27 of 30, 17 of 20 | sign-off mutants |
+| Spare-cell pool | count, mix, ties, spread and keep-outs of the Specification, section 15 | 88 clusters, 1,936 spares and 88 ties, 17,947 um2 (4.0% of synthesized cell area) | every spare kept | 53 spares taken | none | floorplan check in CI, `make check-eco` |
+| Gated modules equal to their 1.0.1 RTL | every register, scan_en at 0 | 7 of 7 modules | same RTL | frozen RTL unchanged | 7 of 7 | `make equiv-gating` |
 
-The power groups of R11 and R13 are compared below, in mW (Sign-off of R13
-and E7; the release run read the same total). The macros' Liberty part is the saving of the port clock gates,
-and rests on the model's flat energy for each clock edge.
 
-| Group | R11 (1.0.1) | R13 (1.1) | Saved |
+The power groups of R11, R13 and R14 are given below, in mW (Sign-off of
+R13 and E7, Sign-off of R14, E8 and M1). The macros' Liberty part is the
+saving of release 1.1's port clock gates, and rests on the model's flat
+energy for each clock edge. The spare pool of R14 adds leakage only.
+
+| Group | R11 (1.0.1) | R13 (1.1) | R14 (1.2 work) |
 |---|---|---|---|
-| Clock network | 19.01 | 15.10 | 3.92 |
-| Registers | 27.22 | 17.07 | 10.15 |
-| Combinational logic | 4.21 | 3.75 | 0.46 |
-| Macros, Liberty (clock pins) | 35.81 | 4.46 | 31.36 |
-| Macros, fixed 8 mW each | 64.00 | 64.00 | 0 |
-| Leakage | 0.49 | 0.48 | 0.00 |
-| Total | 150.74 | 104.86 | 45.88 |
+| Clock network | 19.01 | 15.10 | 15.15 |
+| Registers | 27.22 | 17.07 | 17.25 |
+| Combinational logic | 4.21 | 3.75 | 3.90 |
+| Macros, Liberty (clock pins) | 35.81 | 4.46 | 4.60 |
+| Macros, fixed 8 mW each | 64.00 | 64.00 | 64.00 |
+| Leakage | 0.49 | 0.48 | 0.49 |
+| Total | 150.74 | 104.86 | 104.90 |
 
 ## Known weaknesses
 
