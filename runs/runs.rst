@@ -397,7 +397,7 @@ of those records.
      - +0.579 / 0 (sign-off)
      - met
      - +0.128
-     - 32 routed afresh
+     - 31 routed afresh
      - 0
      - 592,268
      - 50,742

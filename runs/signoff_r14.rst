@@ -241,7 +241,7 @@ too) in the same cell and place, every spare and tie kept, scan shift
 through all 8 chains (the flag flop is not on a chain), and known outputs
 after each reset on the patched RTL and on M1's netlist. The mutants
 check drew from the patched RTL and caught 28 of 30 and 19 of 20 with the
-revision 2 bench. Routed afresh, M1 overflows by 32 tracks.
+revision 2 bench. Routed afresh, M1 overflows by 31 tracks.
 
 Hand-off views and what was not run
 ===================================

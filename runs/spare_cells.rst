@@ -104,9 +104,9 @@ met5 was made again. The worst slack at the pins that the change drives is
 +6.945 ns setup at ss and +0.351 ns hold at ff. The ECO's timer reads setup
 +0.297 ns at ss and hold +0.140 ns at ff over the whole layout, no limit
 violation, 0 cells added, removed, resized or moved, and hold buffers
-1.86%. Routed afresh, M1 overflows by 32 tracks.
+1.86%. Routed afresh, M1h overflows by 32 tracks and M1i by 31.
 
-``make check-metal`` passed on M1h, and is run again with M1i's sign-off:
+``make check-metal`` passed on M1h, and again on M1i after its sign-off run:
 no banned cell, hold buffers 1.86%, every instance (fill and taps too)
 equal to E8's, spares, macros, pins and outline equal, scan shift through
 all eight chains, and known outputs after each reset on the patched RTL and

@@ -79,7 +79,7 @@ drop rest on the SRAM's typical-only model and are estimates.
 | Banned instances | 0 after the ECO | 43 drive-1 AOI/OAI, no delay cells | 0 | 0 | 94 / 0 | `make check-limits`, `make check-eco`, `make check-metal` |
 | Instances changed by the ECO | < 10% of placed; none for the metal ECO |  | 0.57% by the own check (246 added, 43 resized, 28 of them moved); 0.62% by the sign-off goal | 0 added, removed, moved or resized (own check and sign-off goals) | 0.52% / 0.64% | `make check-eco`, `make check-metal`, sign-off goals |
 | Macros, pins, outline | equal to R13's; base layers, met5 and via4 equal to E8's for the metal ECO | equal (`scripts/compare_floorplan.py`) | equal, and sign-off frozen: 0 changes | sign-off frozen: base layers, pins, pin order, outline, met5 and via4 unchanged | equal to R11's | sign-off frozen |
-| Global-route overflow, routed afresh | not above 37 tracks | 22 tracks | 30 tracks | 32 tracks | 36 / 31 tracks | `make check-overflow` |
+| Global-route overflow, routed afresh | not above 37 tracks | 22 tracks | 30 tracks | 31 tracks | 36 / 31 tracks | `make check-overflow` |
 | Router DRC, antennas | clean | 0, clean | 0, clean | 0, clean | 0, clean | sign-off routing, antenna |
 | DRC (KLayout deck), LVS | clean | 3 of 3, 10 of 10 (density not checked) | 3 of 3, 10 of 10 | 3 of 3, 10 of 10 | same | sign-off drc, lvs |
 | Scan shift through every chain | all chains | 8 chains, 9,108 flops, 0 wrong | 8 chains, 0 wrong | 8 chains, 0 wrong (the new flag flop is not on a chain) | same | `make check-scan`, `make check-eco`, `make check-metal` |
@@ -116,7 +116,7 @@ energy for each clock edge. The spare pool of R14 adds leakage only.
   (544 registers at clk_pix) are not gated. Behind gates the tags raised the
   global-route overflow at the CAM by about 50 tracks, and clk_pix has no
   balance step for its gated storage.
-- Routed afresh, R14, E8 and M1 overflow by 22, 30 and 32 tracks against
+- Routed afresh, R14, E8 and M1 overflow by 22, 30 and 31 tracks against
   the target of 37, where R13 read 36 (`make check-overflow`).
 - The port tree now lies at the mean of all registers, where R11's lay
   0.17 ns before it, so the inputs of the cell stream take hold buffers at
