@@ -185,28 +185,32 @@ clock pin earlier than its own registers by the insertion delay. The table
 below gives that delay for a rising edge with a 0 ns transition at the
 clock pin, from the least to the greatest register latency. It is read from
 the clock tree paths of the frozen layout's models in the hand-off views of
-release 1.1 (release run of commit ``58fbda1``, Release Runs).
+R14, written in the working checkout after its sign-off run (Sign-off of
+R14, E8 and M1); release 1.2 has had no release run yet.
 
 =========  ===============  ===============  ===============
 Clock      ss_100C_1v60     tt_025C_1v80     ff_n40C_1v95
 =========  ===============  ===============  ===============
-clk_core   4.21 to 4.82 ns  2.27 to 2.62 ns  1.49 to 1.72 ns
-clk_pix    0.67 to 0.70 ns  0.38 to 0.39 ns  0.26 to 0.27 ns
+clk_core   4.24 to 4.84 ns  2.28 to 2.62 ns  1.49 to 1.72 ns
+clk_pix    0.82 to 0.86 ns  0.47 to 0.49 ns  0.33 to 0.34 ns
 clk_reg    0.56 to 1.32 ns  0.31 to 0.72 ns  0.21 to 0.48 ns
 =========  ===============  ===============  ===============
 
-The ECO layout's delays are up to 0.20 ns longer (clk_core 4.34 to 5.02 ns
-at ss_100C_1v60), and the figures at ss_100C_1v60 and ff_n40C_1v95 are
-estimates (section 6.5). Against release 1.0.1 (clk_core 3.29 to 3.90 ns at
-ss_100C_1v60) the clock plan of release 1.1 (Specification, section 11)
-adds about 0.9 ns. The upper end of clk_reg is that of the configuration
-and snapshot registers behind their clock gates; the sign-off clocks check
-of the release run puts the clk_reg port registers at about 0.64 ns and the
-mean of all clk_reg registers at 0.98 ns, at ss_100C_1v60. At
-ss_100C_1v60, for example, the 4.9 ns budget of the tile outputs leaves 0.1
-to 0.7 ns outside the frozen block, and -0.1 to 0.6 ns outside the ECO
-block, when the parent's clock is not advanced at the block: the parent
-must advance it by the insertion delay, as the budgets assume.
+The delays of the kit-update ECO (E8) and of the metal-only ECO (M1) are
+equal to each other within 0.01 ns and up to 0.21 ns longer than R14's
+(clk_core 4.38 to 5.05 ns at ss_100C_1v60), and the figures at
+ss_100C_1v60 and ff_n40C_1v95 are estimates (section 6.5). Release 1.1's
+frozen models read clk_core 4.21 to 4.82 ns and clk_pix 0.67 to 0.70 ns at
+ss_100C_1v60, so the spare pool left clk_core within 0.03 ns and lengthened
+clk_pix by about 0.15 ns, which was not traced further. Against release
+1.0.1 (clk_core 3.29 to 3.90 ns at ss_100C_1v60) the clock plan of release
+1.1 (Specification, section 11) adds about 0.9 ns. The upper end of clk_reg
+is that of the configuration and snapshot registers behind their clock
+gates. At ss_100C_1v60, for example, the 4.9 ns budget of the tile outputs
+leaves 0.06 to 0.66 ns outside the frozen block, and -0.15 to 0.52 ns
+outside either ECO block, when the parent's clock is not advanced at the
+block: the parent must advance it by the insertion delay, as the budgets
+assume.
 
 6.2 Abstract
 ------------

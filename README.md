@@ -169,14 +169,14 @@ energy for each clock edge. The spare pool of R14 adds leakage only.
   Timing Against Sign-off).
 - The ECO's branch that would replace a delay cell by a buffer never ran,
   since the frozen design holds no delay cell.
-- The clock insertion delay of clk_core at ss is 4.21 to 4.82 ns on R13
-  and 4.34 to 5.02 ns on E7, about 0.9 ns more than 1.0.1's 3.29 to
-  3.90 ns (integration notes, Use of the Views, from the release run's
-  models). The insertion delays of the 1.2 views were not read
-  out; their views of all three layouts were written by `make handoff` in
-  the working checkout, and `make handoff-check` passed 105 of 105. The port budgets count from the block's registers, so a parent
-  whose clock is not advanced at the block leaves the tile outputs only 0.1
-  to 0.7 ns (R13) or -0.1 to 0.6 ns (E7) of their 4.9 ns budget.
+- The clock insertion delay of clk_core at ss is 4.24 to 4.84 ns on R14
+  and 4.38 to 5.05 ns on E8 and M1, about 0.9 ns more than 1.0.1's 3.29 to
+  3.90 ns (integration notes, Use of the Views, from the views written in
+  the working checkout; `make handoff-check` passed 105 of 105). The port
+  budgets count from the block's registers, so a parent whose clock is not
+  advanced at the block leaves the tile outputs only 0.06 to 0.66 ns (R14)
+  or -0.15 to 0.52 ns (E8, M1) of their 4.9 ns budget. clk_pix's insertion
+  delay grew by about 0.15 ns against R13, which was not traced.
 - The hand-off constraints give each port delay against a register clock
   pin inside the block, so they serve timing of the block's own netlist.
   The parent times the block from its Liberty models, whose arcs include
