@@ -40,7 +40,7 @@ include tools/eco.mk
 include tools/gating_equiv.mk
 include tools/metal.mk
 
-.PHONY: test ci model-test cases-check function place early signoff signoff-frozen signoff-eco signoff-run \
+.PHONY: test ci model-test cases-check function place early crossings-placed signoff signoff-frozen signoff-eco signoff-run \
   signoff-eco-run clean
 
 # -----------------------------------------------------------------------------
@@ -49,7 +49,8 @@ include tools/metal.mk
 
 test: ci
 
-ci: model-test cases-check function equiv-gating place equiv-placed early metal-function equiv-metal-synth
+ci: model-test cases-check function equiv-gating place equiv-placed early crossings-placed metal-function \
+  equiv-metal-synth
 	@echo "ci: all steps passed"
 
 model-test:
@@ -78,6 +79,19 @@ place: synth pnr-place pnr-check
 
 early: place
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) --out build/ci/early -j 8
+
+# The sign-off command's crossing check on the placed netlist, scan chains
+# included, read from the placed DEF put where the configuration looks for
+# the routed one. It finds a scheme that synthesis or scan broke before any
+# routing. The buffers of the clock tree and of the repairs after placement
+# are judged only by the whole sign-off runs, on the routed netlist.
+CROSSINGS_LAYOUT = build/ci/crossings_layout
+
+crossings-placed: place
+	mkdir -p $(CROSSINGS_LAYOUT)
+	ln -sfn $(abspath $(PLACED_DEF)) $(CROSSINGS_LAYOUT)/6_final.def
+	signoff run $(SIGNOFF_CONFIG) --only crossings -D layout=$(CROSSINGS_LAYOUT) \
+	    --out build/ci/crossings -j 8
 
 # -----------------------------------------------------------------------------
 # Whole sign-off: layout to GDS, the sign-off command and the own checks

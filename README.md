@@ -160,8 +160,10 @@ energy for each clock edge. The spare pool of R14 adds leakage only.
   flag flop included, and makes the fill below met5 again; the sign-off
   run times the whole layout again. The metal ECO runs no antenna repair
   and would stop on a violation, since repair adds diode cells.
-- The crossings check runs only in the whole sign-off runs, since CI does
-  not route.
+- CI runs the crossings check on the frozen design's placed netlist only.
+  The routed netlists, with the clock tree's and the repairs' buffers, and
+  M1's netlist with its flag flop, are judged by it only in the whole
+  sign-off runs, since CI does not route.
 - The ECO's own timer reads setup at ss 200 ps lower than the sign-off
   command on E6. The ECO takes the kit update once; its extraction reads
   6.5% more capacitance than the sign-off extractor on both rule sets,
@@ -197,8 +199,9 @@ sign-off command's lock, design, bench, coverage and mutant checks,
 proves each clock-gated module equal to its release 1.0.1 RTL
 (`make equiv-gating`), synthesizes, places with the floorplan and scan check
 (`scripts/check_floorplan.py`), proves the placed netlist equal to the RTL,
-and runs the sign-off command's early constraint and tap check on the placed
-DEF. For revision 2 it applies the patches of `eco/rev2/` to a copy of the
+runs the sign-off command's early constraint and tap check on the placed
+DEF, and runs its crossing check on the placed netlist (`make
+crossings-placed`). For revision 2 it applies the patches of `eco/rev2/` to a copy of the
 sources, runs the patched model's self-test and the sign-off command's
 design, bench, coverage and mutant checks on the patched RTL and bench, and
 proves the patched RTL's netlist equal to the patched RTL.
@@ -210,6 +213,7 @@ proves the patched RTL's netlist equal to the patched RTL.
 | `make place` | floorplan, scan, global and detailed placement to `build/pnr/` |
 | `make equiv-placed` | proof of the placed netlist against the RTL |
 | `make equiv-gating` | proof of each clock-gated module against its release 1.0.1 RTL |
+| `make crossings-placed` | the sign-off command's crossing check on the placed netlist |
 | `make pnr-final` | clock tree, routing, fill and GDS |
 | `make kit-update` | the late kit update from the installed kit, into `build/kit/` |
 | `make eco` | the ECO on the frozen routed database, to `build/eco/` |
