@@ -202,7 +202,11 @@ equal to each other within 0.01 ns and up to 0.21 ns longer than R14's
 ss_100C_1v60 and ff_n40C_1v95 are estimates (section 6.5). Release 1.1's
 frozen models read clk_core 4.21 to 4.82 ns and clk_pix 0.67 to 0.70 ns at
 ss_100C_1v60, so the spare pool left clk_core within 0.03 ns and lengthened
-clk_pix by about 0.15 ns, which was not traced further. Against release
+clk_pix by about 0.15 ns. R14's clk_pix tree has two more inverter
+levels than R13's for the same registers at the same places. With the
+port's driving cell of the func constraints, which counts R13's slower port
+wire, R14's registers are not clocked later (Sign-off of R14, E8 and M1,
+clk_pix Insertion Delay). Against release
 1.0.1 (clk_core 3.29 to 3.90 ns at ss_100C_1v60) the clock plan of release
 1.1 (Specification, section 11) adds about 0.9 ns. The upper end of clk_reg
 is that of the configuration and snapshot registers behind their clock

@@ -250,3 +250,32 @@ Hand-off views and what was not run
 working checkout and passed 105 of 105 checks, in 6.6 minutes. None of the
 three layouts has had a release run from a fresh clone, which release 1.2
 needs.
+
+clk_pix Insertion Delay
+=======================
+
+The hand-off models of R14 give clk_pix an insertion delay of 0.82 to
+0.86 ns at ss_100C_1v60, against 0.67 to 0.70 ns in release 1.1's models
+of R13. To trace it, R13 was built again from a fresh clone of commit
+``58fbda1`` (``make pnr-final handoff-frozen``), and
+``flow/clock_arrivals.tcl`` read each routed layout with its own hand-off
+parasitics at ss_100C_1v60 and the func constraints, whose driving cell on
+the clock port counts the port's wire.
+
+- **Same sinks, same places.** Both trees drive the same 648 clk_pix
+  registers. Every cell of R13's placed DEF stands at the same place and
+  orientation in R14's, which adds only the 2,024 spare and tie cells.
+- **Two more inverter levels in R14.** R13's tree has 33 buffers: a root
+  inverter (inv_12) well away from the port, whose 0.051 pF port wire is
+  slow, one level of inv_16 and buf_12 leaves. R14's has 38: a small root
+  inverter (inv_6) beside the port, three levels of inv_16 or inv_12, and
+  the same leaves. On the latest path at ss the two added levels take
+  0.29 ns, partly made up by faster stages around them. In the models, with
+  a 0 ns edge at the pin, R13's slow port wire costs little, so the levels
+  show as about 0.15 ns more.
+- **The register arrivals are not later in the block's own constraints.**
+  With the driving cell, R14's registers see the edge 0.966 to 1.006 ns
+  after it leaves the driver, and R13's 1.001 to 1.028 ns.
+
+Why the tree builder chose one more top level for the same sinks was not
+traced further. The spare cells change only which sites are free.

@@ -178,7 +178,11 @@ energy for each clock edge. The spare pool of R14 adds leakage only.
   budgets count from the block's registers, so a parent whose clock is not
   advanced at the block leaves the tile outputs only 0.06 to 0.66 ns (R14)
   or -0.15 to 0.52 ns (E8, M1) of their 4.9 ns budget. clk_pix's insertion
-  delay grew by about 0.15 ns against R13, which was not traced.
+  delay in the models grew by about 0.15 ns against R13: its tree has two
+  more inverter levels for the same registers at the same places. With the
+  port's driving cell the registers' arrivals are not later (Sign-off of
+  R14, E8 and M1, clk_pix Insertion Delay); why the tree builder chose
+  another level was not traced.
 - The hand-off constraints give each port delay against a register clock
   pin inside the block, so they serve timing of the block's own netlist.
   The parent times the block from its Liberty models, whose arcs include
