@@ -186,7 +186,8 @@ below gives that delay for a rising edge with a 0 ns transition at the
 clock pin, from the least to the greatest register latency. It is read from
 the clock tree paths of the frozen layout's models in the hand-off views of
 R14, written in the working checkout after its sign-off run (Sign-off of
-R14, E8 and M1); release 1.2 has had no release run yet.
+R14, E8 and M1). The release run of 1.2 wrote models equal to them byte for
+byte (Release Runs, Release 1.2).
 
 =========  ===============  ===============  ===============
 Clock      ss_100C_1v60     tt_025C_1v80     ff_n40C_1v95

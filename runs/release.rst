@@ -1,10 +1,174 @@
 .. ===========================================================================
-.. release.rst              Release runs of both configurations
+.. release.rst              Release runs
 .. ===========================================================================
 
 =============
 Release Runs
 =============
+
+Release 1.2
+===========
+
+Release 1.2 was built and judged from a fresh clone of commit ``677a8f5``
+with an empty build folder, a link to a new empty folder under the
+machine's cache, with an empty HOME. ``make signoff SIGNOFF_ARGS=--release``
+synthesized, built the frozen layout R14 with its spare-cell pool to GDS,
+ran its whole sign-off run with the release bars and its own checks, then
+built the kit update and the ECO E8 on R14 with E8's sign-off run and own
+checks, then applied revision 2's patches to a copy of the sources, built
+the metal-only ECO M1 on E8, and ran M1's sign-off run and own checks. It
+exited 0 after 179.8 minutes. ``make handoff handoff-check`` followed in the
+same clone and exited 0. The verdicts were:
+
+::
+
+    SIGNOFF PASS navsari_dwp: 30 passed; not applicable: lock, frozen, levels, faults
+    SIGNOFF PASS navsari_dwp-eco: 31 passed; not applicable: lock, levels, faults
+    SIGNOFF PASS navsari_dwp-metal: 31 passed; not applicable: lock, levels, faults
+
+The lock check had nothing to compare in the clone, because no lock folder
+lies beside it. In the working checkout ``signoff lock`` passed on commit
+``677a8f5``, and M1's run with ``--record`` passed its lock check 1 of 1.
+signoff/pending was empty on the release commit.
+
+The three layouts came out equal to those of the runs with ``--record``
+(Sign-off of R14, E8 and M1), as kept in the working checkout's build
+folder: the synthesized netlist has the same checksum, the frozen, ECO and
+metal-ECO DEFs are identical apart from their header lines, and the metal
+ECO wrote the same list of spares taken. The record check passed 19 of 19,
+20 of 20 and 19 of 19. The figures below are those of this run.
+
+- **R14**: power 104.90 mW (goal 135.6 mW, an estimate on the SRAM's
+  typical model), setup +0.952 ns at ss, hold +0.069 ns at ff, a
+  port-register skew of clk_core of 0.235 ns at ss, clock slew 110.1 ps, IR
+  drop 0.29% (an estimate), 50,496 placed cells.
+- **E8**: power 105.65 mW (goal 136.4 mW, an estimate), setup +0.579 ns,
+  hold +0.128 ns, skew 0.214 ns, clock slew 115.1 ps, IR drop 0.29%, 50,742
+  placed cells, a change share of 0.62% by the sign-off goal.
+- **M1**: power 105.66 mW (goal 136.4 mW, an estimate), setup +0.579 ns,
+  hold +0.128 ns, skew 0.212 ns, clock slew 115.1 ps, IR drop 0.29%, 0
+  cells added, removed, moved or resized, and base layers, pins, pin order,
+  outline, met5 and via4 unchanged against E8.
+
+Every figure of M1 equals its record run's. Those of R14 and E8 equal
+theirs apart from three kinds:
+
+- the mutants caught, now 28 of 30 and 19 of 20 on all three, where the
+  record runs of R14 and E8 caught 27 and 28 of 30 and 17 of 20 with the
+  bench from before the tests for mutants 13, 97 and 109;
+- line and branch coverage, 99.37% and 98.26% against 99.02% and 97.83%,
+  with the same bench change;
+- power, 0.0001 mW lower on each, within the record check's bar. Its
+  cause was not traced; the layouts are identical.
+
+The own checks passed on all three. On R14: scan shift through all eight
+chains (0 wrong bits), known outputs after each reset on the RTL and the
+synthesized netlist, and the layout limits (hold buffers 1.71%, 43 banned
+cells projected for the ECO). On E8: no banned cell, hold buffers 1.86%,
+289 instances changed (0.57%), every spare and tie kept, macros, pins and
+outline as in R14, and scan shift through all eight chains. On M1: no
+banned cell, hold buffers 1.86%, 0 instances changed, every spare and tie
+in its cell and place, scan shift through all eight chains, and known
+outputs after each reset on the patched RTL and on M1's netlist.
+
+``make handoff-check`` passed 105 of 105 on the views of the three
+layouts. Every view equals byte for byte the one written in the working
+checkout from the record runs' layouts, apart from the GDS streams, which
+are equal once the dates in their library and cell headers are left out.
+The LEF abstract is 248,959 bytes for each layout; E8's and M1's are
+identical, and R14's differs from them only in the antenna figures of
+two input pins, whose nets the ECO changed.
+
+The parts of the run took the times below, from the time stamps of its
+files and log. The other top targets ran beside the frozen design's
+sign-off, and a build of R13 for the clk_pix trace (Sign-off of R14, E8 and
+M1, clk_pix Insertion Delay) beside E8's, all at a lower scheduling
+priority.
+
+=========================================================  =======  ==========
+Part                                                       Threads  Time
+=========================================================  =======  ==========
+Synthesis                                                  4        17 s
+Frozen layout, floorplan to GDS, and its routed netlist    8        3.8 min
+Sign-off of R14, its DRC check 50.9 min                    8        50.9 min
+Own checks of R14                                          4        47 s
+Kit update, ECO, its GDS, netlist and timing               4        2.9 min
+Sign-off of E8, its DRC check 53.9 min                     8        54.0 min
+Own checks of E8                                           4        39 s
+Patched sources, metal ECO, its GDS, netlist and timing    4        3.1 min
+Sign-off of M1, its DRC check 62.3 min                     8        62.5 min
+Own checks of M1                                           4        45 s
+``make signoff`` in all                                             179.8 min
+``make handoff handoff-check``                             4, 1     8.9 min
+=========================================================  =======  ==========
+
+The other top targets were each run alone, in one call, from their own
+fresh clone of commit ``677a8f5`` with an empty build folder, one after
+another at the lowest scheduling priority beside the release run, so their
+times are longer than on an idle machine. Each exited 0.
+``make check-overflow`` read 22, 30 and 31 tracks for R14, E8 and M1,
+against the target of 37, and ``make check-metal-exhaust`` stopped the
+mapping with "no spare dfrtp_2 left".
+
+===================  ==========
+Target               Time
+===================  ==========
+kit-update           1 s
+early                6.4 min
+equiv-placed         1.6 min
+equiv-gating         1.8 min
+check-own            1.4 min
+equiv-routed         3.9 min
+check-eco            5.6 min
+check-metal          6.8 min
+check-metal-exhaust  5.1 min
+equiv-metal-synth    47 s
+equiv-metal          10.0 min
+check-overflow       6.6 min
+handoff-compare      6.1 min
+crossings-placed     2.0 min
+===================  ==========
+
+The checks of the three runs are listed below, without times.
+
+===========  ==========================================================  ==========================================================  ==========================================================
+Check        Frozen (R14)                                                Kit update (E8)                                             Metal ECO (M1)
+===========  ==========================================================  ==========================================================  ==========================================================
+lock         N/A no lock folder lies beside the clone                    N/A no lock folder lies beside the clone                    N/A no lock folder lies beside the clone
+design       PASS 14 of 14                                               PASS 14 of 14                                               PASS 14 of 14
+bench        PASS 17 of 17                                               PASS 17 of 17                                               PASS 17 of 17
+coverage     PASS 3 of 3                                                 PASS 3 of 3                                                 PASS 3 of 3
+mutants      PASS 3 of 3                                                 PASS 3 of 3                                                 PASS 3 of 3
+gatesim      PASS 24 of 24                                               PASS 24 of 24                                               PASS 24 of 24
+size         PASS 2 of 2                                                 PASS 2 of 2                                                 PASS 2 of 2
+equiv        PASS 6 of 6                                                 PASS 6 of 6                                                 PASS 6 of 6
+rtl          PASS 7 of 7                                                 PASS 7 of 7                                                 PASS 7 of 7
+structure    PASS 7 of 7                                                 PASS 7 of 7                                                 PASS 7 of 7
+crossings    PASS 11 of 11                                               PASS 11 of 11                                               PASS 11 of 11
+frozen       N/A the configuration freezes nothing                       PASS 6 of 6                                                 PASS 6 of 6
+placement    PASS 4 of 4                                                 PASS 4 of 4                                                 PASS 4 of 4
+macros       PASS 7 of 7                                                 PASS 7 of 7                                                 PASS 7 of 7
+grid         PASS 7 of 7                                                 PASS 7 of 7                                                 PASS 7 of 7
+routing      PASS 6 of 6                                                 PASS 6 of 6                                                 PASS 6 of 6
+antenna      PASS 1 of 1                                                 PASS 1 of 1                                                 PASS 1 of 1
+power        PASS 5 of 5                                                 PASS 5 of 5                                                 PASS 5 of 5
+ir           PASS 2 of 2                                                 PASS 2 of 2                                                 PASS 2 of 2
+drc          PASS 3 of 3                                                 PASS 3 of 3                                                 PASS 3 of 3
+lvs          PASS 10 of 10                                               PASS 10 of 10                                               PASS 10 of 10
+corners      PASS 12 of 12                                               PASS 15 of 15                                               PASS 15 of 15
+parasitics   PASS 3 of 3                                                 PASS 3 of 3                                                 PASS 3 of 3
+slack        PASS 45 of 45                                               PASS 45 of 45                                               PASS 45 of 45
+clocks       PASS 22 of 22                                               PASS 22 of 22                                               PASS 22 of 22
+electrical   PASS 19 of 19                                               PASS 19 of 19                                               PASS 19 of 19
+sdc          PASS 22 of 22                                               PASS 22 of 22                                               PASS 22 of 22
+constrained  PASS 19 of 19                                               PASS 19 of 19                                               PASS 19 of 19
+exceptions   PASS 3 of 3                                                 PASS 3 of 3                                                 PASS 3 of 3
+rebuilt      PASS 1 of 1                                                 PASS 1 of 1                                                 PASS 1 of 1
+levels       N/A no macro is a hardened block with a gds and no netlist  N/A no macro is a hardened block with a gds and no netlist  N/A no macro is a hardened block with a gds and no netlist
+goals        PASS 4 of 4                                                 PASS 5 of 5                                                 PASS 8 of 8
+faults       N/A no [[fault]] is listed for this run                     N/A no [[fault]] is listed for this run                     N/A no [[fault]] is listed for this run
+record       PASS 19 of 19                                               PASS 20 of 20                                               PASS 19 of 19
+===========  ==========================================================  ==========================================================  ==========================================================
 
 Release 1.1
 ===========

@@ -247,9 +247,9 @@ Hand-off views and what was not run
 ===================================
 
 ``make handoff handoff-check`` wrote the views of R14, E8 and M1 in the
-working checkout and passed 105 of 105 checks, in 6.6 minutes. None of the
-three layouts has had a release run from a fresh clone, which release 1.2
-needs.
+working checkout and passed 105 of 105 checks, in 6.6 minutes. The
+release run of 1.2 followed from a fresh clone of commit ``677a8f5`` and
+built the same three layouts and views (Release Runs, Release 1.2).
 
 clk_pix Insertion Delay
 =======================

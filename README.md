@@ -18,21 +18,15 @@ pool (its inputs as of commit `b96d20b`), drawn by
 `flow/layout_image.tcl` with `LAYOUT_VIEW=routing LAYOUT_WIDTH=800`. Its
 global-route congestion map is `doc/images/navsari_dwp_congestion.png`.
 
-**Release 1.1 is the signed-off release, at commit `58fbda1`.** It was
+**Release 1.2 is the signed-off release, at commit `677a8f5`.** It was
 built and judged from a fresh clone of that commit with an empty build
-folder, by `make signoff SIGNOFF_ARGS=--release` and then
-`make handoff handoff-check` (Release Runs): SIGNOFF PASS on the frozen
-layout R13 and on its kit-update ECO E7, the own checks passed on both, and
-the hand-off check passed 70 of 70. Release 1.1 added clock gates on the
-storage registers and the SRAM ports, a clock tree rebuilt with the
-port-register skew fix, and a power goal 10% below 1.0.1. Release 1.0.1,
-at commit `41b058b`, is the one before it. Each release's own checkout
-still builds it.
-
-**Main holds the work in progress of release 1.2, which is not signed
-off.** Its three layouts each passed a whole sign-off run with `--record`
-in the working checkout (Sign-off of R14, E8 and M1), but release 1.2 has
-had no release run from a fresh clone.
+folder and an empty HOME, by `make signoff SIGNOFF_ARGS=--release` and then
+`make handoff handoff-check` (Release Runs, Release 1.2): SIGNOFF PASS on
+the frozen layout R14, on its kit-update ECO E8 and on the metal-only ECO
+M1, the own checks passed on all three, and the hand-off check passed 105
+of 105. The three layouts are identical to those of the sign-off runs with
+`--record` (Sign-off of R14, E8 and M1). Release 1.2 makes the block ready
+for metal-only changes and takes one:
 
 - **Spare cells (R14).** The frozen layout carries 88 clusters of 22 spare
   cells (inverters, buffers, two- and three-input gates, AOI/OAI, a mux and
@@ -50,16 +44,24 @@ had no release run from a fresh clone.
   (Ports and Registers, section 16). Its RTL, model and bench are the
   patches in `eco/rev2/`, and the frozen RTL and scripts are unchanged.
 
+Release 1.1, at commit `58fbda1`, is the previous signed-off release
+(Release Runs, Release 1.1): SIGNOFF PASS on the frozen layout R13 and on
+its kit-update ECO E7. It added clock gates on the storage registers and
+the SRAM ports, a clock tree rebuilt with the port-register skew fix, and a
+power goal 10% below 1.0.1. Release 1.0.1 is at commit `41b058b`. Each
+release's own checkout still builds it.
+
 ## Targets and results
 
 The targets are the specification's (Requirements, sections 1 to 4, 8 and
 exit criteria), with the power goals, the port-register skew, the
 global-route overflow and the floorplan that release 1.1 added, and the
-spare-cell pool and metal-only ECO targets of the 1.2 work. The figures of
-R14, E8 and M1 come from their sign-off runs with `--record` in the working
-checkout (Sign-off of R14, E8 and M1), not from a release run. Those of
-release 1.1 come from its release run on commit `58fbda1`. Power and IR
-drop rest on the SRAM's typical-only model and are estimates.
+spare-cell pool and metal-only ECO targets of release 1.2. The figures of
+R14, E8 and M1 come from the release run of 1.2 on commit `677a8f5`, and
+those of release 1.1 from its release run on commit `58fbda1` (Release
+Runs). The own checks' figures of 1.2 come from the same release run, and
+its overflow from a fresh clone of the same commit. Power and IR drop rest
+on the SRAM's typical-only model and are estimates.
 
 | Target | Limit | 1.2 frozen (R14) | 1.2 kit update (E8) | 1.2 metal ECO (M1) | 1.1 frozen / kit update (R13 / E7) | Source |
 |---|---|---|---|---|---|---|
@@ -84,17 +86,18 @@ drop rest on the SRAM's typical-only model and are estimates.
 | DRC (KLayout deck), LVS | clean | 3 of 3, 10 of 10 (density not checked) | 3 of 3, 10 of 10 | 3 of 3, 10 of 10 | same | sign-off drc, lvs |
 | Scan shift through every chain | all chains | 8 chains, 9,108 flops, 0 wrong | 8 chains, 0 wrong | 8 chains, 0 wrong (the new flag flop is not on a chain) | same | `make check-scan`, `make check-eco`, `make check-metal` |
 | No unknown control output after reset | none | none, each domain alone | same RTL | none, on the patched RTL and M1's netlist | none | `make check-xreset`, `make check-metal` |
-| Mutants caught, general and control draw | 85% of 30, 70% of 20 | 27 of 30, 17 of 20 (bench before the mutant tests) | 28 of 30, 17 of 20 (same) | 28 of 30, 19 of 20 (revision 2 bench) | 27 of 30, 17 of 20 | sign-off mutants |
+| Mutants caught, general and control draw | 85% of 30, 70% of 20 | 28 of 30, 19 of 20 | 28 of 30, 19 of 20 | 28 of 30, 19 of 20 (revision 2 bench) | 27 of 30, 17 of 20 | sign-off mutants |
 | Spare-cell pool | count, mix, ties, spread and keep-outs of the Specification, section 15 | 88 clusters, 1,936 spares and 88 ties, 17,947 um2 (4.0% of synthesized cell area) | every spare kept | 53 spares taken | none | floorplan check in CI, `make check-eco` |
 | Gated modules equal to their 1.0.1 RTL | every register, scan_en at 0 | 7 of 7 modules | same RTL | frozen RTL unchanged | 7 of 7 | `make equiv-gating` |
 
 
-The power groups of R11, R13 and R14 are given below, in mW (Sign-off of
-R13 and E7, Sign-off of R14, E8 and M1). The macros' Liberty part is the
+The power groups of R11, R13 and R14 are given below, in mW, from the runs
+with `--record` (Sign-off of R13 and E7, Sign-off of R14, E8 and M1); the
+release run of 1.2 read R14's total 0.0001 mW lower. The macros' Liberty part is the
 saving of release 1.1's port clock gates, and rests on the model's flat
 energy for each clock edge. The spare pool of R14 adds leakage only.
 
-| Group | R11 (1.0.1) | R13 (1.1) | R14 (1.2 work) |
+| Group | R11 (1.0.1) | R13 (1.1) | R14 (1.2) |
 |---|---|---|---|
 | Clock network | 19.01 | 15.10 | 15.15 |
 | Registers | 27.22 | 17.07 | 17.25 |
@@ -140,9 +143,9 @@ energy for each clock edge. The spare pool of R14 adds leakage only.
   uncaught, because no port can show them: 21 and 31 take the reset from a
   register that reloads from a reset register at every edge and is read
   only after release, and 98 sets a slot's occupied bit only where it is
-  already set (MU-4 to MU-6). The record runs of R14 and E8 ran with the
-  bench before these tests (27 and 28 of 30, 17 of 20 caught); M1's ran
-  with them.
+  already set (MU-4 to MU-6). The release run caught 28 of 30 and 19 of
+  20 on each of R14, E8 and M1; the record runs of R14 and E8 had run with
+  the bench before these tests (27 and 28 of 30, 17 of 20).
 - A frame whose last row ends as pix_frame_valid falls, then one low cycle
   and a frame with a one-pixel row 0, loses that pixel: the row reads zero
   at the tile port (Design Review, PI-1). It was seen in a simulation made
@@ -174,7 +177,7 @@ energy for each clock edge. The spare pool of R14 adds leakage only.
 - The clock insertion delay of clk_core at ss is 4.24 to 4.84 ns on R14
   and 4.38 to 5.05 ns on E8 and M1, about 0.9 ns more than 1.0.1's 3.29 to
   3.90 ns (integration notes, Use of the Views, from the views written in
-  the working checkout; `make handoff-check` passed 105 of 105). The port
+  the release run; `make handoff-check` passed 105 of 105). The port
   budgets count from the block's registers, so a parent whose clock is not
   advanced at the block leaves the tile outputs only 0.06 to 0.66 ns (R14)
   or -0.15 to 0.52 ns (E8, M1) of their 4.9 ns budget. clk_pix's insertion
@@ -254,21 +257,22 @@ and the main figures must lie within 2% of `runs/signoff.csv`. After a
 change that moves those figures, `make signoff SIGNOFF_ARGS=--record`
 renews the file first (the two options can't be combined). Each part runs
 at a pinned thread count, so its results repeat exactly. The times below
-are those of the release run of 1.1 (Release Runs), which had two
-configurations. The record runs of 1.2 took 55.0 and 57.5 minutes for the
-sign-off of R14 and E8 (Sign-off of R14, E8 and M1).
+are those of the release run of 1.2 (Release Runs, Release 1.2).
 
 | Part | Threads | Time |
 |---|---|---|
-| Synthesis | 4 | 20 s |
-| Frozen layout to GDS, and its routed netlist | 8 | 3.6 min |
-| Sign-off of the frozen design (DRC 64.2 min of it) | 8 | 64.2 min |
-| Own checks of the frozen design | 4 | 46 s |
-| Kit update, ECO, its GDS, netlist and timing | 4 | 3.3 min |
-| Sign-off of the ECO (DRC 61.4 min of it) | 8 | 61.5 min |
-| Own checks of the ECO | 4 | 43 s |
-| `make signoff` in all | | 134.7 min |
-| `make handoff handoff-check` | 4, 1 | 4.9 min |
+| Synthesis | 4 | 17 s |
+| Frozen layout to GDS, and its routed netlist | 8 | 3.8 min |
+| Sign-off of R14 (DRC 50.9 min of it) | 8 | 50.9 min |
+| Own checks of R14 | 4 | 47 s |
+| Kit update, ECO, its GDS, netlist and timing | 4 | 2.9 min |
+| Sign-off of E8 (DRC 53.9 min of it) | 8 | 54.0 min |
+| Own checks of E8 | 4 | 39 s |
+| Patched sources, metal ECO, its GDS, netlist and timing | 4 | 3.1 min |
+| Sign-off of M1 (DRC 62.3 min of it) | 8 | 62.5 min |
+| Own checks of M1 | 4 | 45 s |
+| `make signoff` in all | | 179.8 min |
+| `make handoff handoff-check` | 4, 1 | 8.9 min |
 
 ## Tools
 
@@ -295,7 +299,8 @@ OpenSTA, KLayout, Verilator, Python 3 with pytest, and the sky130A kit under
   `runs/signoff_r13.rst` (Sign-off of R13 and E7) are those of release 1.1,
   and `runs/spare_cells.rst` (Spare Cells and the Revision 2 Metal ECO
   Runs) and `runs/signoff_r14.rst` (Sign-off of R14, E8 and M1) those of
-  the 1.2 work
+  release 1.2
+- `runs/release.rst`: the release runs of 1.2, 1.1 and 1.0.1 (Release Runs)
 - `eco/rev2/`: revision 2 as patches of the RTL, model and bench, and its
   gate change from spare types
 - `model/README.rst`: reference model, geometry, throughput model and cases
