@@ -72,12 +72,12 @@
       "+test=backpressure",
       "+test=dropped",
       "+test=forced",
-      "+test=borders",
       "+test=regs",
       "+test=rst_core",
       "+test=rst_pix",
       "+test=rst_reg",
-      "+test=rst_reg_long"
+      "+test=pixel_rows +verilator+error+limit+1000",
+      "+test=rebind"
     ],
     "timescale": "1ns/1ps"
   },

@@ -319,6 +319,10 @@ the conditions below holds.
 * The table bound to f has issued its last cell.
 * f is older than the frame being received, and no table is or can be bound
   to f (f is not the successor of the last bound frame).
+* A table waits for its frame (section 10). A waiting table reads no row
+  stored before its frame starts, so every row in the ring is released for
+  it, and row 0 of its frame finds its slot free unless a read is still in
+  flight.
 
 A row (f, y) is passed once the core has received it completely or f has
 ended. A cell issues only when both its rows are passed, and a passed row
@@ -354,6 +358,16 @@ The successor of a frame is the next frame that receives a tag. Frames
 ignored because enable was 0 receive no tag and are not counted as
 skipped. A table that waits for its frame holds its cells, so the beat
 queue fills and cell_tready falls until the frame starts.
+
+For the release of rows, a waiting table counts as bound to the frame that
+it waits for, although that frame has no tag yet. No other table can read a
+row that is stored before the waiting table's frame starts, so these rows
+are released (section 9). After a frame cut by a pixel reset, a table that
+passed over the cut frame therefore finds row 0 of its own frame stored,
+and no row of that frame is dropped for want of a slot. STATUS[1] and the
+counting of dropped rows take the table as bound only from its frame start,
+so a frame that it passed over still counts its dropped rows as the
+successor of the last bound frame.
 
 11. Slots, Forced Close and Orphans
 ===================================
@@ -435,10 +449,12 @@ rst_reg_n    reg_ack low. Configuration returns      A request held across the e
 
 The other ports keep working during a reset of one domain. Cells bound to
 a frame that a pixel reset ends finish with zero rows. A frame whose
-pix_frame_valid rises within four clk_pix cycles after rst_pix_n rises
+pix_frame_valid rises within eight clk_pix cycles after rst_pix_n rises
 may be received or ignored (the order is free), and a later one is
-received. A counter read that is waiting for its snapshot when the core
-enters reset returns either zero or a snapshot taken before the reset.
+received. The bound is that of the nominal clocks, because the pixel logic
+may write only after the FIFO's clear has crossed to clk_core and back.
+A counter read that is waiting for its snapshot when the core enters reset
+returns either zero or a snapshot taken before the reset.
 
 A read of STATUS or a counter that is waiting for its snapshot when
 rst_reg_n falls loses that snapshot and is not answered during the reset.

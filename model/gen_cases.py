@@ -163,6 +163,273 @@ CASES = {
 
 
 # ------------------------------------------------------------------------------
+# Pixel-port sequences (Ports and Registers, sections 5, 9 and 10)
+# ------------------------------------------------------------------------------
+#
+# Each sequence starts with a core reset, which the bench gives, and its
+# frames and tables are checked and resolved by dwp_model.sequence(). The
+# geometry is 8 x 6, so that short rows, partial words and early ends are
+# cheap, and no frame has more rows than the ring holds.
+
+SEQUENCE_CONFIG = dwp_model.Config(width=8, height=6, first_row=0)
+WIDTH = SEQUENCE_CONFIG.width
+LEAD_IN = 40             # idle cycles before the first frame, in which the first table binds
+LEAD_OUT = 16            # idle cycles after the last frame
+READ_BLANK = 88          # blank after the rows that the first table reads, so that it has
+                         # issued, within the model's bounds, before the next frame's row 0
+
+
+@dataclass
+class SequenceCase:
+    name: str
+    cycles: list
+    tables: list
+    result: object = None
+
+
+def pixel_table(rows, config=SEQUENCE_CONFIG, tile=0):
+    """One tile whose 128 cells read, with zero fractions, the pixels that
+    `rows` defines (row number -> pixels received), in row order, each at
+    least once when there are at most 128."""
+    pixels = [(x, y) for y in sorted(rows) for x in range(min(rows[y], config.width))]
+    cells = []
+    for index in range(dwp_model.TILE_BYTES):
+        x, y = pixels[index * len(pixels) // dwp_model.TILE_BYTES]
+        cells.append({"tile": tile, "offset": index, "src_x": x * 16, "src_y": y, "src_fy": 0,
+                      "open": int(index == 0), "close": int(index == dwp_model.TILE_BYTES - 1), "valid": 1})
+    return cells
+
+
+def first_frame(port, last, rows=6, blank=READ_BLANK):
+    """Frame X: rows 0 and 1 of full width, which its table reads, a blank, the
+    middle rows, and a last row of `last` pixels that ends as pix_frame_valid
+    falls (the caller's next cycle is low). Returns the rows its table reads."""
+    port.idle(2, frame_valid=True)
+    port.row(WIDTH)
+    port.idle(4, frame_valid=True)
+    port.row(WIDTH)
+    port.idle(blank, frame_valid=True)
+    for _ in range(rows - 3):
+        port.row(WIDTH)
+        port.idle(4, frame_valid=True)
+    port.row(last)
+    return {0: WIDTH}
+
+
+def finish(name, port, tables, config=SEQUENCE_CONFIG):
+    port.idle(LEAD_OUT)
+    case = SequenceCase(name, port.cycles, tables)
+    case.result = dwp_model.sequence(port.cycles, tables, config)
+    return case
+
+
+def two_frames(name, seed, last, gap, lead, later_rows, x_rows=6, x_blank=READ_BLANK):
+    """Frame X as first_frame(), `gap` low cycles, then frame Y: `lead` cycles
+    with pix_frame_valid high, then rows of the lengths in later_rows with one
+    idle cycle between them, and two cycles before it falls. One table for
+    each frame, both offered at the start: the first binds to X, the second
+    to its successor Y."""
+    port = dwp_model.PixelPort(seed)
+    port.idle(LEAD_IN)
+    x_read = first_frame(port, last, rows=x_rows, blank=x_blank)
+    port.idle(gap)
+    port.frame(later_rows, lead=lead, gaps=1, tail=2)
+    y_read = {number: length for number, length in enumerate(later_rows) if number < SEQUENCE_CONFIG.height}
+    tables = [dwp_model.OfferedTable(pixel_table(x_read), offer=0),
+              dwp_model.OfferedTable(pixel_table(y_read), offer=0)]
+    return finish(name, port, tables)
+
+
+def pixel_rows_sequences():
+    """The PI-1 class: a frame whose last row ends as pix_frame_valid falls,
+    then short rows at the start of the next frame, with the variations that
+    move the pixel ingress through its waiting words.
+
+    A gap of zero low cycles cannot be expressed: a frame ends at the falling
+    edge of pix_frame_valid and the next starts at its rising edge (section
+    5), so at least one clk_pix cycle must sample it low. With no low cycle
+    the two frames are one frame, whose rows the other sequences cover."""
+    cases = []
+    seed = 100
+
+    def add(case):
+        cases.append(case)
+
+    # A: frame end then a short row 0 of the next frame. X has SRC_HEIGHT
+    # rows, its last one of 3 pixels (a partial word) or 8 (a full one).
+    for last in (3, 8):
+        for gap in (1, 2, 3):
+            for lead in (0, 1, 2):
+                for length in (1, 2, 3, 4, 5):
+                    seed += 1
+                    add(two_frames(f"end_last{last}_gap{gap}_lead{lead}_row0_{length}px", seed, last, gap, lead,
+                                   [length, WIDTH, WIDTH]))
+    # a last row longer than SRC_WIDTH that ends in a partial word
+    for lead in (0, 1):
+        for length in (1, 2):
+            seed += 1
+            add(two_frames(f"end_last10_gap1_lead{lead}_row0_{length}px", seed, 10, 1, lead,
+                           [length, WIDTH, WIDTH]))
+
+    # D: frame cut by pix_frame_valid falling in mid-row: X ends early with
+    # three rows, the last one shorter than SRC_WIDTH.
+    for last in (2, 4, 5, 7):
+        for gap in (1, 2):
+            for length in (1, 2):
+                seed += 1
+                add(two_frames(f"cut_last{last}_gap{gap}_lead0_row0_{length}px", seed, last, gap, 0,
+                               [length, WIDTH, WIDTH], x_rows=3, x_blank=READ_BLANK + 24))
+
+    # B: a one-pixel row later in the frame. Row 0 of a few pixels and row 1
+    # of one pixel one idle cycle later, just after a frame boundary ...
+    for length in (2, 3, 4):
+        seed += 1
+        add(two_frames(f"end_last3_gap1_lead0_row0_{length}px_row1_1px", seed, 3, 1, 0, [length, 1, WIDTH]))
+    # ... and far from it, after a long blank with pix_frame_valid high
+    for length in (1, 2, 3, 4, 5):
+        seed += 1
+        add(two_frames(f"end_last3_gap8_lead12_row0_{length}px_row1_1px_row2_1px", seed, 3, 8, 12,
+                       [length, 1, 1, WIDTH]))
+    # a train of one-pixel rows, one idle cycle apart, right after a frame boundary
+    for last in (3, 8):
+        for gap in (1, 2):
+            for lead in (0, 1):
+                seed += 1
+                add(two_frames(f"end_last{last}_gap{gap}_lead{lead}_train_8x1px", seed, last, gap, lead, [1] * 8))
+
+    # C: a one-pixel row 0 after a pixel reset.
+    # C1: reset while the port is idle, then a frame `after` cycles after the
+    # reset ends. Section 13 lets a frame that rises within eight cycles be
+    # ignored, so nine is the first that must be received.
+    for after, lead, length in ((9, 0, 1), (10, 0, 1), (10, 1, 1), (10, 0, 2)):
+        seed += 1
+        port = dwp_model.PixelPort(seed)
+        port.idle(LEAD_IN)
+        x_read = first_frame(port, WIDTH)
+        port.idle(dwp_model.WORD_LATE + 8)
+        port.reset(True)
+        port.idle(3)
+        port.reset(False)
+        port.idle(after)
+        port.frame([length, WIDTH, WIDTH], lead=lead, gaps=1, tail=2)
+        tables = [dwp_model.OfferedTable(pixel_table(x_read), offer=0),
+                  dwp_model.OfferedTable(pixel_table({0: length, 1: WIDTH, 2: WIDTH}), offer=0)]
+        add(finish(f"reset_idle_rise{after}_lead{lead}_row0_{length}px", port, tables))
+
+    # C2: X cut by a pixel reset in its third row. The sensor goes on with
+    # the row, which ends as pix_frame_valid falls; one low cycle, then a
+    # frame with a one-pixel row 0.
+    for tail_pixels in (9, 12):
+        seed += 1
+        port = dwp_model.PixelPort(seed)
+        port.idle(LEAD_IN)
+        port.idle(2, frame_valid=True)
+        port.row(WIDTH)
+        port.idle(4, frame_valid=True)
+        port.row(WIDTH)
+        port.idle(READ_BLANK + 24, frame_valid=True)
+        port.row(2)
+        port.reset(True)
+        port.row(3)
+        port.reset(False)
+        port.row(tail_pixels)
+        port.idle(1)
+        port.frame([1, WIDTH, WIDTH], lead=0, gaps=1, tail=2)
+        tables = [dwp_model.OfferedTable(pixel_table({0: WIDTH}), offer=0),
+                  dwp_model.OfferedTable(pixel_table({0: 1, 1: WIDTH, 2: WIDTH}), offer=0)]
+        add(finish(f"reset_in_row2_then_{tail_pixels}px_gap1_row0_1px", port, tables))
+
+    # C3: X cut by a pixel reset before its first row; after the reset the
+    # sensor sends a 7-pixel row that ends as pix_frame_valid falls, one low
+    # cycle, then a one-pixel row 0. X's table reads its row 4, which the cut
+    # drops, so that it reads no slot that the next frame's first rows take.
+    seed += 1
+    port = dwp_model.PixelPort(seed)
+    port.idle(LEAD_IN)
+    port.idle(dwp_model.WORD_LATE + 6, frame_valid=True)
+    port.reset(True)
+    port.idle(3, frame_valid=True)
+    port.reset(False)
+    port.idle(8, frame_valid=True)
+    port.row(WIDTH - 1)
+    port.idle(1)
+    port.frame([1, WIDTH, WIDTH, WIDTH, WIDTH], lead=0, gaps=[1, 1, 80, 4], tail=2)
+    tables = [dwp_model.OfferedTable(pixel_table({4: WIDTH}), offer=0),
+              dwp_model.OfferedTable(pixel_table({0: 1, 1: WIDTH, 2: WIDTH, 3: WIDTH, 4: WIDTH}), offer=0)]
+    add(finish("reset_before_row0_then_7px_gap1_row0_1px", port, tables))
+    return cases
+
+
+def rebind_sequences():
+    """PI-2 as settled in sections 9 and 10: a table that waits for its frame
+    counts as bound to it, so the rows stored before that frame starts are
+    released, and row 0 of its frame is stored."""
+    cases = []
+    seed = 300
+
+    def frame_a(port):
+        # frame A, whose table reads rows 0 to 2, then a blank in which it finishes
+        port.idle(2, frame_valid=True)
+        for number in range(SEQUENCE_CONFIG.height):
+            port.row(WIDTH)
+            port.idle(READ_BLANK if number == 3 else 4, frame_valid=True)
+        port.idle(4)
+        return {0: WIDTH, 1: WIDTH, 2: WIDTH}
+
+    # A bound to the first table; B stores `stored` rows and is cut by a pixel
+    # reset, or ends as pix_frame_valid falls; the second table is offered
+    # after B has ended, passes over it and waits for C.
+    for stored, by_reset in ((1, True), (3, True), (1, False)):
+        seed += 1
+        port = dwp_model.PixelPort(seed)
+        port.idle(LEAD_IN)
+        a_read = frame_a(port)
+        port.idle(2, frame_valid=True)
+        for number in range(stored):
+            port.row(WIDTH)
+            port.idle(4, frame_valid=True)
+        port.idle(dwp_model.WORD_LATE + 6, frame_valid=True)
+        if by_reset:
+            port.row(3)
+            port.reset(True)
+            port.row(3)
+            port.reset(False)
+            port.row(WIDTH)
+            port.idle(6, frame_valid=True)
+        port.idle(dwp_model.WORD_LATE + 6)
+        offer = port.now()
+        port.idle(dwp_model.BIND_DELAY + 8)
+        port.frame([WIDTH] * SEQUENCE_CONFIG.height, lead=1, gaps=4, tail=2)
+        tables = [dwp_model.OfferedTable(pixel_table(a_read), offer=0),
+                  dwp_model.OfferedTable(pixel_table({0: WIDTH, 1: WIDTH, 2: WIDTH}), offer=offer)]
+        ending = "reset" if by_reset else "fall"
+        cases.append(finish(f"b_stores_{stored}_row{'s' if stored > 1 else ''}_ends_by_{ending}", port, tables))
+
+    # The first table after the core reset offered while frame X is being
+    # received: it waits for the next frame Y, and X's rows are released.
+    seed += 1
+    port = dwp_model.PixelPort(seed)
+    port.idle(LEAD_IN)
+    port.idle(2, frame_valid=True)
+    for number in range(3):
+        port.row(WIDTH)
+        port.idle(4, frame_valid=True)
+    offer = port.now() + dwp_model.WORD_LATE
+    port.idle(dwp_model.WORD_LATE + 6, frame_valid=True)
+    port.idle(dwp_model.BIND_DELAY + 8)
+    port.frame([WIDTH] * SEQUENCE_CONFIG.height, lead=1, gaps=4, tail=2)
+    tables = [dwp_model.OfferedTable(pixel_table({0: WIDTH, 1: WIDTH, 2: WIDTH}), offer=offer)]
+    cases.append(finish("first_table_waits_while_x_stores_rows", port, tables))
+    return cases
+
+
+SEQUENCES = {
+    "pixel_rows": pixel_rows_sequences,
+    "rebind": rebind_sequences,
+}
+
+
+# ------------------------------------------------------------------------------
 # Checks on a table
 # ------------------------------------------------------------------------------
 
@@ -258,6 +525,71 @@ def generate(name, case, folder):
     }
 
 
+# Files of a sequence case, for the bench's runs of the same name:
+#   meta.hex       width, height, first row, sequences, port lines, cell beats,
+#                  tile beats, tables
+#   names.txt      one sequence name a line
+#   sequences.hex  12 words a sequence: first port line, port lines, port
+#                  cycles, first table, tables, first tile beat, tile beats,
+#                  then DROPPED_ROWS, SKIPPED_FRAMES, OVERFLOW_TILES,
+#                  ORPHAN_CELLS and ISSUED_SAMPLES from the core reset on
+#   tables.hex     4 words a table: first beat, beats, offer cycle (from the
+#                  sequence's first cycle), frame it binds to
+#   port.hex       runs of equal clk_pix cycles: {count[19:0], rst_pix_n low,
+#                  pix_frame_valid, pix_line_valid, pix_data at random, pix_data}
+#   cells.hex and tiles.hex as for the other cases
+SEQUENCE_FILES = ("meta.hex", "names.txt", "sequences.hex", "tables.hex", "port.hex", "cells.hex", "tiles.hex")
+
+
+def port_runs(cycles):
+    runs = []
+    for level in cycles:
+        key = (level.reset, level.frame_valid, level.line_valid, level.data)
+        if runs and runs[-1][0] == key and runs[-1][1] < 0xFFFFF:
+            runs[-1][1] += 1
+        else:
+            runs.append([key, 1])
+    words = []
+    for (reset, frame_valid, line_valid, data), count in runs:
+        random = data is None
+        words.append((count << 12) | (reset << 11) | (frame_valid << 10) | (line_valid << 9) | (random << 8)
+                     | (0 if random else data))
+    return words
+
+
+def generate_sequences(name, cases, folder, config=SEQUENCE_CONFIG):
+    port, cells, tiles, tables, sequences = [], [], [], [], []
+    for case in cases:
+        result = case.result
+        check_tiles(f"{name} {case.name}", result.tiles, result.left_open)
+        words = port_runs(case.cycles)
+        first_table = len(tables)
+        first_tile = len(tiles)
+        for table in result.tables:
+            beats = beats_of(table.cells)
+            tables.append((len(cells), len(beats), table.offer, table.bound))
+            cells += beats
+        tiles += dwp_model.stream(result.tiles)
+        counters = result.counters
+        sequences.append((len(port), len(words), len(case.cycles), first_table, len(result.tables), first_tile,
+                          len(tiles) - first_tile, counters.dropped_rows, counters.skipped_frames,
+                          counters.overflow_tiles, counters.orphan_cells, counters.issued_samples))
+        port += words
+    meta = [config.width, config.height, config.first_row, len(cases), len(port), len(cells), len(tiles),
+            len(tables)]
+
+    folder.mkdir(parents=True, exist_ok=True)
+    write_lines(folder / "meta.hex", [f"{value:08x}" for value in meta])
+    write_lines(folder / "names.txt", [case.name for case in cases])
+    write_lines(folder / "sequences.hex", [f"{value:08x}" for entry in sequences for value in entry])
+    write_lines(folder / "tables.hex", [f"{value:08x}" for entry in tables for value in entry])
+    write_lines(folder / "port.hex", [f"{word:08x}" for word in port])
+    write_lines(folder / "cells.hex", [f"{(last << 257) | (first << 256) | data:066x}" for last, first, data in cells])
+    write_lines(folder / "tiles.hex", [f"{dwp_model.beat_word(*beat):016x}" for beat in tiles])
+    return {"sequences": len(cases), "cycles": sum(len(case.cycles) for case in cases), "tables": len(tables),
+            "tile_beats": len(tiles)}
+
+
 # ------------------------------------------------------------------------------
 # Timing estimate
 # ------------------------------------------------------------------------------
@@ -280,7 +612,12 @@ def main():
     parser.add_argument("--timing", action="store_true", help="print the cycle estimate per case")
     args = parser.parse_args()
 
-    names = args.names or list(CASES)
+    names = args.names or list(CASES) + list(SEQUENCES)
+    for name in names:
+        if name not in CASES and name not in SEQUENCES:
+            parser.error(f"unknown case {name}")
+    sequence_names = [name for name in names if name in SEQUENCES]
+    names = [name for name in names if name in CASES]
     target = Path(tempfile.mkdtemp()) if args.check else args.out
     print(f"{'case':<14}{'rows':>5}{'cells':>7}{'beats':>7}{'tiles':>6}{'tile beats':>11}"
           f"{'open':>5}{'dropped':>8}{'overflow':>9}{'orphans':>8}")
@@ -291,6 +628,11 @@ def main():
         print(f"{name:<14}{summary['rows']:>5}{summary['cells']:>7}{summary['beats']:>7}"
               f"{summary['tiles']:>6}{summary['tile_beats']:>11}{summary['max_open']:>5}"
               f"{counters.dropped_rows:>8}{counters.overflow_tiles:>9}{counters.orphan_cells:>8}")
+
+    for name in sequence_names:
+        summary = generate_sequences(name, SEQUENCES[name](), target / name)
+        print(f"{name:<14}{summary['sequences']:>4} sequences, {summary['cycles']} clk_pix cycles, "
+              f"{summary['tables']} tables, {summary['tile_beats']} tile beats")
 
     if args.timing:
         total = 0
@@ -310,6 +652,12 @@ def main():
         mismatched = []
         for name in names:
             for file_name in ("meta.hex", "frame.hex", "cells.hex", "tiles.hex"):
+                fresh = target / name / file_name
+                kept = args.out / name / file_name
+                if not kept.exists() or not filecmp.cmp(fresh, kept, shallow=False):
+                    mismatched.append(f"{name}/{file_name}")
+        for name in sequence_names:
+            for file_name in SEQUENCE_FILES:
                 fresh = target / name / file_name
                 kept = args.out / name / file_name
                 if not kept.exists() or not filecmp.cmp(fresh, kept, shallow=False):

@@ -191,3 +191,367 @@ def test_cases_match_the_generator():
     command = [sys.executable, str(ROOT / "model" / "gen_cases.py"), "--check", "--out", str(CASES)]
     completed = subprocess.run(command, capture_output=True, text=True, timeout=120)
     assert completed.returncode == 0, completed.stdout + completed.stderr
+
+
+# ------------------------------------------------------------------------------
+# Pixel port, rows and binding (Ports and Registers, sections 5, 9 and 10)
+# ------------------------------------------------------------------------------
+#
+# Each test builds a pixel-port sequence with known pixels and checks what
+# Ports and Registers says of it, worked out by hand from sections 5, 9, 10
+# and 13 rather than from the model.
+
+SEQ = dwp_model.Config(width=8, height=6, first_row=0)
+X_ROW0 = [11, 22, 33, 44, 55, 66, 77, 88]
+
+
+def frame_x(port, last, rows=6, blank=gen_cases.READ_BLANK, values=X_ROW0):
+    """Frame X of the bench's sequences: row 0 (known pixels) and row 1, a
+    blank, the middle rows and a last row of `last` pixels that ends as
+    pix_frame_valid falls."""
+    port.idle(2, frame_valid=True)
+    port.row(8, values)
+    port.idle(4, frame_valid=True)
+    port.row(8)
+    port.idle(blank, frame_valid=True)
+    for _ in range(rows - 3):
+        port.row(8)
+        port.idle(4, frame_valid=True)
+    port.row(last)
+
+
+def x_tile(values=X_ROW0):
+    # pixel_table({0: 8}): cell k reads pixel (k * 8 // 128, 0) = (k // 16, 0)
+    return [values[k // 16] for k in range(128)]
+
+
+def two_tables(x_read, y_read, offer_y=0):
+    return [dwp_model.OfferedTable(gen_cases.pixel_table(x_read), offer=0),
+            dwp_model.OfferedTable(gen_cases.pixel_table(y_read), offer=offer_y)]
+
+
+def test_port_frames_and_rows():
+    # Section 5: a frame runs from the rise to the fall of pix_frame_valid, a
+    # row is a run of pix_line_valid, rows are numbered from 0 in each frame,
+    # and pixels past SRC_WIDTH are ignored. Section 9: a frame with fewer
+    # than SRC_HEIGHT rows drops the rest.
+    port = dwp_model.PixelPort(1)
+    port.idle(4)                                    # cycles 0-3
+    port.frame([3, 10], lead=1, gaps=2)             # rise 4, row 0 at 5-7, row 1 at 10-19
+    port.idle(1)                                    # cycle 20: the last row ends as the frame falls
+    port.row(1, [200])                              # cycle 21: a frame of one one-pixel row
+    port.idle(4)
+    frames = dwp_model.receive(port.cycles, SEQ)
+    assert [(f.rise, f.end, f.cut) for f in frames] == [(4, 20, False), (21, 22, False)]
+    assert [(r.number, r.first, r.end, len(r.pixels)) for r in frames[0].rows] == [(0, 5, 8, 3), (1, 10, 20, 10)]
+    assert [len(frames[0].stored[n]) for n in (0, 1)] == [3, 8]
+    assert frames[0].stored[1] == [port.cycles[c].data for c in range(10, 18)]
+    assert frames[0].dropped == [2, 3, 4, 5]
+    assert frames[1].stored == {0: [200]} and frames[1].dropped == [1, 2, 3, 4, 5]
+
+
+def test_port_gap_of_zero_cycles_is_one_frame():
+    # Without a low cycle pix_frame_valid has no falling edge: one frame
+    port = dwp_model.PixelPort(2)
+    port.idle(2)
+    port.frame([8, 1, 1], lead=0, gaps=1)
+    port.idle(2)
+    frames = dwp_model.receive(port.cycles, SEQ)
+    assert len(frames) == 1 and [len(r.pixels) for r in frames[0].rows] == [8, 1, 1]
+
+
+def test_port_line_valid_needs_frame_valid():
+    cycles = [dwp_model.PortCycle(0, 0), dwp_model.PortCycle(0, 1, 5), dwp_model.PortCycle(0, 0)]
+    with pytest.raises(ValueError):
+        dwp_model.receive(cycles, SEQ)
+
+
+def test_port_pixel_reset_cuts_frame():
+    # Section 13: the reset ends the frame in progress at once; rows received
+    # before it are kept, the rest are dropped; after it the pixel logic waits
+    # for pix_frame_valid low, so the rest of the cut frame is no frame.
+    port = dwp_model.PixelPort(3)
+    port.idle(2)
+    port.idle(30, frame_valid=True)                 # rise at 2
+    port.row(8, X_ROW0)                             # row 0 at 32-39
+    port.idle(30, frame_valid=True)
+    port.row(3)                                     # row 1 at 70-72, cut
+    port.reset(True)
+    port.row(3)                                     # 73-75 in reset
+    port.reset(False)
+    port.row(4)
+    port.idle(1)
+    port.idle(10)
+    port.row(2, [7, 9])                             # a new frame 91 cycles in
+    port.idle(3)
+    frames = dwp_model.receive(port.cycles, SEQ)
+    assert [(f.rise, f.end, f.cut) for f in frames] == [(2, 73, True), (91, 93, False)]
+    assert frames[0].stored == {0: X_ROW0} and frames[0].dropped == [1, 2, 3, 4, 5]
+    assert frames[1].stored == {0: [7, 9]}
+
+
+@pytest.mark.parametrize("after, received", [(3, None), (8, None), (9, True), (12, True)])
+def test_port_frame_rising_after_pixel_reset(after, received):
+    # Section 13: a frame that rises within eight clk_pix cycles after
+    # rst_pix_n rises may be received or ignored; a later one is received.
+    port = dwp_model.PixelPort(4)
+    port.idle(4)
+    port.reset(True)
+    port.idle(3)
+    port.reset(False)
+    port.idle(after)
+    port.frame([2], lead=0)
+    port.idle(2)
+    if received is None:
+        with pytest.raises(dwp_model.UndecidedSequence, match="within 8 cycles"):
+            dwp_model.receive(port.cycles, SEQ)
+    else:
+        assert len(dwp_model.receive(port.cycles, SEQ)) == 1
+
+
+def test_port_pixel_reset_right_after_a_row_is_undecided():
+    # The row may or may not have reached the core when the FIFO is cleared
+    port = dwp_model.PixelPort(5)
+    port.idle(2)
+    port.idle(30, frame_valid=True)
+    port.row(8)
+    port.idle(3, frame_valid=True)
+    port.reset(True)
+    port.idle(3, frame_valid=True)
+    port.reset(False)
+    port.idle(4)
+    with pytest.raises(dwp_model.UndecidedSequence, match="row 0: pixel reset 3 cycles after the row end"):
+        dwp_model.receive(port.cycles, SEQ)
+
+
+def test_unspecified_pixels_of_a_short_row():
+    # Section 5: a row shorter than SRC_WIDTH leaves the missing pixels
+    # unspecified; a dropped row reads as zero, which is defined.
+    frame = dwp_model.PortFrame(index=0, rise=0, end=10, stored={0: [1, 2, 3]}, dropped=[1, 2, 3, 4, 5])
+    _, defined = dwp_model.frame_pixels(frame, SEQ)
+    ok = [cell(0, 0, 2 * 16, 0), cell(0, 1, 0, 0, src_fy=8), cell(0, 2, 16 + 8, 0, src_fy=15)]
+    dwp_model.check_defined(ok, defined, "table")
+    for bad in (cell(0, 0, 3 * 16, 0), cell(0, 0, 2 * 16 + 1, 0)):
+        with pytest.raises(ValueError):
+            dwp_model.check_defined([bad], defined, "table")
+
+
+@pytest.mark.parametrize("last", [3, 8, 10])
+@pytest.mark.parametrize("gap, lead", [(1, 0), (1, 1), (2, 0), (3, 2)])
+def test_sequence_frame_end_then_one_pixel_row0(last, gap, lead):
+    # A frame whose last row ends as pix_frame_valid falls, `gap` low
+    # cycles, and a frame whose only row is one pixel. The first table binds
+    # to X (the first frame after its binding moment), the second to X's
+    # successor Y. Every cell of Y's table reads Y's pixel (0, 0) with zero
+    # fractions, and its row 1, which Y drops, with weight zero. Y ends early:
+    # rows 1 to 5 are dropped and counted, since Y is bound; X is complete.
+    port = dwp_model.PixelPort(6)
+    port.idle(gen_cases.LEAD_IN)
+    frame_x(port, last)
+    port.idle(gap)
+    port.idle(lead, frame_valid=True)
+    port.row(1, [0x5A])
+    port.idle(16)
+    result = dwp_model.sequence(port.cycles, two_tables({0: 8}, {0: 1}), SEQ)
+    assert [t.bound for t in result.tables] == [0, 1]
+    assert [tile.data for tile in result.tiles] == [x_tile(), [0x5A] * 128]
+    assert (result.counters.dropped_rows, result.counters.skipped_frames) == (5, 0)
+    assert (result.counters.issued_samples, result.counters.orphan_cells, result.counters.overflow_tiles) == (256, 0, 0)
+
+
+def test_sequence_frame_cut_by_its_fall_in_mid_row():
+    # X ends with three rows, its last one of 5 pixels: rows 3 to 5 are
+    # dropped, but X's table has issued its last cell and Y's table is bound
+    # when X ends, so X is neither bound nor the successor of the last bound
+    # frame and they are not counted. Y's row 0 is 2 pixels and Y has 3 rows,
+    # so Y's rows 3 to 5 are counted.
+    port = dwp_model.PixelPort(7)
+    port.idle(gen_cases.LEAD_IN)
+    frame_x(port, 5, rows=3, blank=gen_cases.READ_BLANK + 24)
+    port.idle(1)
+    port.row(2, [0x21, 0x43])
+    port.idle(1, frame_valid=True)
+    port.row(8, list(range(1, 9)))
+    port.idle(1, frame_valid=True)
+    port.row(8, list(range(101, 109)))
+    port.idle(2, frame_valid=True)
+    port.idle(16)
+    result = dwp_model.sequence(port.cycles, two_tables({0: 8}, {0: 2, 1: 8, 2: 8}), SEQ)
+    assert [f.dropped for f in result.frames] == [[3, 4, 5], [3, 4, 5]]
+    assert [f.counted for f in result.frames] == [False, True]
+    assert result.counters.dropped_rows == 3
+    # 18 defined pixels in row order: cell k reads pixel k * 18 // 128
+    pixels = [0x21, 0x43] + list(range(1, 9)) + list(range(101, 109))
+    assert result.tiles[1].data == [pixels[k * 18 // 128] for k in range(128)]
+
+
+def test_sequence_drops_of_a_finished_table_frame_are_open():
+    # As above, but Y's table is offered only after X has ended: at X's early
+    # end its table has issued its last cell and no later table is bound.
+    # Whether X then still counts as bound is not written, so the model
+    # refuses the sequence.
+    port = dwp_model.PixelPort(8)
+    port.idle(gen_cases.LEAD_IN)
+    frame_x(port, 5, rows=3, blank=gen_cases.READ_BLANK + 24)
+    offer = port.now() + 30
+    port.idle(60)
+    port.frame([8] * 6, lead=0, gaps=4)
+    port.idle(16)
+    with pytest.raises(dwp_model.UndecidedSequence, match="frame 0: ends early .* counted or not"):
+        dwp_model.sequence(port.cycles, two_tables({0: 8}, {0: 8}, offer_y=offer), SEQ)
+
+
+def test_sequence_train_of_one_pixel_rows():
+    # Eight one-pixel rows one idle cycle apart right after a frame boundary:
+    # rows 6 and 7 are at or above SRC_HEIGHT and discarded uncounted, and Y
+    # has all its SRC_HEIGHT rows, so nothing is dropped.
+    port = dwp_model.PixelPort(9)
+    port.idle(gen_cases.LEAD_IN)
+    frame_x(port, 3)
+    port.idle(1)
+    train = [0x10 + row for row in range(8)]
+    port.frame([1] * 8, lead=0, gaps=1)
+    for row, value in enumerate(train):
+        port.cycles[-15 + 2 * row].data = value
+    port.idle(16)
+    result = dwp_model.sequence(port.cycles, two_tables({0: 8}, {row: 1 for row in range(6)}), SEQ)
+    assert result.frames[1].stored == {row: [train[row]] for row in range(6)}
+    assert result.counters.dropped_rows == 0
+    assert result.tiles[1].data == [train[k * 6 // 128] for k in range(128)]
+
+
+@pytest.mark.parametrize("after, decided", [(3, False), (10, True)])
+def test_sequence_one_pixel_row0_after_pixel_reset(after, decided):
+    # A pixel reset while the port is idle, then a frame with a one-pixel row 0
+    port = dwp_model.PixelPort(10)
+    port.idle(gen_cases.LEAD_IN)
+    frame_x(port, 8)
+    port.idle(dwp_model.WORD_LATE + 8)
+    port.reset(True)
+    port.idle(3)
+    port.reset(False)
+    port.idle(after)
+    port.row(1, [0xC3])
+    port.idle(16)
+    tables = two_tables({0: 8}, {0: 1})
+    if not decided:
+        with pytest.raises(dwp_model.UndecidedSequence, match="within 8 cycles"):
+            dwp_model.sequence(port.cycles, tables, SEQ)
+        return
+    result = dwp_model.sequence(port.cycles, tables, SEQ)
+    assert result.tiles[1].data == [0xC3] * 128
+    assert result.counters.dropped_rows == 5
+
+
+def rebind_port(offer_gap):
+    """Frame A, frame B that stores row 0 and is cut by a pixel reset in row
+    1, then frame C; the second table is offered `offer_gap` cycles after
+    B's pix_frame_valid falls."""
+    port = dwp_model.PixelPort(11)
+    port.idle(gen_cases.LEAD_IN)
+    port.idle(2, frame_valid=True)
+    for row in range(6):
+        port.row(8)
+        port.idle(gen_cases.READ_BLANK if row == 3 else 4, frame_valid=True)
+    port.idle(4)
+    port.idle(2, frame_valid=True)
+    port.row(8, [0xB0 + k for k in range(8)])       # B row 0
+    port.idle(40, frame_valid=True)
+    port.row(3)
+    port.reset(True)
+    port.row(3)
+    port.reset(False)
+    port.row(8)
+    port.idle(6, frame_valid=True)
+    port.idle(1)
+    offer = port.now() + offer_gap
+    port.idle(30 + offer_gap)
+    port.idle(1, frame_valid=True)
+    port.row(8, [0xC0 + k for k in range(8)])       # C row 0
+    for _ in range(5):
+        port.idle(4, frame_valid=True)
+        port.row(8)
+    port.idle(2, frame_valid=True)
+    port.idle(16)
+    tables = [dwp_model.OfferedTable(gen_cases.pixel_table({0: 8, 1: 8, 2: 8}), offer=0),
+              dwp_model.OfferedTable(gen_cases.pixel_table({0: 8}), offer=offer)]
+    return port, tables
+
+
+def test_sequence_rebind_after_cut_frame():
+    # PI-2 as settled in sections 9 and 10. B is the successor of A, the last
+    # bound frame, when the reset cuts it, so its rows 1 to 5 are counted.
+    # The second table binds after B has ended: it passes over B
+    # (SKIPPED_FRAMES 1) and waits for C, and while it waits it counts as
+    # bound to C, so B's row 0 is released and C's row 0 is stored and read.
+    port, tables = rebind_port(offer_gap=24)
+    result = dwp_model.sequence(port.cycles, tables, SEQ)
+    assert [(t.bound, t.skipped) for t in result.tables] == [(0, 0), (2, 1)]
+    assert result.frames[1].dropped == [1, 2, 3, 4, 5] and result.frames[1].counted
+    assert result.frames[2].stored[0] == [0xC0 + k for k in range(8)]
+    assert result.tiles[1].data == [0xC0 + k // 16 for k in range(128)]
+    assert (result.counters.dropped_rows, result.counters.skipped_frames) == (5, 1)
+
+
+def test_sequence_table_binding_as_frame_starts_is_undecided():
+    # Offered just before C rises, the table's binding moment may meet C's
+    # frame start: it binds to C or to the next frame (section 14).
+    port, tables = rebind_port(offer_gap=24)
+    start = [f.rise for f in dwp_model.receive(port.cycles, SEQ)][2]
+    tables[1].offer = start - 2
+    with pytest.raises(dwp_model.UndecidedSequence, match="table 1: frame 2 starts while it binds"):
+        dwp_model.sequence(port.cycles, tables, SEQ)
+
+
+def test_sequence_slot_still_read_is_undecided():
+    # X's table reads X's row 0 until row 1 is passed; with a short blank,
+    # Y's row 0 may find slot 0 still read and be dropped, or not.
+    port = dwp_model.PixelPort(12)
+    port.idle(gen_cases.LEAD_IN)
+    frame_x(port, 8, rows=6, blank=8)
+    port.idle(1)
+    port.frame([8] * 6, lead=0, gaps=16)
+    port.idle(16)
+    with pytest.raises(dwp_model.UndecidedSequence, match="frame 1 row 0: .* slot 0"):
+        dwp_model.sequence(port.cycles, two_tables({0: 8}, {0: 8}), SEQ)
+
+
+def read_sequence_case(folder):
+    meta = read_hex(folder / "meta.hex")
+    config = dwp_model.Config(*meta[:3])
+    words = read_hex(folder / "sequences.hex")
+    table_words = read_hex(folder / "tables.hex")
+    port_words = read_hex(folder / "port.hex")
+    beats = read_hex(folder / "cells.hex")
+    names = [line for line in (folder / "names.txt").read_text().splitlines() if not line.startswith("//")]
+    assert len(names) == meta[3] and len(words) == 12 * meta[3] and len(port_words) == meta[4]
+    sequences = []
+    for number in range(meta[3]):
+        entry = words[12 * number:12 * number + 12]
+        cycles = []
+        for word in port_words[entry[0]:entry[0] + entry[1]]:
+            data = None if word >> 8 & 1 else word & 0xFF
+            cycles += [dwp_model.PortCycle(word >> 10 & 1, word >> 9 & 1, data, word >> 11 & 1)] * (word >> 12)
+        tables = []
+        for index in range(entry[3], entry[3] + entry[4]):
+            first, count, offer, _ = table_words[4 * index:4 * index + 4]
+            cells = [geometry.unpack_cell(beats[beat] >> (64 * lane) & (2**64 - 1))
+                     for beat in range(first, first + count) for lane in range(4)]
+            tables.append(dwp_model.OfferedTable(cells, offer=offer))
+        sequences.append((names[number], cycles, tables, entry))
+    return config, sequences
+
+
+@pytest.mark.parametrize("name", sorted(gen_cases.SEQUENCES))
+def test_sequence_case_files_decode_to_the_model(name):
+    folder = CASES / name
+    config, sequences = read_sequence_case(folder)
+    tiles = read_hex(folder / "tiles.hex")
+    for sequence_name, cycles, tables, entry in sequences:
+        assert len(cycles) == entry[2], sequence_name
+        result = dwp_model.sequence(cycles, tables, config)
+        expected = [dwp_model.beat_word(*beat) for beat in dwp_model.stream(result.tiles)]
+        assert tiles[entry[5]:entry[5] + entry[6]] == expected, sequence_name
+        counters = result.counters
+        assert entry[7:] == [counters.dropped_rows, counters.skipped_frames, counters.overflow_tiles,
+                             counters.orphan_cells, counters.issued_samples], sequence_name

@@ -1,5 +1,5 @@
 diff --git a/tb/navsari_dwp_tb.sv b/tb/navsari_dwp_tb.sv
-index 654f3d3..98fddae 100644
+index 70549c8..5835240 100644
 --- a/tb/navsari_dwp_tb.sv
 +++ b/tb/navsari_dwp_tb.sv
 @@ -43,7 +43,7 @@ module navsari_dwp_tb;
@@ -11,7 +11,7 @@ index 654f3d3..98fddae 100644
    localparam logic [31:0] WIDTH_DEFAULT      = 32'd1280;
    localparam logic [31:0] HEIGHT_DEFAULT     = 32'd960;
  
-@@ -996,6 +996,42 @@ module navsari_dwp_tb;
+@@ -1012,6 +1012,42 @@ module navsari_dwp_tb;
      reg_ack_last = reg_ack;
    end
  
@@ -54,7 +54,7 @@ index 654f3d3..98fddae 100644
    // Answers are sampled at the falling edge of clk_reg and requests change
    // just after it, away from the port checks. Between requests reg_we,
    // reg_addr and reg_wdata carry random levels, which the port must ignore
-@@ -1070,6 +1106,31 @@ module navsari_dwp_tb;
+@@ -1086,6 +1122,31 @@ module navsari_dwp_tb;
        fail($sformatf("%s (0x%03h): expected %h, got %h", name, address, expected, data));
    endtask
  
@@ -86,7 +86,7 @@ index 654f3d3..98fddae 100644
    // ==========================================================================
    // Sequencing tasks
    // ==========================================================================
-@@ -1627,6 +1688,8 @@ module navsari_dwp_tb;
+@@ -1923,6 +1984,8 @@ module navsari_dwp_tb;
    task automatic run_rst_core();
      counters_t   expected;
      logic [31:0] status;
@@ -95,7 +95,7 @@ index 654f3d3..98fddae 100644
      int          frame;
      int          next_table;
      int          next_frame;
-@@ -1647,7 +1710,9 @@ module navsari_dwp_tb;
+@@ -1943,7 +2006,9 @@ module navsari_dwp_tb;
        start_traffic_after_ignored_frame(m_frames);
      end
  
@@ -105,7 +105,7 @@ index 654f3d3..98fddae 100644
      deadline = $realtime + 0.75 * real'(m_height * m_row_period) * PIX_PERIOD_NS;
      found    = 1'b0;
      while (!found && $realtime < deadline) begin
-@@ -1679,16 +1744,30 @@ module navsari_dwp_tb;
+@@ -1975,16 +2040,30 @@ module navsari_dwp_tb;
      rst_core_n = 1'b0;
      core_cycles(5);
      #(core_period_ns / 3.0);
@@ -142,7 +142,7 @@ index 654f3d3..98fddae 100644
      if (pix_frames_started <= next_frame)
        check_equal("STATUS[2] after core reset, before the next frame start", status[2], 0);
      wait (pix_frames_started > next_frame);
-@@ -1696,6 +1775,11 @@ module navsari_dwp_tb;
+@@ -1992,6 +2071,11 @@ module navsari_dwp_tb;
      read_status(status);
      check_equal("STATUS[2] after the first frame start following the core reset", status[2], 1);
  
@@ -154,7 +154,7 @@ index 654f3d3..98fddae 100644
      finish_traffic();
      expected = meta_counters(tables - next_table);
      check_counters(expected);
-@@ -1707,14 +1791,17 @@ module navsari_dwp_tb;
+@@ -2003,14 +2087,17 @@ module navsari_dwp_tb;
      localparam int CUT_FRAME  = 6;
      localparam int NEXT_FRAME = 7;
  
@@ -180,7 +180,7 @@ index 654f3d3..98fddae 100644
  
      if (tables < 2) begin
        fail("rst_pix case needs two frames");
-@@ -1735,20 +1822,36 @@ module navsari_dwp_tb;
+@@ -2031,20 +2118,36 @@ module navsari_dwp_tb;
      $display("rst_pix run: reset in frame %0d row %0d held until its table has left", held_frame, held_cut_row);
      model_table(held_frame, held_frame, held_frame % m_frames_pix, held_cut_row);
  
@@ -221,7 +221,7 @@ index 654f3d3..98fddae 100644
  
      // A reset that ends the next frame is held until that frame's tiles
      // have all left, or at the latest until its last row starts.
-@@ -1761,13 +1864,27 @@ module navsari_dwp_tb;
+@@ -2057,13 +2160,27 @@ module navsari_dwp_tb;
        @(posedge clk_pix);
      repeat (2) @(posedge clk_pix);
      #(PIX_PERIOD_NS / 3.0);
@@ -249,7 +249,7 @@ index 654f3d3..98fddae 100644
      finish_traffic();
      expected         = meta_counters(tables);
      expected.dropped = expected.dropped + rows_dropped_from(cut_row) + rows_dropped_from(held_cut_row);
-@@ -1969,12 +2086,12 @@ module navsari_dwp_tb;
+@@ -2265,12 +2382,12 @@ module navsari_dwp_tb;
                       release_ns, expected, core_enable));
    endtask
  
@@ -266,7 +266,7 @@ index 654f3d3..98fddae 100644
      early = 1'b0;
      repeat (3) begin
        @(negedge clk_reg);
-@@ -1984,8 +2101,8 @@ module navsari_dwp_tb;
+@@ -2280,8 +2397,8 @@ module navsari_dwp_tb;
      #(REG_PERIOD_NS / 8.0);
      rst_reg_n = 1'b0;
      if (early)
@@ -277,7 +277,7 @@ index 654f3d3..98fddae 100644
    endtask
  
    // A DROPPED_ROWS read pending when the register reset asserts and held
-@@ -2000,7 +2117,7 @@ module navsari_dwp_tb;
+@@ -2296,7 +2413,7 @@ module navsari_dwp_tb;
      int          edge_count;
      int          acks;
  
@@ -286,7 +286,7 @@ index 654f3d3..98fddae 100644
  
      core_cycles(20);
      frame_pulse(rise_ns);
-@@ -2020,7 +2137,7 @@ module navsari_dwp_tb;
+@@ -2316,7 +2433,7 @@ module navsari_dwp_tb;
      check_equal("STATUS[2] after a frame start under the register reset", status[2], 1);
      core_enable = status[2];
  
@@ -295,7 +295,7 @@ index 654f3d3..98fddae 100644
      repeat (2) @(negedge clk_reg);
      #1.0;
      reg_req = 1'b0;
-@@ -2036,6 +2153,74 @@ module navsari_dwp_tb;
+@@ -2332,6 +2449,74 @@ module navsari_dwp_tb;
      check_equal("reg_ack cycles for a DROPPED_ROWS read dropped during the register reset", acks, 0);
    endtask
  
@@ -370,7 +370,7 @@ index 654f3d3..98fddae 100644
    // Register reset during a configuration write, after an even number of
    // configuration writes and configuration copies. Once the traffic is done,
    // frames without rows meet register resets.
-@@ -2128,6 +2313,8 @@ module navsari_dwp_tb;
+@@ -2424,6 +2609,8 @@ module navsari_dwp_tb;
        rising_trial(-110.0 + 11.0 * real'(i));
      $display("rst_reg run: register reset rising %0d to %0d ns after pix_frame_valid rose gave the copy, %0d to %0d ns kept the last configuration",
               copy_low_ns, copy_high_ns, kept_low_ns, kept_high_ns);
@@ -379,7 +379,7 @@ index 654f3d3..98fddae 100644
    endtask
  
    // Register reset held in mid-traffic across three frame starts. The frames
-@@ -2274,6 +2461,72 @@ module navsari_dwp_tb;
+@@ -2570,6 +2757,72 @@ module navsari_dwp_tb;
      check_counters(expected);
    endtask
  
@@ -452,7 +452,7 @@ index 654f3d3..98fddae 100644
    // reg_we high on a configuration address with random data, and no request
    task automatic offer_writes_without_request(input int cycles);
      logic [11:0] targets [0:3];
-@@ -2358,21 +2611,28 @@ module navsari_dwp_tb;
+@@ -2658,23 +2911,30 @@ module navsari_dwp_tb;
      wait_tiles($sformatf("tile of frame %0d after the pixel reset", frame));
    endtask
  
@@ -460,7 +460,9 @@ index 654f3d3..98fddae 100644
 +  // Register map, geometry ranges, protocol, counters while counting and
 +  // during core resets
    task automatic run_regs();
-     localparam int SNAPSHOT_TRIALS = 6;
+     localparam int  SNAPSHOT_TRIALS   = 17;
+     localparam real SNAPSHOT_FIRST_NS = 1.0;
+     localparam real SNAPSHOT_STEP_NS  = 0.25;
  
 -    counters_t   expected;
 -    logic [31:0] data;
@@ -493,7 +495,7 @@ index 654f3d3..98fddae 100644
  
      unmapped = '{12'h018, 12'h01C, 12'h03C, 12'h040, 12'h100, 12'h400, 12'h7FC, 12'hFFC};
      counters = '{REG_DROPPED_ROWS, REG_OVERFLOW_TILES, REG_ORPHAN_CELLS, REG_STALL_CYCLES,
-@@ -2394,15 +2654,18 @@ module navsari_dwp_tb;
+@@ -2696,15 +2956,18 @@ module navsari_dwp_tb;
      reg_expect(12'h003, ID_VALUE,      "ID at byte offset 3");
      reg_expect(12'h00A, WIDTH_DEFAULT, "SRC_WIDTH at byte offset 2");
  
@@ -516,7 +518,7 @@ index 654f3d3..98fddae 100644
      reg_write(REG_SRC_HEIGHT, 32'hFFFF_FD55);
      reg_expect(REG_SRC_HEIGHT, 32'h0000_0155, "SRC_HEIGHT pattern");
      reg_write(REG_SRC_HEIGHT, 32'h0000_02AA);
-@@ -2428,27 +2691,101 @@ module navsari_dwp_tb;
+@@ -2730,27 +2993,101 @@ module navsari_dwp_tb;
      foreach (unmapped[i])
        reg_expect(unmapped[i], 32'h0, "unmapped after write");
      reg_expect(REG_CONTROL,    32'h0,          "CONTROL after other writes");
@@ -624,7 +626,7 @@ index 654f3d3..98fddae 100644
      wait (pix_frame == 0 && pix_row >= m_height / 4);
      reg_write(REG_CONTROL,    32'h0);
      reg_write(REG_SRC_WIDTH,  WIDTH_DEFAULT);
-@@ -2459,7 +2796,22 @@ module navsari_dwp_tb;
+@@ -2761,7 +3098,22 @@ module navsari_dwp_tb;
      if (pix_frame != 0)
        fail("bench: configuration not restored within frame 0");
  
@@ -648,7 +650,7 @@ index 654f3d3..98fddae 100644
      last_issued  = 0;
      last_active  = 0;
      seen_between = 1'b0;
-@@ -2471,6 +2823,8 @@ module navsari_dwp_tb;
+@@ -2773,6 +3125,8 @@ module navsari_dwp_tb;
        if (data > 0 && data < m_cells * tables - m_orphans)
          seen_between = 1'b1;
        last_issued = data;
@@ -657,7 +659,7 @@ index 654f3d3..98fddae 100644
        reg_read(REG_ACTIVE_CYCLES, data);
        if (data < last_active)
          fail($sformatf("ACTIVE_CYCLES went back from %0d to %0d", last_active, data));
-@@ -2491,24 +2845,53 @@ module navsari_dwp_tb;
+@@ -2793,24 +3147,53 @@ module navsari_dwp_tb;
      check_counters(expected);
      scan_mode = 1'b0;
  
