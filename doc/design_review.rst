@@ -18,9 +18,13 @@ Ports and Registers alone. Runs marked revision 2 are those of the bench
 with the changes of eco/rev2/bench.patch. MU-1 to MU-6 are the mutants that
 survived the locked bench of release 1.1, traced to a port or to the reason
 no port can show them, and PI-1 and PI-2 were found by the simulations of
-that tracing. Each fix is
-written into the Specification or Ports and Registers. The last column names the testbench run (+test=NAME)
-or the layout run that covers the case. Whether it passes is recorded with
+that tracing. PI-3 was found by the bench run that holds PI-1, FO-1 by
+reasoning about the same sequences, and RV-1 to RV-4 by a review of the
+revision 3 patch of the RTL, from Ports and Registers and the patch alone.
+Runs marked revision 3 are those of the bench with eco/rev3/bench.patch on
+top of revision 2's. Each fix is written into the Specification or Ports
+and Registers. The last column names the testbench run (+test=NAME) or the
+layout run that covers the case. Whether it passes is recorded with
 the runs and the sign-off results, not here.
 
 The findings are listed below.
@@ -517,10 +521,13 @@ The findings are listed below.
      - Medium
      - A STATUS read is raised with a pixel reset falling less than two
        clk_reg cycles before reg_ack, while a table waits for a row that
-       never comes. STATUS[1] was taken at the snapshot and must read 1. Six
-       trials, and the run fails if none meets the timing. The test rests on
-       today's latencies (reg_ack at the fifth clk_reg edge, STATUS[1]
-       falling six clk_core edges after the reset).
+       never comes. STATUS[1] was taken at the snapshot and must read 1. The
+       test rests on today's latencies (reg_ack at the fifth clk_reg edge,
+       STATUS[1] falling six clk_core edges after the reset). Its trials
+       sweep the reset across that window, from 1.0 to 5.0 ns after the third
+       clk_reg edge in steps of 0.25 ns, and each of the 17 must be
+       decisive. Below about 0.5 ns the section leaves the answer free, and
+       above about 6 ns the mutant no longer shows.
      - regs
    * - MU-2
      - Mutant 97: the configuration gate writes in every clk_reg cycle in
@@ -573,19 +580,74 @@ The findings are listed below.
        word, the FIFO assertion fires, and the row reads zero at the tile
        port. Section 5 allows rows and blanking of any length.
      - Medium
-     - Open. The frozen RTL of release 1.1 and 1.2 keeps it, and no test of
-       the bench holds it, because the sequence fails on the RTL. A fix
-       needs a change of the pixel ingress, as a new base or a metal ECO
-       from the spare pool. Camera rows are 1,280 pixels, so the case needs
-       an unusual source.
-     - none (seen in a scratch simulation only)
+     - Revisions 1 and 2 keep it, and fail 23 of the 133 sequences of the
+       class: a short row 0 or a train of one-pixel rows after a frame
+       boundary, with one or two low cycles (Ports and Registers, section
+       17). At a boundary the ingress formed a partial word, a row-end, a
+       frame-end and a frame-start mark within two cycles, and could pass
+       one a cycle. Revision 3 sends no row-end mark for a row that ends
+       with its frame, lets a frame start replace a waiting frame-end mark,
+       and the ring puts the row end in front of a frame mark that follows
+       a pixel word.
+     - pixel_rows (listed miss on revisions 1 and 2)
    * - PI-2
      - After a frame cut by a pixel reset that had stored row 0, row 0 of
        the next frame was dropped and counted, because its slot is released
-       only when the waiting table binds at the frame start. Section 10 does
+       only when the waiting table binds at the frame start. Section 10 did
        not say whether a waiting table counts as bound before its frame
        starts.
      - Low
-     - Open: the outcome is to be written into section 10 once it is judged,
-       and the bench then holds it.
-     - none (seen in a scratch simulation only)
+     - Settled in sections 9 and 10: for the release of rows a waiting table
+       counts as bound to its frame, so every slot is released while it
+       waits. Revision 3 does so. Revisions 1 and 2 fail 3 of the 4
+       sequences.
+     - rebind (listed miss on revisions 1 and 2)
+   * - PI-3
+     - A pixel reset while the port is idle, then a frame that rises five
+       clk_pix cycles after rst_pix_n rises: the frame is ignored, where
+       section 13 allowed that only within four cycles. The FIFO's clear
+       crosses to clk_core and back before the pixel logic may write, and
+       the frame-start mark is dropped until then. A frame rising seven
+       cycles after the reset was still ignored, and eight received, at
+       every clk_core phase tried.
+     - Medium
+     - The bound of section 13 was stated wrongly, and is now eight clk_pix
+       cycles at the nominal clocks. No revision changes the handshake. The
+       sequence at five cycles, whose outcome the corrected section leaves
+       free, is replaced by one at nine, the first that the section decides.
+     - pixel_rows (reset_idle_rise9)
+   * - FO-1
+     - Frames of a few clk_pix cycles each, back to back: every frame start
+       stops the core's reads for a configuration copy of up to about 24
+       core cycles, while each frame writes two or three words, so the
+       16-word FIFO can overflow after about six such frames. Section 5
+       says that the FIFO cannot overflow at 40.5 MHz.
+     - Low
+     - Open, in every revision. Found by reasoning and not simulated; no
+       bench run holds it. Camera frames last far longer than a copy.
+     - none
+   * - RV-1
+     - Revision 3 as first written counted the early-end drops of a frame
+       that a waiting table had passed over, while the first text of
+       section 10 said that a waiting table counts as bound.
+     - Medium
+     - The text of section 10 is narrowed to the release of rows. The
+       counting rule of section 9 and STATUS[1] take a table as bound from
+       its frame start, as in revisions 1 and 2, and the RTL is unchanged.
+     - rebind (revision 3)
+   * - RV-2
+     - STATUS[1] reads 0 while a table waits, against the same first text.
+     - Low
+     - As RV-1.
+     - regs
+   * - RV-3
+     - A frame rising five to seven clk_pix cycles after rst_pix_n rises is
+       ignored (the review's own simulation of PI-3).
+     - Medium
+     - As PI-3.
+     - pixel_rows
+   * - RV-4
+     - Ports and Registers had no revision 3 and no ID 0x44575003.
+     - Low
+     - Section 17 added.
+     - regs (revision 3)

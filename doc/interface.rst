@@ -598,3 +598,49 @@ longer shown once the other is written in range. Software therefore reads
 STATUS after each geometry write (section 8). FIRST_ROW is not checked, nor
 is FIRST_ROW against SRC_HEIGHT, and the block's behaviour with FIRST_ROW at
 or above SRC_HEIGHT is undefined as in revision 1.
+
+17. Register Map Revision 3
+===========================
+
+The second metal-only ECO, on the revision 2 database, implements revision
+3. It keeps every register behaviour of revision 2 and fixes two faults of
+revisions 1 and 2, one at the pixel port and one in the release of rows.
+Sections 5, 9 and 10 describe revision 3. The differences are listed below.
+
+====================================  ================================  ================================
+Item                                  Revisions 1 and 2                 Revision 3
+====================================  ================================  ================================
+ID                                    0x44575001, 0x44575002            0x44575003
+Short row 0 after a frame boundary    First word of the row lost        Received
+Row 0 of a table that waits           Dropped and counted if its slot   Stored, since every slot is
+                                      holds a row of an earlier frame   released while a table waits
+====================================  ================================  ================================
+
+Revisions 1 and 2 lose a word when the last row of a frame ends on the
+clk_pix cycle at which pix_frame_valid falls, or is cut by that fall, and
+the first word of the next frame follows too soon. The lost word is the
+partial word of a short row 0 or a mark behind it, and the row then reads
+zero or other pixels at the tile port. The sequences below fail in this
+way, where G is the number of low
+clk_pix cycles of pix_frame_valid, D the number of cycles from its rise to
+the first pixel, and L the length of row 0 in pixels.
+
+=====================================  ================================
+Last row of the frame before           Row 0 of the next frame
+=====================================  ================================
+Length not a multiple of 4             G = 1, D = 0, L = 1 or 2
+Length not a multiple of 4             G = 1, D = 1, L = 1
+Length not a multiple of 4             G = 2, D = 0, L = 1
+Length a multiple of 4                 G = 1, D = 0, L = 1
+=====================================  ================================
+
+A train of one-pixel rows, one idle cycle apart, that follows such a
+boundary loses a word in the same way even where row 0 is longer. Rows of
+1,280 pixels with the row period of section 5 never meet these sequences.
+Revision 3 receives every one of them.
+
+Revisions 1 and 2 release a slot for a waiting table only when it binds at
+its frame start. After a frame cut by a pixel reset that stored row 0, a
+table that passed over that frame therefore finds slot 0 occupied, and row
+0 of its own frame is dropped and counted in DROPPED_ROWS. In revision 3
+the row is stored. Software tells the revisions apart by the ID register.

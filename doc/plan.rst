@@ -74,6 +74,17 @@ staging macros and sends it as 32 beats. The register port holds the
 configuration, which the core copies at each frame start, and reads the
 core's counters through a snapshot.
 
+In revision 3 (section 16.4) a row that ends as its frame ends sends no
+row-end mark, and a frame start that meets a waiting frame-end mark takes
+its place. The core ends an open row when a frame mark follows a pixel word,
+by loading a row end into its word register and reading the mark in the
+next cycle. A frame boundary then sends at most a partial word and one mark
+before the next frame's first pixel word, which leaves at least one cycle
+after the earliest frame start, so a row 0 of one pixel keeps its word.
+Revisions 1 and 2 send a partial word, a row-end mark, a frame-end mark and
+a frame-start mark, and lose the first word of a row 0 that is formed while
+one of them waits (Ports and Registers, section 17).
+
 The core reads a FIFO word each cycle except during the configuration copy
 at a frame start, which takes at most about 24 cycles. A pixel word arrives
 at most every eight core cycles, so the 16-word FIFO does not fill in
@@ -961,3 +972,33 @@ extraction rules. Its frozen check holds base layers, pins, pin order and
 outline to the kit-update database E8, with met5 and via4 held, and its
 goals are zero cells added, removed, moved or resized and power at most
 136.4 mW. Every target of the kit-update database applies too.
+
+16.4 Revision 3 on the Metal ECO (M2)
+-------------------------------------
+
+Revision 3 (Ports and Registers, section 17) is taken into M1's database as
+a second metal-only ECO, M2, by the same script and rules. Its patch in
+eco/rev3/ applies on top of revision 2's, and its gate change connects 35
+spares from 13 clusters and moves 15 pins. A spare counts as free only
+while every input is on its cluster's tie and no output is connected, so
+the 53 spares that M1 took stay out of the pool.
+
+The change has four parts. At the pixel ingress, 15 gates from the three
+clusters beside it gate the next state of the three waiting-mark flags and
+the mark bits of the FIFO word. In the ring, a spare flop holds whether the
+last word taken was a pixel word. It joins the clk_core tree at the leaf
+nearest the spare, 41 um from the leaf buffer, and takes the ring's reset. Its hold term reaches the FIFO's load enable in one
+gate, because that path is late in the cycle. The release of every slot
+while a table waits is an OR behind each released_q flop, at its one
+functional load, since the path into the flop has no room for another
+gate. The scan chain keeps each flop's own output. The waiting state that
+it ORs is held in a second spare flop, on the clk_core leaf 27 um from it,
+so that it also covers the cycle after the frame start, in which row 0's
+first word is taken. Neither spare flop is on a scan chain. One more gate sets bit
+0 of the ID answer, which revision 2 clears, so ID reads 0x44575003.
+
+M2 is judged with the kit update's rules, as M1 is. Its frozen check holds
+base layers, pins, pin order and outline to M1's database, with met5 and
+via4 held, and its goals are zero cells added, removed, moved or resized
+and power at most 136.4 mW. Its own check holds every instance of M1 to its
+cell and place and every spare either as it was or taken.
