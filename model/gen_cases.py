@@ -357,6 +357,17 @@ def pixel_rows_sequences():
     tables = [dwp_model.OfferedTable(pixel_table({4: WIDTH}), offer=0),
               dwp_model.OfferedTable(pixel_table({0: 1, 1: WIDTH, 2: WIDTH, 3: WIDTH, 4: WIDTH}), offer=0)]
     add(finish("reset_before_row0_then_7px_gap1_row0_1px", port, tables))
+
+    # E: X ends early, its last row ending as pix_frame_valid falls, and no
+    # frame follows. Its table reads row 4, which the early end drops, so it
+    # can finish only on X's own frame-end mark.
+    for last in (3, 8):
+        seed += 1
+        port = dwp_model.PixelPort(seed)
+        port.idle(LEAD_IN)
+        x_read = first_frame(port, last, rows=3, blank=READ_BLANK + 24)
+        tables = [dwp_model.OfferedTable(pixel_table({**x_read, 4: WIDTH}), offer=0)]
+        add(finish(f"early_end_last{last}_no_next_frame", port, tables))
     return cases
 
 
