@@ -11,8 +11,10 @@ on its north side and the camera DMA on its south side. The outline is
 3:1, east-west, about 4,200 by 1,410 um until it is fixed at RTL freeze
 (the Specification, section 9). Its function, ports and registers are given
 in the Specification and in Ports and Registers. The frozen layout and
-its kit-update ECO implement revision 1 of the register map, and the
-metal-only ECO implements revision 2 (Ports and Registers, section 16).
+its kit-update ECO implement revision 1 of the register map, the
+metal-only ECO M1 implements revision 2 (Ports and Registers, section 16),
+and the second metal-only ECO M2 implements revision 3 (Ports and
+Registers, section 17).
 
 2. Clocks and Resets
 ====================
@@ -111,11 +113,12 @@ estimates.
 
 The hand-off views are written from the routed layout by ``make handoff``,
 once for each of the frozen layout, its kit-update ECO and the metal-only
-ECO of register-map revision 2, into ``build/handoff/frozen``,
-``build/handoff/eco`` and ``build/handoff/metal``. The metal ECO's views
-have the same pins, abstract outline and power straps as the kit-update
-ECO's, and differ from them in the register block's function (Ports and
-Registers, section 16), its netlist and its wiring on met1 to met4. Each view is made from
+ECOs of register-map revisions 2 (M1) and 3 (M2), into
+``build/handoff/frozen``, ``build/handoff/eco``, ``build/handoff/metal`` and
+``build/handoff/rev3``. The metal ECOs' views have the same pins, abstract
+outline and power straps as the kit-update ECO's, and differ from them in
+function (Ports and Registers, sections 16 and 17), netlist and wiring on
+met1 to met4. Each view is made from
 the layout's DEF, read with its technology LEF, the cell LEF and the SRAM's
 run-time views, as the table below gives. CORNER stands for ss_100C_1v60,
 tt_025C_1v80 and ff_n40C_1v95, and MODE for func and shift.
@@ -139,7 +142,7 @@ SDC                      navsari_dwp_MODE.sdc        Constraints of the mode wit
 =======================  ==========================  ==========================================
 
 The frozen views take the platform's technology LEF and the kit's extraction
-rules. The views of both ECOs take the technology LEF, extraction rules and layer RC
+rules. The views of the ECOs take the technology LEF, extraction rules and layer RC
 settings of the late kit update, which raises the capacitance of met1 to met3
 by 12%. Via resistances come from the layer RC settings of each layout,
 because the technology LEF gives none for most vias.
@@ -335,6 +338,13 @@ way. Software sets FIRST_ROW to the lowest src_y of the table, so that no
 slot holds a row that no cell reads, and changes the geometry only as
 described in Ports and Registers, section 8. The full rules are given in
 Ports and Registers, sections 3, 4 and 15.
+
+Software tells the revisions apart by the ID register at address 0x000,
+which reads 0x44575001 on revision 1, 0x44575002 on revision 2 and
+0x44575003 on revision 3. Revision 3 keeps revision 2's registers. A driver
+that feeds rows shorter than four pixels, or frames separated by one or two
+low clk_pix cycles, needs revision 3, and so does one that offers a table
+after a frame cut by a pixel reset and expects that table's row 0.
 
 8. Sign-off Status
 ==================

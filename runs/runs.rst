@@ -26,7 +26,8 @@ and E7, and trials run in copies of the checkout at three or four threads
 are marked there. R14, E8 and M1 are the work of release 1.2, with the
 spare cells and revision 2 (Spare Cells and the Revision 2 Metal ECO Runs,
 Sign-off of R14, E8 and M1), and the trials before them are in the first
-of those records.
+of those records. M2 is the work of release 1.3, with revision 3 (Revision
+3 and the Second Metal ECO (M2) Runs).
 
 .. list-table::
    :header-rows: 1
@@ -403,6 +404,18 @@ of those records.
      - 50,742
      - 0 (no cell changed)
      - spare_cells.rst, signoff_r14.rst
+   * - M2
+     - M1 with revision 3, ``5a365b2``
+     - metal ECO to GDS, whole sign-off
+     - +0.298 / 0 (ECO timer)
+     - met
+     - +0.140 (ECO timer)
+     - 20 routed afresh
+     - 0
+     - 592,268
+     - 50,742
+     - 0 (no cell changed)
+     - revision3.rst
 
 RTL freeze
 ==========

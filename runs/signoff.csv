@@ -51,3 +51,20 @@ navsari_dwp-metal,sustained_samples_per_lane,0.848333
 navsari_dwp-metal,synth_cells,38997
 navsari_dwp-metal,timed_endpoints,55217
 navsari_dwp-metal,wire_length_um,3.96285e+06
+navsari_dwp-rev3,bench_dropped_rows,0
+navsari_dwp-rev3,bench_resolve_lanes,3
+navsari_dwp-rev3,bench_sustained_samples_per_cycle,2.545
+navsari_dwp-rev3,cell_area_um2,592268
+navsari_dwp-rev3,core_area_um2,5.97827e+06
+navsari_dwp-rev3,die_area_um2,6.04011e+06
+navsari_dwp-rev3,excepted_endpoints,17064
+navsari_dwp-rev3,exceptions,28
+navsari_dwp-rev3,hold_slack_ns,0.12832
+navsari_dwp-rev3,max_delays_ns,77.036
+navsari_dwp-rev3,period_ns,12.345
+navsari_dwp-rev3,power_mw,105.672
+navsari_dwp-rev3,setup_slack_ns,0.578973
+navsari_dwp-rev3,sustained_samples_per_lane,0.848333
+navsari_dwp-rev3,synth_cells,38681
+navsari_dwp-rev3,timed_endpoints,55225
+navsari_dwp-rev3,wire_length_um,3.96955e+06
