@@ -200,10 +200,12 @@ clk_pix    0.82 to 0.86 ns  0.47 to 0.49 ns  0.33 to 0.34 ns
 clk_reg    0.56 to 1.32 ns  0.31 to 0.72 ns  0.21 to 0.48 ns
 =========  ===============  ===============  ===============
 
-The delays of the kit-update ECO (E8) and of the metal-only ECO (M1) are
-equal to each other within 0.01 ns and up to 0.21 ns longer than R14's
-(clk_core 4.38 to 5.05 ns at ss_100C_1v60), and the figures at
-ss_100C_1v60 and ff_n40C_1v95 are estimates (section 6.5). Release 1.1's
+The delays of the kit-update ECO (E8) and of the metal-only ECOs (M1 and
+M2) are equal to each other within 0.01 ns and up to 0.21 ns longer than
+R14's (clk_core 4.38 to 5.05 ns at ss_100C_1v60). M2's clock tree paths
+were compared with M1's in the models of the release run of 1.3, at all
+three corners, and its two new flops sit on existing clk_core leaves. The
+figures at ss_100C_1v60 and ff_n40C_1v95 are estimates (section 6.5). Release 1.1's
 frozen models read clk_core 4.21 to 4.82 ns and clk_pix 0.67 to 0.70 ns at
 ss_100C_1v60, so the spare pool left clk_core within 0.03 ns and lengthened
 clk_pix by about 0.15 ns. R14's clk_pix tree has two more inverter

@@ -6,6 +6,52 @@
 Release Runs
 =============
 
+Release 1.3
+===========
+
+Release 1.3 was built and judged from a fresh clone of commit ``3aea6db``
+with an empty build folder, a link to a new empty folder under the
+machine's cache, and an empty HOME. ``make rev3-eco`` synthesized the
+frozen RTL, built R14, the kit update and E8, M1 from revision 2's patches,
+and M2 from revision 3's, in 4.2 min. ``make signoff-rev3
+SIGNOFF_ARGS=--release`` then ran M2's whole sign-off run with the release
+bars and its own checks, and ``make handoff handoff-check`` ran beside it.
+Both exited 0, and the whole run took 35.2 min. The verdict was:
+
+::
+
+    SIGNOFF PASS navsari_dwp-rev3: 31 passed; not applicable: lock, levels, faults
+
+The record check passed 19 of 19 against runs/signoff.csv. Every figure
+equals that of the run with ``--record`` (Revision 3 and the Second Metal
+ECO (M2) Runs): 105.67 mW, setup +0.579 ns at ss, hold +0.128 ns at ff
+(+0.367 at ss, +0.216 at tt), 29 of 30 and 19 of 20 mutants, 99.38% of
+lines and 98.30% of branches. M2's DEF is identical to the record run's,
+and its GDS equal apart from the dates of its headers. The own checks
+passed: every instance of M1 in its cell and place with 0 added, removed,
+resized or moved, 35 spares taken and 1,901 kept, all eight chains shifted
+with 0 wrong, and no unknown control output after each reset on the
+revision 3 RTL and on M2's netlist. The hand-off check passed 140 of 140,
+M2's views included. M2's clock tree paths in its Liberty models equal
+M1's within 0.01 ns at all three corners.
+
+The part times are given below.
+
+=================================================================  =======  ==========
+Part                                                               Threads  Time
+=================================================================  =======  ==========
+Synthesis, R14, E8, M1 and M2 to GDS, with their netlists          8, 4     4.2 min
+Sign-off of M2 (DRC 30.0 min of it) and its own checks             8, 4     31.0 min
+Hand-off views of the four layouts and their check, beside it      4        4.5 min
+All                                                                         35.2 min
+=================================================================  =======  ==========
+
+R14, E8 and M1 were not signed off again. They are release 1.2's layouts:
+rebuilt from a fresh clone of ``677a8f5`` their DEFs equal those of main
+and their GDS streams are equal apart from their dates, and with the bench
+of 1.3 their function checks fail only the runs that signoff/pending lists
+for them (Revision 3 and the Second Metal ECO (M2) Runs, section 4).
+
 Release 1.2
 ===========
 

@@ -18,14 +18,17 @@ pool (its inputs as of commit `b96d20b`), drawn by
 `flow/layout_image.tcl` with `LAYOUT_VIEW=routing LAYOUT_WIDTH=800`. Its
 global-route congestion map is `doc/images/navsari_dwp_congestion.png`.
 
-**Main holds the work of release 1.3, and release 1.2, at commit
-`677a8f5`, is the signed-off release.** Release 1.3 takes register-map
-revision 3 into M1 as a second metal-only ECO, M2, and is not signed off
-until its release run. Its bases R14, E8 and M1 are the layouts of
-release 1.2: rebuilt from a fresh clone of `677a8f5`, their DEFs are
-identical to those of main and their GDS streams equal apart from their
-dates. They carry defects PI-1 and PI-2 and fail the bench runs that
+**Release 1.3 is the signed-off release, at commit `3aea6db`, on the
+second metal-only ECO M2.** It was built and judged from a fresh clone of
+that commit with an empty build folder and an empty HOME (Release Runs,
+Release 1.3): SIGNOFF PASS on M2 with the release bars, its own checks
+passed, and the hand-off check passed 140 of 140. Release 1.3 takes
+register-map revision 3 into M1. Its bases R14, E8 and M1 are the layouts
+of release 1.2, unchanged: rebuilt from a fresh clone of `677a8f5`, their
+DEFs are identical to those of 1.3 and their GDS streams equal apart from
+their dates. They carry defects PI-1 and PI-2 and fail the bench runs that
 hold them, which signoff/pending lists for those three databases only.
+Release 1.2, at commit `677a8f5`, is the previous release.
 
 - **The bench holds both defects.** Run pixel_rows plays 135 pixel-port
   sequences of frame boundaries, short rows, pixel resets and frames cut
@@ -46,7 +49,7 @@ hold them, which signoff/pending lists for those three databases only.
   (Specification, section 16.4). The two spare flops that it takes sit on
   the nearest clk_core leaves and are not on a scan chain.
 
-**Release 1.2** was built and judged from a fresh clone of `677a8f5` with
+Release 1.2 was built and judged from a fresh clone of `677a8f5` with
 an empty build folder and an empty HOME, by `make signoff
 SIGNOFF_ARGS=--release` and then `make handoff handoff-check` (Release
 Runs, Release 1.2): SIGNOFF PASS on the frozen layout R14, on its
@@ -89,8 +92,9 @@ The targets are the specification's (Requirements, sections 1 to 4, 8 and
 exit criteria), with the power goals, the port-register skew, the
 global-route overflow and the floorplan that release 1.1 added, and the
 spare-cell pool and metal-only ECO targets of release 1.2. The figures of
-M2 come from its sign-off run with `--record` on commit `5a365b2` and the
-own checks of the same build (Revision 3 and the Second Metal ECO (M2)
+M2 come from the release run of 1.3 on commit `3aea6db`, which equal those
+of its run with `--record`, and its overflow from the working checkout
+(Release Runs, Release 1.3; Revision 3 and the Second Metal ECO (M2)
 Runs). R14, E8 and M1 are release 1.2's layouts, unchanged, and their
 figures come from the release run of 1.2 on commit `677a8f5`; with the
 bench of 1.3 they fail the runs pixel_rows and rebind, and their mutants
@@ -172,16 +176,20 @@ energy for each clock edge. The spare pool of R14 adds leakage only.
   a flop, as a registered AXI4-Stream master needs; its budget is met.
 - The rtl check proves all but 71 of 28,133 compare points (the lanes'
   results), which rest on 20,000 random cycles.
-- The bench now catches mutants 13, 97 and 109 of release 1.1's draw,
-  which survived it (Design Review, MU-1 to MU-3). Mutant 13's test rests
-  on today's latencies: a STATUS read whose pixel reset falls in a window
-  of about 5 ns before the snapshot's answer. Mutants 21, 31 and 98 stay
-  uncaught, because no port can show them: 21 and 31 take the reset from a
-  register that reloads from a reset register at every edge and is read
-  only after release, and 98 sets a slot's occupied bit only where it is
-  already set (MU-4 to MU-6). The release run caught 28 of 30 and 19 of
-  20 on each of R14, E8 and M1; the record runs of R14 and E8 had run with
-  the bench before these tests (27 and 28 of 30, 17 of 20).
+- The bench catches mutants 13, 97 and 109 of release 1.1's draw, which
+  survived it (Design Review, MU-1 to MU-3). Mutant 13's test still rests
+  on today's latencies, but its 17 trials now sweep the pixel reset across
+  the window in which the specification decides the answer, 1.0 to 5.0 ns
+  after the third clk_reg edge of the read, and each must be decisive.
+  Mutants that no port can show stay uncaught: a register without its
+  reset that reloads from a reset register at every edge (u_drain.push_q
+  and u_cell_ingress.tuser_q), and a slot's occupied bit set again where it
+  is already set (MU-4 to MU-6). On revision 3's draw M2's release run
+  caught 29 of 30 and 19 of 20, after a new sequence of pixel_rows caught
+  mutant 31, a waiting frame-end mark taken as sent (Revision 3 and the
+  Second Metal ECO (M2) Runs). Release 1.2's run caught 28 of 30 and 19 of
+  20 on each of R14, E8 and M1, whose checks cannot run with the bench of
+  1.3.
 - R14, E8 and M1 implement revisions 1 and 2, which lose a word after a
   frame boundary followed by a short row 0 (PI-1) and drop row 0 of a
   table's frame after a cut frame that it passed over (PI-2). They fail 23
@@ -328,22 +336,15 @@ bars: nothing may be open, and the main figures must lie within 2% of
 combined). `make signoff` runs the sign-off of all four layouts in turn,
 as release 1.2 did for its three. Each part runs at a pinned thread count,
 so its results repeat exactly. The times below are those of the release
-run of 1.2 (Release Runs, Release 1.2).
+run of 1.3 (Release Runs, Release 1.3). Release 1.2's `make signoff` took
+179.8 min for three sign-off runs in turn.
 
 | Part | Threads | Time |
 |---|---|---|
-| Synthesis | 4 | 17 s |
-| Frozen layout to GDS, and its routed netlist | 8 | 3.8 min |
-| Sign-off of R14 (DRC 50.9 min of it) | 8 | 50.9 min |
-| Own checks of R14 | 4 | 47 s |
-| Kit update, ECO, its GDS, netlist and timing | 4 | 2.9 min |
-| Sign-off of E8 (DRC 53.9 min of it) | 8 | 54.0 min |
-| Own checks of E8 | 4 | 39 s |
-| Patched sources, metal ECO, its GDS, netlist and timing | 4 | 3.1 min |
-| Sign-off of M1 (DRC 62.3 min of it) | 8 | 62.5 min |
-| Own checks of M1 | 4 | 45 s |
-| `make signoff` in all | | 179.8 min |
-| `make handoff handoff-check` | 4, 1 | 8.9 min |
+| `make rev3-eco`: synthesis, R14, E8, M1 and M2 to GDS with their netlists | 8, 4 | 4.2 min |
+| `make signoff-rev3 SIGNOFF_ARGS=--release`: sign-off of M2 (DRC 30.0 min of it) and its own checks | 8, 4 | 31.0 min |
+| `make handoff handoff-check`, beside the sign-off | 4 | 4.5 min |
+| All | | 35.2 min |
 
 ## Tools
 
