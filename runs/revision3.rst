@@ -150,3 +150,36 @@ layouts were rebuilt from a fresh clone of release 1.2 (``677a8f5``) in an
 empty build folder. The three DEFs are byte for byte equal to those of
 commit ``5a365b2``, and the three GDS streams are equal once the dates of
 their library and structure headers are zeroed.
+
+5. The Spare Pool After M1 and M2
+=================================
+
+The pool of R14 holds 1,936 spares. The table below gives the spares of
+each cell that M1 and M2 took, from the spare lists of their ECO runs, and
+those left free after M2. ``make check-rev3`` found every spare either as
+it was or taken, and the free counts after M1 equal those that the ECO
+script printed on M1's database (ECO-0033).
+
+==========  =====  =======  =======  ==========
+Cell        Pool   M1 took  M2 took  Free after
+==========  =====  =======  =======  ==========
+inv_2         176        8        5         163
+buf_2         176        4        0         172
+buf_4          88        2        0          86
+nand2_2       176        3        2         171
+nor2_2        176        7        1         168
+and2_2        176        6        7         163
+or2_2          88        3       12          73
+nand3_2       176        8        3         165
+nor3_2        176        8        2         166
+xor2_2         88        0        0          88
+mux2_2         88        2        1          85
+a21oi_2        88        0        0          88
+o21ai_2        88        1        0          87
+dfrtp_2        88        1        2          85
+dfxtp_2        88        0        0          88
+All          1936       53       35        1848
+==========  =====  =======  =======  ==========
+
+The or2 cells are the scarcest: M2 took 12 of the 85 that M1 left, six of
+them for the release of the ring slots.

@@ -37,7 +37,7 @@ Release 1.2, at commit `677a8f5`, is the previous release.
   the reference model derives from Ports and Registers. The RTL of
   revisions 1 and 2 fails 23 and 3 of them. Their coverage and mutant
   checks cannot run while a run fails, and are listed open for those
-  databases (Revision 3 and the Second Metal ECO Runs).
+  databases (Revision 3 and the Second Metal ECO (M2) Runs).
 - **Register-map revision 3** reads ID 0x44575003, keeps revision 2's
   registers, receives a row 0 of any length after any frame boundary, and
   releases every ring slot while a table waits (Ports and Registers,
