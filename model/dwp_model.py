@@ -69,6 +69,25 @@ def check_cell(cell, config):
 
 
 # ------------------------------------------------------------------------------
+# Geometry writes, register map revision 2
+# ------------------------------------------------------------------------------
+
+def geometry_write(register, value, current):
+    """Returns (value kept, rejected) for a write of value to SRC_WIDTH or SRC_HEIGHT."""
+    if register == "SRC_WIDTH":
+        written = value & 0x7FF
+        in_range = written % 4 == 0 and 8 <= written <= 1280
+    elif register == "SRC_HEIGHT":
+        written = value & 0x3FF
+        in_range = 2 <= written <= 960
+    else:
+        raise ValueError(f"not a geometry register: {register}")
+    if in_range:
+        return written, False
+    return current, True
+
+
+# ------------------------------------------------------------------------------
 # Tile slots
 # ------------------------------------------------------------------------------
 

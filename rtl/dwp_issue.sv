@@ -35,6 +35,7 @@ module dwp_issue
     output logic                                    bind_valid,
     output logic                                    bind_active,
     output logic [FRAME_TAG_BITS-1:0]               bind_frame,
+    output logic                                    bind_waiting,
     output logic                                    head_valid,
     output logic [9:0]                              head_row,
     output logic [RING_ROWS-1:0]                    read_slots,
@@ -466,6 +467,7 @@ module dwp_issue
     assign bind_valid  = bind_valid_q;
     assign bind_active = active;
     assign bind_frame  = bind_frame_q;
+    assign bind_waiting = (bind_state_q == BIND_WAIT);
     assign head_valid  = active && sample[0] && !table_edge[0];
     assign head_row    = window_q[0].row;
     assign st_bound    = active;

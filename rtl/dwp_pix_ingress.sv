@@ -44,6 +44,7 @@ module dwp_pix_ingress (
     logic        take_row_end;
     logic        take_frame_end;
     logic        take_frame_start;
+    logic        row_end_alone;
 
     // ------------------------------------------------------------------------
     // Input registers
@@ -109,11 +110,16 @@ module dwp_pix_ingress (
     // Word sequencing
     // ------------------------------------------------------------------------
 
-    // A row end can bring a partial word, a row-end word and a frame-end
-    // word in one cycle. The first goes out at once and the others wait here,
-    // oldest first. With at least one idle cycle between rows and between
-    // frames, and rows of three pixels or more, they have left before the
-    // next pixel or partial word is formed.
+    // A row end can bring a partial word and a frame-end word in one cycle.
+    // The first goes out at once and the other waits here. A row that ends
+    // as its frame ends gets no row-end word, because the core ends an open
+    // row at the frame mark, and a frame start that meets a waiting frame-end
+    // word takes its place. A frame boundary therefore sends at most two
+    // words before the first word of the next frame, which leaves one cycle
+    // after the earliest frame start, so a row 0 of any length keeps its
+    // pixels.
+
+    assign row_end_alone = row_end && !frame_end;
 
     always_comb begin
         emit             = 1'b1;
@@ -127,12 +133,16 @@ module dwp_pix_ingress (
         end else if (pending_frame_end_q) begin
             emit_word      = {KIND_FRAME_END, 32'd0};
             take_frame_end = 1'b1;
+            if (frame_start) begin
+                emit_word        = {KIND_FRAME_START, 32'd0};
+                take_frame_start = 1'b1;
+            end
         end else if (pending_frame_start_q) begin
             emit_word        = {KIND_FRAME_START, 32'd0};
             take_frame_start = 1'b1;
         end else if (partial_word) begin
             emit_word = {KIND_PIXELS, 8'd0, pack_q};
-        end else if (row_end) begin
+        end else if (row_end_alone) begin
             emit_word    = {KIND_ROW_END, 32'd0};
             take_row_end = 1'b1;
         end else if (frame_end) begin
@@ -154,7 +164,7 @@ module dwp_pix_ingress (
             pending_frame_end_q   <= 1'b0;
             pending_frame_start_q <= 1'b0;
         end else begin
-            pending_row_end_q     <= (pending_row_end_q || row_end) && !take_row_end;
+            pending_row_end_q     <= (pending_row_end_q || row_end_alone) && !take_row_end;
             pending_frame_end_q   <= (pending_frame_end_q || frame_end) && !take_frame_end;
             pending_frame_start_q <= (pending_frame_start_q || frame_start) && !take_frame_start;
         end

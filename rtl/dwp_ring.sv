@@ -27,6 +27,7 @@ module dwp_ring
     input  logic                                    bind_valid,
     input  logic                                    bind_active,
     input  logic [FRAME_TAG_BITS-1:0]               bind_frame,
+    input  logic                                    bind_waiting,
     input  logic                                    head_valid,
     input  logic [9:0]                              head_row,
     input  logic [RING_ROWS-1:0]                    read_slots,
@@ -66,10 +67,22 @@ module dwp_ring
     logic [31:0]                            word_data_q;
     logic                                   flush_seen_q;
     logic                                   flush_rise;
+    logic                                   row_open_q;
+    logic                                   word_ready;
+    logic                                   word_take;
+    logic                                   end_hold;
+    logic                                   end_insert;
     mode_t                                  mode_q;
 
-    assign rd_ready   = ((mode_q == MODE_RUN) || (mode_q == MODE_DISCARD))
+    // A frame mark that follows a pixel word directly ends an open row, so a
+    // row end is put in front of it here. The mark stays in the FIFO's output
+    // register for the next cycle.
+    assign word_ready = ((mode_q == MODE_RUN) || (mode_q == MODE_DISCARD))
                         && !(word_valid_q && (word_kind_q == KIND_FRAME_START));
+    assign word_take  = rd_valid && word_ready;
+    assign end_hold   = rd_valid && rd_word[33] && row_open_q;
+    assign end_insert = word_take && end_hold;
+    assign rd_ready   = word_ready && !end_hold;
     assign flush_rise = rd_flush && !flush_seen_q;
 
     always_ff @(posedge clk or negedge rst_n) begin
@@ -78,11 +91,13 @@ module dwp_ring
             word_kind_q  <= KIND_PIXELS;
             word_data_q  <= 32'd0;
             flush_seen_q <= 1'b0;
+            row_open_q   <= 1'b0;
         end else begin
-            word_valid_q <= rd_valid && rd_ready;
-            if (rd_valid && rd_ready) begin
-                word_kind_q <= rd_word[33:32];
+            word_valid_q <= word_take;
+            if (word_take) begin
+                word_kind_q <= end_insert ? KIND_ROW_END : rd_word[33:32];
                 word_data_q <= rd_word[31:0];
+                row_open_q  <= (rd_word[33:32] == KIND_PIXELS);
             end
             flush_seen_q <= rd_flush;
         end
@@ -112,6 +127,7 @@ module dwp_ring
     logic [RING_ROWS-1:0][FRAME_TAG_BITS-1:0] slot_frame_q;
     logic [RING_ROWS-1:0][9:0]              slot_row_q;
     logic [RING_ROWS-1:0]                   released_q;
+    logic                                   waiting_q;
 
     // ------------------------------------------------------------------------
     // Row release
@@ -186,7 +202,12 @@ module dwp_ring
                               && !flush_rise && (word_kind_q == KIND_FRAME_START);
 
     assign row_first_word   = pixel_word && (word_index_q == 9'd0);
-    assign store_now        = in_range && |(released_q & ~in_flight & slot_select);
+    // A table that waits for its frame reads no row stored before that frame
+    // starts, so every slot counts as released while it waits. The flag is
+    // registered like the release, so it also covers the cycle after the
+    // frame start, in which row 0's first word can come.
+    assign store_now        = in_range
+                              && |((released_q | {RING_ROWS{waiting_q}}) & ~in_flight & slot_select);
     assign storing          = row_first_word ? store_now : row_store_q;
     assign write_word       = pixel_word && storing && ({word_index_q, 2'b00} < cfg_width);
 
@@ -251,11 +272,13 @@ module dwp_ring
             slot_frame_q    <= '0;
             slot_row_q      <= '0;
             released_q      <= '1;
+            waiting_q       <= 1'b0;
             read_history_q  <= '0;
         end else begin
             cfg_load_q     <= 1'b0;
             frame_start_q  <= 1'b0;
             released_q     <= released;
+            waiting_q      <= bind_waiting;
             read_history_q[0] <= read_slots;
             for (int k = 1; k < READ_HISTORY; k++) begin
                 read_history_q[k] <= read_history_q[k-1];

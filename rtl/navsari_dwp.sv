@@ -177,6 +177,7 @@ module navsari_dwp
     logic                                     bind_valid;
     logic                                     bind_active;
     logic [FRAME_TAG_BITS-1:0]                bind_frame;
+    logic                                     bind_waiting;
     logic                                     head_valid;
     logic [9:0]                               head_row;
     logic [RING_ROWS-1:0]                     read_slots;
@@ -211,6 +212,7 @@ module navsari_dwp
         .bind_valid      (bind_valid),
         .bind_active     (bind_active),
         .bind_frame      (bind_frame),
+        .bind_waiting    (bind_waiting),
         .head_valid      (head_valid),
         .head_row        (head_row),
         .read_slots      (read_slots),
@@ -302,6 +304,7 @@ module navsari_dwp
         .bind_valid     (bind_valid),
         .bind_active    (bind_active),
         .bind_frame     (bind_frame),
+        .bind_waiting   (bind_waiting),
         .head_valid     (head_valid),
         .head_row       (head_row),
         .read_slots     (read_slots),

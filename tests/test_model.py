@@ -102,6 +102,38 @@ def test_orphan_without_open():
 
 
 # ------------------------------------------------------------------------------
+# Geometry writes, register map revision 2
+# ------------------------------------------------------------------------------
+
+@pytest.mark.parametrize("register, value, kept, rejected", [
+    ("SRC_WIDTH", 4, 640, True),
+    ("SRC_WIDTH", 6, 640, True),
+    ("SRC_WIDTH", 8, 8, False),
+    ("SRC_WIDTH", 1276, 1276, False),
+    ("SRC_WIDTH", 1280, 1280, False),
+    ("SRC_WIDTH", 1284, 640, True),
+    ("SRC_WIDTH", 2047, 640, True),
+    ("SRC_WIDTH", 0x800, 640, True),
+    ("SRC_WIDTH", 0x1500, 1280, False),
+    ("SRC_HEIGHT", 0, 480, True),
+    ("SRC_HEIGHT", 1, 480, True),
+    ("SRC_HEIGHT", 2, 2, False),
+    ("SRC_HEIGHT", 960, 960, False),
+    ("SRC_HEIGHT", 961, 480, True),
+    ("SRC_HEIGHT", 1023, 480, True),
+    ("SRC_HEIGHT", 0xFFFF_FC02, 2, False),
+])
+def test_geometry_write_range(register, value, kept, rejected):
+    current = 640 if register == "SRC_WIDTH" else 480
+    assert dwp_model.geometry_write(register, value, current) == (kept, rejected)
+
+
+def test_geometry_write_other_register():
+    with pytest.raises(ValueError):
+        dwp_model.geometry_write("FIRST_ROW", 5, 0)
+
+
+# ------------------------------------------------------------------------------
 # Tile stream
 # ------------------------------------------------------------------------------
 
