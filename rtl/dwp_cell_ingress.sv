@@ -414,26 +414,20 @@ module dwp_cell_ingress
             finished[k].fraction_y        = stage_b_q[k].fraction_y;
             finished[k].row               = stage_b_q[k].row;
             finished[k].next_row          = stage_b_q[k].next_row;
-            finished[k].ring_slot         = stage_b_q[k].ring_slot;
-            finished[k].next_ring_slot    = stage_b_q[k].next_ring_slot;
             finished[k].left_word         = stage_b_q[k].left_word;
             finished[k].right_word_parity = stage_b_q[k].right_word[0];
             finished[k].left_byte         = stage_b_q[k].left_byte;
             finished[k].right_byte        = stage_b_q[k].right_byte;
 
-            // bank {row parity, word parity} at (slot / 2) * 160 + word / 2
+            // bank {row parity, word parity} of slot src_y mod 6, placed at
+            // issue by the bound frame's slot base
             for (int p = 0; p < 2; p++) begin
                 for (int q = 0; q < 2; q++) begin
-                    logic [8:0] base;
-                    case (half[p])
-                        2'd1:    base = 9'd160;
-                        2'd2:    base = 9'd320;
-                        default: base = 9'd0;
-                    endcase
-                    finished[k].bank_use[2*p+q]     = row_used[p] && word_used[q] && !stage_b_q[k].marker;
-                    finished[k].bank_address[2*p+q] = base + {1'b0, half_word[q]};
+                    finished[k].bank_use[2*p+q] = row_used[p] && word_used[q] && !stage_b_q[k].marker;
                 end
             end
+            finished[k].ring_half = half;
+            finished[k].half_word = half_word;
         end
     end
 

@@ -30,6 +30,7 @@ module dwp_issue
     input  logic [RING_ROWS-1:0]                    slot_present,
     input  logic [RING_ROWS-1:0][FRAME_TAG_BITS-1:0] slot_frame,
     input  logic [RING_ROWS-1:0][9:0]               slot_row,
+    input  logic [RING_ROWS-1:0][2:0]               slot_base,
 
     // binding state for row release
     output logic                                    bind_valid,
@@ -109,7 +110,6 @@ module dwp_issue
     end
 
     logic [N_LANES-1:0][9:0]            next_row;
-    logic [N_LANES-1:0][2:0]            next_ring_slot;
     logic [N_LANES-1:0]                 right_word_parity;
     logic [N_LANES-1:0][1:0]            right_byte;
     logic [N_LANES-1:0][RING_BANKS-1:0] bank_use;
@@ -123,7 +123,6 @@ module dwp_issue
             row_clamp    = (window_q[i].row == height_last_q);
 
             next_row[i]          = row_clamp ? window_q[i].row : window_q[i].next_row;
-            next_ring_slot[i]    = row_clamp ? window_q[i].ring_slot : window_q[i].next_ring_slot;
             right_word_parity[i] = column_clamp ? window_q[i].left_word[0] : window_q[i].right_word_parity;
             right_byte[i]        = column_clamp ? window_q[i].left_byte : window_q[i].right_byte;
 
@@ -170,9 +169,17 @@ module dwp_issue
         end
     end
 
+    // Row r of a frame with slot base B lies in slot (r + B) mod 6, and every
+    // bound slot carries the same base.
+    logic [2:0]                         bound_base;
+
     always_comb begin
+        bound_base = 3'd0;
         for (int s = 0; s < RING_ROWS; s++) begin
             slot_bound[s] = slot_present[s] && (slot_frame[s] == bind_frame_q);
+            if (slot_bound[s]) begin
+                bound_base = bound_base | slot_base[s];
+            end
         end
     end
 
@@ -180,6 +187,8 @@ module dwp_issue
     logic [N_LANES-1:0]                 rows_passed;
     logic [N_LANES-1:0]                 row_zero;
     logic [N_LANES-1:0]                 next_row_zero;
+    logic [N_LANES-1:0][RING_ROWS-1:0]  row_hit;
+    logic [N_LANES-1:0][RING_ROWS-1:0]  next_row_hit;
 
     always_comb begin
         for (int i = 0; i < N_LANES; i++) begin
@@ -190,16 +199,12 @@ module dwp_issue
             row_done         = frame_passed_q || (frame_current_q && (window_q[i].row < receive_row));
             next_row_done    = frame_passed_q || (frame_current_q && (next_row[i] < receive_row));
             rows_passed[i]   = window_q[i].marker || (row_done && next_row_done);
-            row_zero[i]      = 1'b1;
-            next_row_zero[i] = 1'b1;
             for (int s = 0; s < RING_ROWS; s++) begin
-                if ((window_q[i].ring_slot == 3'(s)) && slot_bound[s] && (slot_row[s] == window_q[i].row)) begin
-                    row_zero[i] = 1'b0;
-                end
-                if ((next_ring_slot[i] == 3'(s)) && slot_bound[s] && (slot_row[s] == next_row[i])) begin
-                    next_row_zero[i] = 1'b0;
-                end
+                row_hit[i][s]      = slot_bound[s] && (slot_row[s] == window_q[i].row);
+                next_row_hit[i][s] = slot_bound[s] && (slot_row[s] == next_row[i]);
             end
+            row_zero[i]      = (row_hit[i] == '0);
+            next_row_zero[i] = (next_row_hit[i] == '0);
         end
     end
 
@@ -220,7 +225,8 @@ module dwp_issue
             for (int j = 0; j < i; j++) begin
                 for (int b = 0; b < RING_BANKS; b++) begin
                     if (bank_use[i][b] && bank_use[j][b]
-                        && (window_q[i].bank_address[b] != window_q[j].bank_address[b])) begin
+                        && ((window_q[i].ring_half[b/2] != window_q[j].ring_half[b/2])
+                            || (window_q[i].half_word[b%2] != window_q[j].half_word[b%2]))) begin
                         conflict[i] = 1'b1;
                     end
                 end
@@ -477,29 +483,58 @@ module dwp_issue
     // ------------------------------------------------------------------------
 
     // A row that reads as zero leaves its banks idle, because the ring may be
-    // writing a new row at the same address.
+    // writing a new row at the same address. Banks are chosen by row parity
+    // in the window and by slot parity at the macros, which differ by the
+    // bound base's parity.
+    logic [N_LANES-1:0][RING_BANKS-1:0] window_read_use;
     logic [N_LANES-1:0][RING_BANKS-1:0] read_use;
+    logic [RING_BANKS-1:0][1:0]         window_half;
+    logic [RING_BANKS-1:0][7:0]         window_word;
+    logic [RING_BANKS-1:0][8:0]         slot_read_address;
 
     always_comb begin
         for (int i = 0; i < N_LANES; i++) begin
             for (int b = 0; b < RING_BANKS; b++) begin
-                read_use[i][b] = bank_use[i][b]
-                                 && (((b / 2 == int'(window_q[i].row[0])) && !row_zero[i])
-                                     || ((b / 2 == int'(next_row[i][0])) && !next_row_zero[i]));
+                window_read_use[i][b] = bank_use[i][b]
+                                        && (((b / 2 == int'(window_q[i].row[0])) && !row_zero[i])
+                                            || ((b / 2 == int'(next_row[i][0])) && !next_row_zero[i]));
+            end
+            for (int b = 0; b < RING_BANKS; b++) begin
+                read_use[i][b] = window_read_use[i][b ^ {bound_base[0], 1'b0}];
             end
         end
     end
 
     always_comb begin
         for (int b = 0; b < RING_BANKS; b++) begin
-            read_enable[b]  = 1'b0;
-            read_address[b] = 9'd0;
+            logic [3:0] slot_sum;
+            logic [2:0] slot;
+
+            window_half[b] = 2'd0;
+            window_word[b] = 8'd0;
             for (int i = N_LANES - 1; i >= 0; i--) begin
+                if (window_valid_q[i] && bank_use[i][b]) begin
+                    window_half[b] = window_q[i].ring_half[b/2];
+                    window_word[b] = window_q[i].half_word[b%2];
+                end
+            end
+
+            // slot of the row in window slot 2 * half + parity
+            slot_sum = {1'b0, window_half[b], 1'(b / 2)} + {1'b0, bound_base};
+            slot     = (slot_sum >= 4'd6) ? 3'(slot_sum - 4'd6) : slot_sum[2:0];
+            case (slot[2:1])
+                2'd1:    slot_read_address[b] = 9'd160 + {1'b0, window_word[b]};
+                2'd2:    slot_read_address[b] = 9'd320 + {1'b0, window_word[b]};
+                default: slot_read_address[b] = {1'b0, window_word[b]};
+            endcase
+        end
+
+        for (int b = 0; b < RING_BANKS; b++) begin
+            read_enable[b]  = 1'b0;
+            read_address[b] = slot_read_address[b ^ {bound_base[0], 1'b0}];
+            for (int i = 0; i < N_LANES; i++) begin
                 if (issue[i] && read_use[i][b]) begin
                     read_enable[b] = 1'b1;
-                end
-                if (window_valid_q[i] && bank_use[i][b]) begin
-                    read_address[b] = window_q[i].bank_address[b];
                 end
             end
         end
@@ -518,11 +553,8 @@ module dwp_issue
         orphan_count    = 3'd0;
         sample_count    = 3'd0;
         for (int i = 0; i < N_LANES; i++) begin
-            if (issue[i] && sample[i] && !row_zero[i]) begin
-                read_slots_next[window_q[i].ring_slot] = 1'b1;
-            end
-            if (issue[i] && sample[i] && !next_row_zero[i]) begin
-                read_slots_next[next_ring_slot[i]] = 1'b1;
+            if (issue[i] && sample[i]) begin
+                read_slots_next = read_slots_next | row_hit[i] | next_row_hit[i];
             end
             orphan_count = orphan_count + {2'd0, issue[i] && orphan[i]};
             sample_count = sample_count + {2'd0, issue[i] && sample[i] && !orphan[i]};
@@ -541,8 +573,8 @@ module dwp_issue
         end else begin
             for (int i = 0; i < N_LANES; i++) begin
                 lane_valid[i]                     <= issue[i] && sample[i] && !orphan[i];
-                lane_control[i].row_parity        <= window_q[i].row[0];
-                lane_control[i].next_row_parity   <= next_row[i][0];
+                lane_control[i].row_parity        <= window_q[i].row[0] ^ bound_base[0];
+                lane_control[i].next_row_parity   <= next_row[i][0] ^ bound_base[0];
                 lane_control[i].left_word_parity  <= window_q[i].left_word[0];
                 lane_control[i].right_word_parity <= right_word_parity[i];
                 lane_control[i].left_byte         <= window_q[i].left_byte;

@@ -20,6 +20,7 @@ module dwp_regs (
     input  logic        scan_en,
     input  logic        cfg_load,
     output logic        cfg_busy,
+    output logic        cfg_reuse,
     output logic        cfg_enable,
     output logic [10:0] cfg_width,
     output logic [9:0]  cfg_height,
@@ -561,6 +562,27 @@ module dwp_regs (
         end
     end
 
+    // A frame start soon after a load takes the same copy, because frames
+    // shorter than a copy would otherwise fill the pixel FIFO. A register
+    // reset since the load ends the window.
+    localparam int REUSE_CYCLES = 64;
+
+    logic [6:0]      reuse_count_q;
+
+    always_ff @(posedge clk_core or negedge rst_core_n) begin
+        if (!rst_core_n) begin
+            reuse_count_q <= 7'd0;
+        end else if (!reg_alive_at_core) begin
+            reuse_count_q <= 7'd0;
+        end else if (load_done) begin
+            reuse_count_q <= 7'(REUSE_CYCLES);
+        end else if (reuse_count_q != 7'd0) begin
+            reuse_count_q <= reuse_count_q - 7'd1;
+        end
+    end
+
+    assign cfg_reuse = (reuse_count_q != 7'd0);
+
     // copy loaded under the synchronized answer
     dwp_clock_gate u_load_gate (
         .clk     (clk_core),
@@ -646,17 +668,23 @@ module dwp_regs (
         if (!rst_core_n) begin
             snapshot_armed_q <= 1'b0;
             snapshot_ack_q   <= 1'b0;
-            snapshot_fresh_q <= 1'b0;
         end else if (core_settled_q) begin
             if (!snapshot_req_at_core) begin
                 snapshot_armed_q <= 1'b1;
             end
             if (snapshot_req_at_core && !snapshot_ack_q) begin
-                snapshot_ack_q   <= 1'b1;
-                snapshot_fresh_q <= snapshot_armed_q;
+                snapshot_ack_q <= 1'b1;
             end else if (!snapshot_req_at_core && snapshot_ack_q) begin
                 snapshot_ack_q <= 1'b0;
             end
+        end
+    end
+
+    // No reset, like the held values: the register side may be reading it
+    // when the core enters reset, and only an acknowledge reads it.
+    always_ff @(posedge clk_core) begin
+        if (core_settled_q && snapshot_req_at_core && !snapshot_ack_q) begin
+            snapshot_fresh_q <= snapshot_armed_q;
         end
     end
 

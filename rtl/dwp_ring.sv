@@ -18,6 +18,7 @@ module dwp_ring
     // configuration copy
     output logic                                    cfg_load,
     input  logic                                    cfg_busy,
+    input  logic                                    cfg_reuse,
     input  logic                                    cfg_enable,
     input  logic [10:0]                             cfg_width,
     input  logic [9:0]                              cfg_height,
@@ -41,6 +42,7 @@ module dwp_ring
     output logic [RING_ROWS-1:0]                    slot_present,
     output logic [RING_ROWS-1:0][FRAME_TAG_BITS-1:0] slot_frame,
     output logic [RING_ROWS-1:0][9:0]               slot_row,
+    output logic [RING_ROWS-1:0][2:0]               slot_base,
 
     // ring port 0, to the flops beside each macro
     output logic [RING_BANKS-1:0]                   write_enable,
@@ -76,9 +78,10 @@ module dwp_ring
 
     // A frame mark that follows a pixel word directly ends an open row, so a
     // row end is put in front of it here. The mark stays in the FIFO's output
-    // register for the next cycle.
+    // register for the next cycle. A frame start that takes the last copy
+    // again is settled in its own cycle, so reading goes on behind it.
     assign word_ready = ((mode_q == MODE_RUN) || (mode_q == MODE_DISCARD))
-                        && !(word_valid_q && (word_kind_q == KIND_FRAME_START));
+                        && !(word_valid_q && (word_kind_q == KIND_FRAME_START) && !cfg_reuse);
     assign word_take  = rd_valid && word_ready;
     assign end_hold   = rd_valid && rd_word[33] && row_open_q;
     assign end_insert = word_take && end_hold;
@@ -113,6 +116,7 @@ module dwp_ring
     logic                                   receive_lost_q;
     logic [9:0]                             receive_row_q;
     logic [2:0]                             row_slot_q;
+    logic [2:0]                             frame_base_q;
     logic [8:0]                             word_index_q;
     logic [8:0]                             row_address_q;
     logic                                   row_store_q;
@@ -126,7 +130,9 @@ module dwp_ring
     logic [RING_ROWS-1:0]                   slot_complete_q;
     logic [RING_ROWS-1:0][FRAME_TAG_BITS-1:0] slot_frame_q;
     logic [RING_ROWS-1:0][9:0]              slot_row_q;
+    logic [RING_ROWS-1:0][2:0]              slot_base_q;
     logic [RING_ROWS-1:0]                   released_q;
+    logic [RING_ROWS-1:0]                   release_held_q;
     logic                                   waiting_q;
 
     // ------------------------------------------------------------------------
@@ -134,8 +140,11 @@ module dwp_ring
     // ------------------------------------------------------------------------
 
     // Registered, so it reflects the head of the previous cycle.  The head
-    // only moves forward, so a release seen late is never wrong.
+    // and the binding only move forward, so a release seen late is never
+    // wrong, and one seen once holds until the slot takes a new row. The
+    // head term lapses in any cycle without a valid cell at the head.
     logic [RING_ROWS-1:0]                   released;
+    logic [RING_ROWS-1:0]                   slot_stored;
 
     always_comb begin
         for (int s = 0; s < RING_ROWS; s++) begin
@@ -174,6 +183,7 @@ module dwp_ring
     // ------------------------------------------------------------------------
 
     logic                                   countable;
+    logic                                   below_height;
     logic                                   in_range;
     logic                                   pixel_word;
     logic                                   row_end_word;
@@ -187,10 +197,15 @@ module dwp_ring
     logic [2:0]                             next_slot;
     logic [RING_ROWS-1:0]                   slot_select;
     logic [8:0]                             next_base;
+    logic                                   slot_close;
+    logic [2:0]                             start_slot;
+    logic [8:0]                             start_address;
+    logic                                   start_now;
 
     assign countable        = bind_valid && ((receive_frame_q == bind_frame)
                                              || (receive_frame_q == bind_frame + 1'b1));
-    assign in_range         = (receive_row_q >= cfg_first_row) && (receive_row_q < cfg_height);
+    assign below_height     = (receive_row_q < cfg_height);
+    assign in_range         = (receive_row_q >= cfg_first_row) && below_height;
 
     assign pixel_word       = word_valid_q && (mode_q == MODE_RUN) && !flush_rise
                               && receiving_q && (word_kind_q == KIND_PIXELS);
@@ -202,6 +217,7 @@ module dwp_ring
                               && !flush_rise && (word_kind_q == KIND_FRAME_START);
 
     assign row_first_word   = pixel_word && (word_index_q == 9'd0);
+    assign slot_stored      = {RING_ROWS{row_first_word && store_now}} & slot_select;
     // A table that waits for its frame reads no row stored before that frame
     // starts, so every slot counts as released while it waits. The flag is
     // registered like the release, so it also covers the cycle after the
@@ -214,7 +230,15 @@ module dwp_ring
     // a frame that ends before its last row, by either route
     assign early_end        = receiving_q && (frame_end_word || frame_start_word || flush_rise);
 
+    assign start_now        = (frame_start_word && cfg_reuse)
+                              || ((mode_q == MODE_CONFIG) && !flush_rise && (config_wait_q == 2'd0) && !cfg_busy);
+
     assign next_slot        = (row_slot_q == 3'd5) ? 3'd0 : row_slot_q + 3'd1;
+
+    // A frame starts in the slot after the last row of the frame before,
+    // counting a row that its end cut short.
+    assign slot_close       = early_end && (word_index_q != 9'd0) && below_height;
+    assign start_slot       = slot_close ? next_slot : row_slot_q;
 
     always_comb begin
         for (int s = 0; s < RING_ROWS; s++) begin
@@ -222,13 +246,16 @@ module dwp_ring
         end
     end
 
-    always_comb begin
-        case (next_slot[2:1])
-            2'd1:    next_base = 9'd160;
-            2'd2:    next_base = 9'd320;
-            default: next_base = 9'd0;
+    function automatic logic [8:0] slot_address(input logic [2:0] slot);
+        case (slot[2:1])
+            2'd1:    return 9'd160;
+            2'd2:    return 9'd320;
+            default: return 9'd0;
         endcase
-    end
+    endfunction
+
+    assign next_base     = slot_address(next_slot);
+    assign start_address = slot_address(start_slot);
 
     // ------------------------------------------------------------------------
     // Ring write
@@ -236,7 +263,7 @@ module dwp_ring
 
     always_comb begin
         write_enable = '0;
-        write_enable[{receive_row_q[0], word_index_q[0]}] = write_word;
+        write_enable[{row_slot_q[0], word_index_q[0]}] = write_word;
     end
 
     assign write_address = row_address_q;
@@ -259,6 +286,7 @@ module dwp_ring
             receive_lost_q  <= 1'b0;
             receive_row_q   <= 10'd0;
             row_slot_q      <= 3'd0;
+            frame_base_q    <= 3'd0;
             word_index_q    <= 9'd0;
             row_address_q   <= 9'd0;
             row_store_q     <= 1'b0;
@@ -271,13 +299,16 @@ module dwp_ring
             slot_complete_q <= '0;
             slot_frame_q    <= '0;
             slot_row_q      <= '0;
+            slot_base_q     <= '0;
             released_q      <= '1;
+            release_held_q  <= '1;
             waiting_q       <= 1'b0;
             read_history_q  <= '0;
         end else begin
             cfg_load_q     <= 1'b0;
             frame_start_q  <= 1'b0;
-            released_q     <= released;
+            released_q     <= (released | release_held_q) & ~slot_stored;
+            release_held_q <= (released | release_held_q) & ~slot_stored;
             waiting_q      <= bind_waiting;
             read_history_q[0] <= read_slots;
             for (int k = 1; k < READ_HISTORY; k++) begin
@@ -294,6 +325,7 @@ module dwp_ring
                         slot_complete_q[row_slot_q] <= 1'b0;
                         slot_frame_q[row_slot_q]    <= receive_frame_q;
                         slot_row_q[row_slot_q]      <= receive_row_q;
+                        slot_base_q[row_slot_q]     <= frame_base_q;
                     end
                     if (row_drop) begin
                         receive_lost_q <= 1'b1;
@@ -315,8 +347,10 @@ module dwp_ring
                 if (receive_row_q != 10'h3ff) begin
                     receive_row_q <= receive_row_q + 10'd1;
                 end
-                row_slot_q    <= next_slot;
-                row_address_q <= next_base;
+                if (below_height) begin
+                    row_slot_q    <= next_slot;
+                    row_address_q <= next_base;
+                end
                 word_index_q  <= 9'd0;
                 row_store_q   <= 1'b0;
                 row_counted_q <= 1'b0;
@@ -326,6 +360,7 @@ module dwp_ring
             if (early_end) begin
                 receiving_q     <= 1'b0;
                 receive_ended_q <= 1'b1;
+                row_slot_q      <= start_slot;
             end
 
             // mode
@@ -334,6 +369,8 @@ module dwp_ring
                 MODE_RUN: begin
                     if (flush_rise) begin
                         mode_q <= MODE_DISCARD;
+                    end else if (frame_start_word && cfg_reuse) begin
+                        mode_q <= MODE_RUN;
                     end else if (frame_start_word) begin
                         mode_q <= MODE_REQUEST;
                     end
@@ -357,24 +394,28 @@ module dwp_ring
                     if (flush_rise) begin
                         mode_q <= MODE_DISCARD;
                     end else if ((config_wait_q == 2'd0) && !cfg_busy) begin
-                        mode_q   <= MODE_RUN;
-                        enable_q <= cfg_enable;
-                        if (cfg_enable) begin
-                            receive_frame_q <= receive_frame_q + 1'b1;
-                            receiving_q     <= 1'b1;
-                            receive_ended_q <= 1'b0;
-                            receive_lost_q  <= 1'b0;
-                            receive_row_q   <= 10'd0;
-                            row_slot_q      <= 3'd0;
-                            word_index_q    <= 9'd0;
-                            row_address_q   <= 9'd0;
-                            row_store_q     <= 1'b0;
-                            row_counted_q   <= 1'b0;
-                            frame_start_q   <= 1'b1;
-                        end
+                        mode_q <= MODE_RUN;
                     end
                 end
             endcase
+
+            // frame start with the configuration just loaded or kept
+            if (start_now) begin
+                enable_q <= cfg_enable;
+                if (cfg_enable) begin
+                    receive_frame_q <= receive_frame_q + 1'b1;
+                    receiving_q     <= 1'b1;
+                    receive_ended_q <= 1'b0;
+                    receive_lost_q  <= 1'b0;
+                    receive_row_q   <= 10'd0;
+                    frame_base_q    <= start_slot;
+                    word_index_q    <= 9'd0;
+                    row_address_q   <= start_address;
+                    row_store_q     <= 1'b0;
+                    row_counted_q   <= 1'b0;
+                    frame_start_q   <= 1'b1;
+                end
+            end
         end
     end
 
@@ -424,6 +465,7 @@ module dwp_ring
     assign slot_present  = slot_occupied_q & slot_complete_q;
     assign slot_frame    = slot_frame_q;
     assign slot_row      = slot_row_q;
+    assign slot_base     = slot_base_q;
     assign st_enable     = enable_q;
 
     // ------------------------------------------------------------------------

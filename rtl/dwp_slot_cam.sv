@@ -285,7 +285,7 @@ module dwp_slot_cam
         allocate_stamp = '0;
         for (int e = 0; e < SLOTS; e++) begin
             for (int a = 0; a < N_LANES; a++) begin
-                if (free_onehot[a][e]) begin
+                if (free_onehot[a][e] && (3'(a) < free_available)) begin
                     allocate_mask[e]  = window_taken[a];
                     prepare_mask[e]   = window_wanted[a];
                     allocate_tile[e]  = window_tile[a];

@@ -127,6 +127,7 @@ module navsari_dwp
 
     logic        cfg_load;
     logic        cfg_busy;
+    logic        cfg_reuse;
     logic        cfg_enable;
     logic [10:0] cfg_width;
     logic [9:0]  cfg_height;
@@ -155,6 +156,7 @@ module navsari_dwp
         .scan_en         (scan_en),
         .cfg_load        (cfg_load),
         .cfg_busy        (cfg_busy),
+        .cfg_reuse       (cfg_reuse),
         .cfg_enable      (cfg_enable),
         .cfg_width       (cfg_width),
         .cfg_height      (cfg_height),
@@ -189,6 +191,7 @@ module navsari_dwp
     logic [RING_ROWS-1:0]                     slot_present;
     logic [RING_ROWS-1:0][FRAME_TAG_BITS-1:0] slot_frame;
     logic [RING_ROWS-1:0][9:0]                slot_row;
+    logic [RING_ROWS-1:0][2:0]                slot_base;
     logic [RING_BANKS-1:0]                    ring_write_enable;
     logic [8:0]                               ring_write_address;
     logic [31:0]                              ring_write_data;
@@ -205,6 +208,7 @@ module navsari_dwp
         .rd_flush        (fifo_rd_flush),
         .cfg_load        (cfg_load),
         .cfg_busy        (cfg_busy),
+        .cfg_reuse       (cfg_reuse),
         .cfg_enable      (cfg_enable),
         .cfg_width       (cfg_width),
         .cfg_height      (cfg_height),
@@ -224,6 +228,7 @@ module navsari_dwp
         .slot_present    (slot_present),
         .slot_frame      (slot_frame),
         .slot_row        (slot_row),
+        .slot_base       (slot_base),
         .write_enable    (ring_write_enable),
         .write_address   (ring_write_address),
         .write_data      (ring_write_data),
@@ -301,6 +306,7 @@ module navsari_dwp
         .slot_present   (slot_present),
         .slot_frame     (slot_frame),
         .slot_row       (slot_row),
+        .slot_base      (slot_base),
         .bind_valid     (bind_valid),
         .bind_active    (bind_active),
         .bind_frame     (bind_frame),
