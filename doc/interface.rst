@@ -243,12 +243,18 @@ it.
 =====================
 
 The configuration (CONTROL, SRC_WIDTH, SRC_HEIGHT and FIRST_ROW) is held in
-the clk_reg domain. At every frame start the core requests a fresh copy,
-whatever happened before. The register side captures all four registers in
-one clk_reg cycle and answers, and the core loads the copy and then goes on
-reading the FIFO. The copy takes at most about 24 core cycles while the
-register side is out of reset. The frame whose start asked for the copy is
-received with it.
+the clk_reg domain. At a frame start the core requests a fresh copy. The
+register side captures all four registers in one clk_reg cycle and answers,
+and the core loads the copy and then goes on reading the FIFO. The copy
+takes at most about 24 core cycles while the register side is out of reset.
+The frame whose start asked for the copy is received with it.
+
+A frame start that comes less than 64 core cycles after the core loaded a
+copy, with the register side out of reset since that load, takes the same
+copy again and requests none. Only a frame that follows one shorter than
+about 64 core cycles can start so soon. A write that lands after the
+capture of a copy is therefore in the copy of the first frame that starts
+64 core cycles or more after that copy was loaded.
 
 A frame that starts while the copied enable is 0 is ignored. None of its
 rows is stored or counted, and no table binds to it.
@@ -306,10 +312,15 @@ side leaves reset takes a fresh copy.
 9. Rows
 =======
 
-A row of an enabled frame f with number r, FIRST_ROW <= r < SRC_HEIGHT, is
-written to ring slot r mod 6 if that slot is free or released. Otherwise
-the row is dropped whole. The choice is made once per row, before its first
-word is written.
+Rows take the six ring slots in turn, and the turn goes on across frame
+starts. Row r of an enabled frame f takes slot (b + r) mod 6, where the
+frame's base b is the slot after the last row below SRC_HEIGHT that the
+frame before it received, counting a row that the frame's end cut short,
+and b is 0 after a core reset. Row 0 of a frame therefore takes the slot of
+the oldest row in the ring. A row with FIRST_ROW <= r < SRC_HEIGHT is
+written to its slot if that slot is free or released. Otherwise the row is
+dropped whole. The choice is made once per row, before its first word is
+written.
 
 A stored row (f, r) is released once no read of it is in flight and one of
 the conditions below holds.

@@ -86,26 +86,41 @@ a frame-start mark, and lose the first word of a row 0 that is formed while
 one of them waits (Ports and Registers, section 17).
 
 The core reads a FIFO word each cycle except during the configuration copy
-at a frame start, which takes at most about 24 cycles. A pixel word arrives
-at most every eight core cycles, so the 16-word FIFO does not fill in
-operation, and an assertion fires if a write finds it full.
+at a frame start, which takes at most about 24 cycles. A frame start within
+64 cycles of the last copy's load takes that copy again and is settled in
+its own cycle (Ports and Registers, section 8), so the reads stop for a copy
+at most once in 88 cycles. The pixel side writes at most one word a clk_pix
+cycle, two core cycles, so a copy adds at most 12 words to the 16-word FIFO,
+and the core reads them back before the next copy even when every frame is
+two or three clk_pix cycles long. An assertion fires if a write finds the
+FIFO full.
 
 3.1 Source Ring
 ---------------
 
-The ring holds six rows in four macros, banked by row parity and word
+The ring holds six rows in four macros, banked by slot parity and word
 parity. A row has 320 words at full width, four pixels to a word with the
-lowest column in bits 7:0. The map is given below.
+lowest column in bits 7:0. Rows take the six slots in turn, and the turn
+goes on across frame starts. A frame's slot base b is the slot after the
+last row below SRC_HEIGHT that the frame before it received, a row cut
+short by the frame's end included, and is 0 after a core reset. Row 0 of a
+frame therefore replaces the oldest row in the ring. The map is given
+below.
 
 ==================  ====================================================
 Item                Rule
 ==================  ====================================================
-Slot of row r       s = r mod 6
-Bank of word w      {r[0], w[0]}, so bank 2 r[0] + w[0]
+Slot of row r       s = (b + r) mod 6
+Bank of word w      {s[0], w[0]}, so bank 2 s[0] + w[0]
 Address             (s >> 1) x 160 + (w >> 1)
 Words used          480 of 512 in each bank
 Unused words        w >= SRC_WIDTH / 4 are not written
 ==================  ====================================================
+
+Each stored row carries its frame's base. The cell ingress computes a
+cell's banks and addresses for slot src_y mod 6, and the issue stage moves
+them by the base of the bound frame, which is the same for every stored row
+of that frame. It finds a row in the ring by its frame tag and row number.
 
 A 2x2 neighbourhood uses two rows of opposite parity and one word or two
 adjacent words of each, so one sample never needs two words of one bank.
@@ -237,7 +252,10 @@ Backlog the ring absorbs                   4 row periods (11,248 core cycles)
 
 The backlog follows from the ring size. Cells of source row y need rows y
 and y+1, so they can start once row y+1 is complete and must finish before
-row y+6 claims the slot of row y. That leaves four row periods.
+row y+6 claims the slot of row y. That leaves four row periods. Because the
+slots go on in turn across frame starts (section 3.1), row 0 of a frame
+claims the slot of the row received six rows before it, and the four row
+periods hold across a frame boundary for any SRC_HEIGHT.
 
 The far-field workload is a ground-plane homography whose densest six
 source rows are streamed at the row rate above. The testbench measures the

@@ -3,6 +3,7 @@
 # dwp_model.py : bit-exact reference of the tile stream and counters
 # ------------------------------------------------------------------------------
 
+import itertools
 from collections import OrderedDict
 from dataclasses import dataclass, field
 
@@ -249,6 +250,7 @@ class PortFrame:
     rise: int                           # first cycle with pix_frame_valid high
     end: int = -1                       # first cycle low, or the cycle rst_pix_n falls
     cut: bool = False                   # ended by a pixel reset
+    cut_row: int = -1                   # row in progress when the reset fell
     rows: list = field(default_factory=list)        # rows completely received
     stored: dict = field(default_factory=dict)      # row number -> pixels kept (at most SRC_WIDTH)
     dropped: list = field(default_factory=list)     # rows passed and dropped at an early end
@@ -342,6 +344,8 @@ def receive(cycles, config):
                 if frame is not None:
                     frame.end = cycle
                     frame.cut = True
+                    if row is not None:
+                        frame.cut_row = row.number
                     frame = None
                     row = None
                 waiting_low = True
@@ -533,6 +537,25 @@ def _count_drops(frames, tables):
         frame.counted = verdicts.pop()
 
 
+def _slot_bases(frames, config):
+    """Every possible list of the frames' slot bases (section 9). A row that a
+    pixel reset cuts takes its slot only if a word of it reached the core."""
+    choices = []
+    for frame in frames:
+        received = min(len(frame.rows), config.height)
+        if 0 <= frame.cut_row < config.height:
+            choices.append((received, received + 1))
+        else:
+            choices.append((received,))
+    for steps in itertools.product(*choices):
+        bases = []
+        base = 0
+        for step in steps:
+            bases.append(base)
+            base = (base + step) % RING_ROWS
+        yield bases
+
+
 def _check_slots(frames, tables, config):
     """Every row in range must find its slot free or released (section 9), for
     every timing within the bounds; the model has no row dropped for want of
@@ -545,21 +568,23 @@ def _check_slots(frames, tables, config):
             for needed in {row, min(row + 1, config.height - 1)}:
                 reads.append((table.bound, needed, issued))
 
-    occupant = [None] * RING_ROWS
-    for frame in frames:
-        for number in sorted(frame.stored):
-            slot = number % RING_ROWS
-            arrival = frame.row(number).first + WORD_EARLY
-            what = f"frame {frame.index} row {number}"
-            for read_frame, read_row, issued in reads:
-                earlier = (read_frame, read_row) < (frame.index, number)
-                if earlier and read_row % RING_ROWS == slot and issued + OVERWRITE >= arrival:
-                    raise UndecidedSequence(f"{what}: a read of frame {read_frame} row {read_row} in slot {slot} "
-                                            f"may still be in flight")
-            held = occupant[slot]
-            if held is not None and not _released(frames, tables, held, frame.index, arrival):
-                raise UndecidedSequence(f"{what}: slot {slot} may still hold frame {held[0]} row {held[1]}")
-            occupant[slot] = (frame.index, number)
+    for bases in _slot_bases(frames, config):
+        occupant = [None] * RING_ROWS
+        for frame in frames:
+            for number in sorted(frame.stored):
+                slot = (bases[frame.index] + number) % RING_ROWS
+                arrival = frame.row(number).first + WORD_EARLY
+                what = f"frame {frame.index} row {number}"
+                for read_frame, read_row, issued in reads:
+                    earlier = (read_frame, read_row) < (frame.index, number)
+                    read_slot = (bases[read_frame] + read_row) % RING_ROWS if 0 <= read_frame < len(frames) else None
+                    if earlier and read_slot == slot and issued + OVERWRITE >= arrival:
+                        raise UndecidedSequence(f"{what}: a read of frame {read_frame} row {read_row} in slot "
+                                                f"{slot} may still be in flight")
+                held = occupant[slot]
+                if held is not None and not _released(frames, tables, held, frame.index, arrival):
+                    raise UndecidedSequence(f"{what}: slot {slot} may still hold frame {held[0]} row {held[1]}")
+                occupant[slot] = (frame.index, number)
 
 
 def _released(frames, tables, held, receiving, arrival):

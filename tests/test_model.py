@@ -548,6 +548,21 @@ def test_sequence_slot_still_read_is_undecided():
         dwp_model.sequence(port.cycles, two_tables({0: 8}, {0: 8}), SEQ)
 
 
+def test_sequence_slot_turn_goes_on_across_frames():
+    # Section 9: X has 7 rows, so Y's row 0 takes slot 1, which holds X's row
+    # 1, and not slot 0, which holds X's row 6 while X's table still reads it.
+    config = dwp_model.Config(width=8, height=7, first_row=0)
+    port = dwp_model.PixelPort(13)
+    port.idle(gen_cases.LEAD_IN)
+    frame_x(port, 8, rows=7, blank=8)
+    port.idle(1)
+    port.frame([8] * 7, lead=0, gaps=60)
+    port.idle(16)
+    result = dwp_model.sequence(port.cycles, two_tables({5: 8}, {0: 8}), config)
+    assert result.frames[1].stored[0] == result.frames[1].rows[0].pixels
+    assert result.counters.dropped_rows == 0
+
+
 def read_sequence_case(folder):
     meta = read_hex(folder / "meta.hex")
     config = dwp_model.Config(*meta[:3])
