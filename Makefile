@@ -38,8 +38,6 @@ include tools/checks.mk
 include tools/handoff.mk
 include tools/eco.mk
 include tools/gating_equiv.mk
-include tools/metal.mk
-include tools/rev3.mk
 
 .PHONY: test ci model-test cases-check function place early crossings-placed signoff signoff-frozen signoff-eco signoff-run \
   signoff-eco-run clean
@@ -50,8 +48,7 @@ include tools/rev3.mk
 
 test: ci
 
-ci: model-test cases-check function equiv-gating place equiv-placed early crossings-placed metal-function \
-  equiv-metal-synth rev3-function equiv-rev3-synth
+ci: model-test cases-check function equiv-gating place equiv-placed early crossings-placed
 	@echo "ci: all steps passed"
 
 model-test:
@@ -63,14 +60,6 @@ cases-check:
 function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants \
 	    --out build/ci/function -j 8
-
-# Revision 2: the patched model's tests, and the function checks of the
-# patched RTL with the patched bench. Its configuration reads the kit
-# update's rules, so those are written first.
-metal-function: metal-src kit-update
-	python3 -m pytest -q $(METAL_SRC)/tests/test_model.py
-	signoff run $(METAL_SIGNOFF_CONFIG) --only design,bench,coverage,mutants \
-	    --out build/ci/function_metal -j 8
 
 # -----------------------------------------------------------------------------
 # Layout through placement
@@ -100,16 +89,12 @@ crossings-placed: place
 
 FINAL_RESULTS = build/pnr/results/sky130hd/navsari_dwp/base
 
-# The frozen design, the kit update's ECO on its routed database, revision
-# 2 taken as a metal-only ECO on that, and revision 3 as a second one on
-# M1. Each part runs its sign-off and its own checks even when another
-# fails.
+# The frozen design and the kit update's ECO on its routed database. Each
+# part runs its sign-off and its own checks even when the other fails.
 signoff:
 	status=0; \
 	$(MAKE) --no-print-directory signoff-frozen || status=1; \
 	$(MAKE) --no-print-directory signoff-eco || status=1; \
-	$(MAKE) --no-print-directory signoff-metal || status=1; \
-	$(MAKE) --no-print-directory signoff-rev3 || status=1; \
 	exit $$status
 
 signoff-frozen: pnr-final pnr-routed-netlist build/pnr/navsari_dwp_supply.toml
@@ -146,33 +131,24 @@ signoff-eco-run:
 # Picture of the spare pool
 # -----------------------------------------------------------------------------
 
-# The pool on M2's routed layout with the spares of M1 and M2, or on M1's
-# with its own until revision 3's gate change exists
-SPARES_IMAGE = doc/images/navsari_dwp_spares.png
-SPARES_LEFS  = $(ECO_PLATFORM)/lef/sky130_fd_sc_hd.tlef $(ECO_PLATFORM)/lef/sky130_fd_sc_hd_merged.lef \
+# The pool on the kit-update ECO's routed layout, which takes no spare
+SPARES_IMAGE  = doc/images/navsari_dwp_spares.png
+SPARES_DEF    = $(ECO_DEF)
+SPARES_LEFS   = $(ECO_PLATFORM)/lef/sky130_fd_sc_hd.tlef $(ECO_PLATFORM)/lef/sky130_fd_sc_hd_merged.lef \
   $(abspath $(ECO_SRAM_LEF))
-SPARES_M1    = $(METAL_WORK)/navsari_dwp_metal_spares.txt
-ifneq ($(wildcard $(REV3_CHANGE)),)
-SPARES_DEF   = $(REV3_DEF)
-SPARES_ECOS  = --eco M1 "revision 2" $(SPARES_M1) --eco M2 "revision 3" $(REV3_SPARES)
-SPARES_LISTS = $(SPARES_M1) $(REV3_SPARES)
-else
-SPARES_DEF   = $(METAL_DEF)
-SPARES_ECOS  = --eco M1 "revision 2" $(SPARES_M1)
-SPARES_LISTS = $(SPARES_M1)
-endif
-SPARES_STAMP = $(REV3_DIR)/spares_image.sha256
+SPARES_STAMP  = $(ECO_WORK)/spares_image.sha256
+SPARES_LOG    = $(ECO_WORK)/spares_image.log
 
 .PHONY: spares-image
 spares-image: $(SPARES_IMAGE)
 
-$(eval $(call stamp_rule,$(SPARES_STAMP),$(SPARES_DEF) $(SPARES_LISTS) $(SPARES_LEFS) flow/spare_image.py))
+$(eval $(call stamp_rule,$(SPARES_STAMP),$(SPARES_DEF) $(SPARES_LEFS) flow/spare_image.py))
 
 $(SPARES_IMAGE): $(SPARES_STAMP)
-	python3 flow/spare_image.py --def $(SPARES_DEF) $(addprefix --lef ,$(SPARES_LEFS)) $(SPARES_ECOS) \
-	    --width 1600 --out $@ > $(REV3_DIR)/spares_image.log 2>&1 \
-	    || { tail -n 20 $(REV3_DIR)/spares_image.log; exit 1; }
-	tail -n 1 $(REV3_DIR)/spares_image.log
+	python3 flow/spare_image.py --def $(SPARES_DEF) $(addprefix --lef ,$(SPARES_LEFS)) \
+	    --width 1600 --out $@ > $(SPARES_LOG) 2>&1 \
+	    || { tail -n 20 $(SPARES_LOG); exit 1; }
+	tail -n 1 $(SPARES_LOG)
 
 # -----------------------------------------------------------------------------
 # Files made beside the one that a rule names

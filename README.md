@@ -294,18 +294,15 @@ coverage and mutants open under their listed rows, and revision 3's pass.
 | `make pnr-final` | clock tree, routing, fill and GDS |
 | `make kit-update` | the late kit update from the installed kit, into `build/kit/` |
 | `make eco` | the ECO on the frozen routed database, to `build/eco/` |
-| `make metal-eco` | revision 2 from spare cells on the kit-update database, to `build/metal/` |
-| `make handoff` | hand-off views of the four databases, into `build/handoff/` |
+| `make handoff` | hand-off views of the frozen layout and the kit-update ECO, into `build/handoff/` |
 | `make handoff-compare` | one arc of the frozen layout's ff model against flat timing of the layout |
-| `make signoff` | the four databases to GDS, the whole sign-off run and the own checks on each |
-| `make check-own`, `make check-eco`, `make check-metal` | own checks of the frozen design and of the two ECOs |
-| `make check-metal-exhaust` | the spare mapping run with one flop more than the pool holds, which must stop |
-| `make equiv-metal-synth`, `make equiv-metal` | proofs of the patched netlist and of the metal ECO's netlist against the patched RTL |
-| `make rev3-eco` | revision 3 from spare cells on M1's database, to `build/rev3/` |
-| `make check-rev3`, `make check-rev3-exhaust` | own checks of M2, and the mapping on M1's database with one flop more than it left free |
-| `make rev3-function`, `make equiv-rev3-synth`, `make equiv-rev3` | function checks of revision 3, and proofs of its netlist and of M2's netlist against its RTL |
-| `make spares-image` | the spare-pool picture |
-| `make check-overflow` | global-route overflow of the four routed layouts, routed afresh, against 37 tracks |
+| `make signoff` | the frozen layout and the kit-update ECO to GDS, the whole sign-off run and the own checks on each |
+| `make check-own`, `make check-eco` | own checks of the frozen design and of the kit-update ECO |
+| `make spares-image` | the spare-pool picture of the kit-update ECO, with no spare taken |
+| `make check-overflow` | global-route overflow of the two routed layouts, routed afresh, against 37 tracks |
+
+The metal-only ECOs M1 and M2 are built from a checkout of commit `3aea6db`
+(release 1.3), because their patches apply only to its RTL.
 
 Every stage is redone when the content of its inputs changes, not their
 dates, and every target builds from an empty `build/`, through synthesis.
