@@ -115,13 +115,11 @@ OVERFLOW_LIMIT   ?= 37
 OVERFLOW_THREADS ?= 4
 OVERFLOW_DIR     ?= $(CHECKS_DIR)/overflow
 OVERFLOW_LAYOUTS ?= frozen=build/pnr/results/sky130hd/navsari_dwp/base/6_final.odb \
-                    eco=build/eco/navsari_dwp_eco.odb \
-                    metal=build/metal/navsari_dwp_metal.odb \
-                    rev3=$(REV3_DIR)/navsari_dwp_rev3.odb
+                    eco=build/eco/navsari_dwp_eco.odb
 OVERFLOW_ADJUST  := $(shell sed -n 's/^export ROUTE_LAYER_ADJUSTMENTS *= *//p' flow/route.mk)
 
 .PHONY: check-overflow
-check-overflow: pnr-final eco-db metal-db rev3-db
+check-overflow: pnr-final eco-db
 	@mkdir -p $(OVERFLOW_DIR)
 	@status=0; \
 	for entry in $(OVERFLOW_LAYOUTS); do \

@@ -8,11 +8,9 @@ HANDOFF_THREADS    ?= 4
 # Layouts, each given by the stem of its DEF and GDS
 HANDOFF_FROZEN     ?= build/pnr/results/sky130hd/navsari_dwp/base/6_final
 HANDOFF_ECO        ?= build/eco/navsari_dwp_eco
-HANDOFF_METAL      ?= build/metal/navsari_dwp_metal
-HANDOFF_REV3       ?= $(REV3_DIR)/navsari_dwp_rev3
 
 # Technology LEF, extraction rules and layer RC settings of each layout. The
-# ECOs take all three from the kit update.
+# ECO takes all three from the kit update.
 HANDOFF_PLATFORM   := $(FLOW_HOME)/platforms/sky130hd
 HANDOFF_FROZEN_TECH_LEF ?= $(HANDOFF_PLATFORM)/lef/sky130_fd_sc_hd.tlef
 HANDOFF_FROZEN_RULES    ?= $(PDK_ROOT)/sky130A/libs.tech/openlane
@@ -25,7 +23,7 @@ HANDOFF_ECO_SET_RC      ?= $(HANDOFF_ECO_KIT)/setRC.tcl
 # Run-time views of the SRAM that the layout was built with
 HANDOFF_SRAM_VIEWS ?= build/pnr/views
 
-HANDOFF_CHECK_NAMES ?= frozen eco metal rev3
+HANDOFF_CHECK_NAMES ?= frozen eco
 
 HANDOFF_SRAM       := sky130_sram_2kbyte_1rw1r_32x512_8
 HANDOFF_CELL_LIBS  := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
@@ -38,14 +36,14 @@ HANDOFF_RC_ss_100C_1v60 := max
 HANDOFF_RC_tt_025C_1v80 := nom
 HANDOFF_RC_ff_n40C_1v95 := min
 
-.PHONY: handoff handoff-frozen handoff-eco handoff-metal handoff-rev3 handoff-views handoff-check
+.PHONY: handoff handoff-frozen handoff-eco handoff-views handoff-check
 
 # -----------------------------------------------------------------------------
-# All four layouts
+# Both layouts
 # -----------------------------------------------------------------------------
 
 # Each layout is another call of the same rules, with its own folder.
-handoff: handoff-frozen handoff-eco handoff-metal handoff-rev3
+handoff: handoff-frozen handoff-eco
 
 handoff-frozen: pnr-final
 	$(MAKE) --no-print-directory handoff-views HANDOFF_NAME=frozen \
@@ -57,26 +55,12 @@ handoff-eco: eco
 	  HANDOFF_LAYOUT=$(HANDOFF_ECO) HANDOFF_TECH_LEF=$(HANDOFF_ECO_TECH_LEF) \
 	  HANDOFF_RULES=$(HANDOFF_ECO_RULES) HANDOFF_SET_RC=$(HANDOFF_ECO_SET_RC)
 
-handoff-metal: metal-db metal-gds
-	$(MAKE) --no-print-directory handoff-views HANDOFF_NAME=metal \
-	  HANDOFF_LAYOUT=$(HANDOFF_METAL) HANDOFF_TECH_LEF=$(HANDOFF_ECO_TECH_LEF) \
-	  HANDOFF_RULES=$(HANDOFF_ECO_RULES) HANDOFF_SET_RC=$(HANDOFF_ECO_SET_RC)
-
-handoff-rev3: rev3-db rev3-gds
-	$(MAKE) --no-print-directory handoff-views HANDOFF_NAME=rev3 \
-	  HANDOFF_LAYOUT=$(HANDOFF_REV3) HANDOFF_TECH_LEF=$(HANDOFF_ECO_TECH_LEF) \
-	  HANDOFF_RULES=$(HANDOFF_ECO_RULES) HANDOFF_SET_RC=$(HANDOFF_ECO_SET_RC)
-
 # The abstract of each folder is checked against the DEF and technology LEF
 # of its layout.
 HANDOFF_CHECK_LAYOUT_frozen   ?= $(HANDOFF_FROZEN)
 HANDOFF_CHECK_LAYOUT_eco      ?= $(HANDOFF_ECO)
 HANDOFF_CHECK_TECH_LEF_frozen ?= $(HANDOFF_FROZEN_TECH_LEF)
 HANDOFF_CHECK_TECH_LEF_eco    ?= $(HANDOFF_ECO_TECH_LEF)
-HANDOFF_CHECK_LAYOUT_metal    ?= $(HANDOFF_METAL)
-HANDOFF_CHECK_TECH_LEF_metal  ?= $(HANDOFF_ECO_TECH_LEF)
-HANDOFF_CHECK_LAYOUT_rev3     ?= $(HANDOFF_REV3)
-HANDOFF_CHECK_TECH_LEF_rev3   ?= $(HANDOFF_ECO_TECH_LEF)
 
 handoff-check: handoff
 	python3 scripts/check_handoff.py \

@@ -2,6 +2,10 @@
 # metal.mk                 Revision 2 sources and the metal-only ECO
 # =============================================================================
 
+# The Makefile does not include this file, because its patches apply only to
+# the RTL of release 1.3. M1 is built and signed off from a checkout of
+# commit 3aea6db.
+
 METAL_DIR     ?= build/metal
 METAL_THREADS ?= 4
 

@@ -2,6 +2,10 @@
 # rev3.mk                  Revision 3 sources and the second metal ECO
 # =============================================================================
 
+# The Makefile does not include this file, because its patches apply only to
+# the RTL of release 1.3. M2 is built and signed off from a checkout of
+# commit 3aea6db.
+
 REV3_DIR     ?= build/rev3
 REV3_THREADS ?= 4
 
