@@ -32,7 +32,9 @@ set_timing_derate -late  -cell_delay 1.10 $sram_cells
 # with no setup gain, while the routed design's worst functional transition
 # at ss_100C_1v60 was 1.07 ns. The macro's address and mask pins carry a
 # 0.04 ns limit at the end of its tables, which no standard cell meets, and
-# are listed with the sign-off configuration.
+# are listed with the sign-off configuration. The timer takes no limit on a
+# macro pin from the constraints, so the run-time copy of the macro view
+# (flow/macro_views.py) holds those pins to 0.5 ns in place of 0.04 ns.
 set_max_transition 1.5 [current_design]
 
 # -----------------------------------------------------------------------------

@@ -106,7 +106,7 @@ name   = [
   "g_ring_bank[3].u_ring_bank.u_sram.u_macro/addr0*",
   "g_ring_bank[3].u_ring_bank.u_sram.u_macro/wmask0*",
   "g_ring_bank[3].u_ring_bank.u_sram.u_macro/addr1*" ]
-reason = "the SRAM view limits address and mask slew to 0.04 ns, below any sky130hd driver; held to the SDC's 0.5 ns"
+reason = "the SRAM view limits address and mask slew to 0.04 ns, below any sky130hd driver; sign-off holds them to the SDC's design limit of 1.5 ns, and the layout and its ECO repair them to 0.5 ns, the limit that the run-time copy of the view gives them"
 
 # -----------------------------------------------------------------------------
 # Mutants
