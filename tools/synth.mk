@@ -16,7 +16,7 @@ SYNTH_LIB   := $(SYNTH_DIR)/macro/$(SYNTH_SRAM)_TT_1p8V_25C.lib
 .PHONY: synth synth-lanes equiv
 
 # -----------------------------------------------------------------------------
-# Macro view without the pin slew limit
+# Macro view with the address and mask pins held to 0.5 ns
 # -----------------------------------------------------------------------------
 
 SYNTH_STAMP_VIEWS  := $(SYNTH_DIR)/stamps/views.sha

@@ -15,7 +15,8 @@ set_thread_count 4
 # -----------------------------------------------------------------------------
 
 # The slow corner comes first and sets the units.  The macro's view is a
-# run-time copy without the 0.04 ns pin slew limit, which no cell meets.
+# run-time copy that holds the address and mask pins to 0.5 ns in place of
+# the kit's 0.04 ns, which no cell meets.
 read_liberty $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
 read_liberty $sram_lib
 read_lef -tech $::env(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef
