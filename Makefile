@@ -100,6 +100,7 @@ signoff:
 signoff-frozen: pnr-final pnr-routed-netlist build/pnr/navsari_dwp_supply.toml
 	status=0; \
 	$(MAKE) --no-print-directory signoff-run || status=1; \
+	$(MAKE) --no-print-directory check-sram-slew SRAM_SLEW_RUN=build/signoff/navsari_dwp || status=1; \
 	$(MAKE) --no-print-directory check-own \
 	    CHECK_NETLIST=build/pnr/routed.v \
 	    CHECK_LAYOUT=$(FINAL_RESULTS)/6_final.def || status=1; \
@@ -108,6 +109,7 @@ signoff-frozen: pnr-final pnr-routed-netlist build/pnr/navsari_dwp_supply.toml
 signoff-eco: pnr-final eco build/eco/navsari_dwp_supply.toml
 	status=0; \
 	$(MAKE) --no-print-directory signoff-eco-run || status=1; \
+	$(MAKE) --no-print-directory check-sram-slew SRAM_SLEW_RUN=build/signoff/navsari_dwp-eco || status=1; \
 	$(MAKE) --no-print-directory check-eco || status=1; \
 	exit $$status
 
@@ -126,6 +128,17 @@ signoff-run:
 
 signoff-eco-run:
 	signoff run $(ECO_SIGNOFF_CONFIG) -j 8 $(SIGNOFF_ARGS)
+
+# Sign-off holds the listed SRAM address and mask pins to the design's
+# 1.5 ns only, so their 0.5 ns is read from its slew reports. The case in
+# tests/cases/sram_slew has one pin at 0.52 ns and must fail first.
+SRAM_SLEW_RUN ?= build/signoff/navsari_dwp
+
+.PHONY: check-sram-slew
+check-sram-slew:
+	@! python3 scripts/check_sram_slew.py tests/cases/sram_slew > /dev/null \
+	    || { echo "FAIL  sram slew: tests/cases/sram_slew passed with a pin over the limit"; exit 1; }
+	python3 scripts/check_sram_slew.py $(SRAM_SLEW_RUN)
 
 # -----------------------------------------------------------------------------
 # Picture of the spare pool

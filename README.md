@@ -298,6 +298,7 @@ coverage and mutants open under their listed rows, and revision 3's pass.
 | `make handoff-compare` | one arc of the frozen layout's ff model against flat timing of the layout |
 | `make signoff` | the frozen layout and the kit-update ECO to GDS, the whole sign-off run and the own checks on each |
 | `make check-own`, `make check-eco` | own checks of the frozen design and of the kit-update ECO |
+| `make check-sram-slew` | the SRAM address and mask slew in a sign-off run's reports (`SRAM_SLEW_RUN`) against 0.5 ns |
 | `make spares-image` | the spare-pool picture of the kit-update ECO, with no spare taken |
 | `make check-overflow` | global-route overflow of the two routed layouts, routed afresh, against 37 tracks |
 
