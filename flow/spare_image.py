@@ -342,8 +342,8 @@ def main():
 
     rows = [[overview]] + ([panels] if panels else [])
     compose(rows, args.width).write_png(args.out)
-    print(f"spare_image.py: {len(clusters)} clusters, {len(spares)} spares, "
-          + ", ".join(f"{eco['label']} {len(eco['names'])}" for eco in ecos) + f", {args.out}")
+    taken_counts = "".join(f", {eco['label']} {len(eco['names'])}" for eco in ecos)
+    print(f"spare_image.py: {len(clusters)} clusters, {len(spares)} spares{taken_counts}, {args.out}")
 
 
 if __name__ == "__main__":
