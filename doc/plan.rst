@@ -898,17 +898,18 @@ within 100 um of it.
 
 The fresh global route of R13 overflowed at the slot CAM's tags and open
 flags and at the second stage of the cell ingress. No spare is placed in
-the box of the middle 90% of those registers, widened by 25 um (about 380
-x 690 um at the CAM and 240 x 470 um at the cell ingress on R14), and a
+the box of the middle 90% of those registers, widened by 25 um (about 670
+x 430 um at the CAM and 310 x 220 um at the cell ingress on R15), and a
 cluster whose centre falls there is moved to the nearest edge. A change
 inside the CAM's box therefore takes spares from its edge, up to about
-190 um away. Macros and the soft blockages over the side channels count as
+260 um away on R15, where the boxes hold 30% of the logic cells. Macros and the soft blockages over the side channels count as
 taken sites, so no spare lands there. The script
 finds free sites by query of each row's placed cells and blockages, and
 keeps one free site on each side of every spare, which the padding of the
 tie cells and of the slot CAM allows. The floorplan check in CI holds the
 pool's count (64 to 96 clusters) and mix, the ties, the spread (95% of the
-logic cells within 175 um of a cluster, none farther than 450 um), the
+logic cells outside the keep-out boxes within 175 um of a cluster, none
+farther than 450 um), the
 keep-out boxes, three clusters within 100 um of each minor clock domain and
 one within 150 um of clk_core's registers.
 

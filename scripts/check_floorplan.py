@@ -528,28 +528,12 @@ def check_spares(report, design, lef, port_of_flop):
     report.check("spare ties", not untied and clusters,
                  "; ".join(untied[:3]) if untied else "every spare input on its cluster's tie, outputs open")
 
-    # Spread: distance from each logic cell to the nearest cluster centre
-    centres = []
-    for cluster, kinds in clusters.items():
-        points = [(components[n]["x"], components[n]["y"]) for names in kinds.values() for n in names]
-        centres.append((sum(p[0] for p in points) / len(points), sum(p[1] for p in points) / len(points)))
-    logic = [(c["x"], c["y"]) for n, c in components.items()
-             if c["placed"] and c["master"] != MACRO and not PHYSICAL_CELLS.search(c["master"])
-             and not n.startswith("spare_")]
-    if not centres or not logic:
-        report.check("spare spread", False, "no clusters or no logic")
-        return
-    reach = sorted(min(math.hypot(x - cx, y - cy) for cx, cy in centres) for x, y in logic)
-    p95 = reach[int(0.95 * (len(reach) - 1))]
-    report.check("spare spread", p95 <= SPARE_REACH_P95 and reach[-1] <= SPARE_REACH_MAX,
-                 f"cluster within {p95:.0f} um of 95% of logic cells (limit {SPARE_REACH_P95:.0f}), "
-                 f"farthest {reach[-1]:.0f} um (limit {SPARE_REACH_MAX:.0f})")
-
-    # Clear of the congested registers
+    # Keep-out boxes of the congested registers
     def centre(component):
         width, height = lef.get(component["master"], {}).get("size", (0.0, 0.0))
         return component["x"] + width / 2, component["y"] + height / 2
 
+    boxes = []
     inside = []
     for groups in SPARE_KEEPOUTS:
         points = [centre(c) for n, c in components.items()
@@ -561,10 +545,37 @@ def check_spares(report, design, lef, port_of_flop):
         ys = sorted(p[1] for p in points)
         box = (xs[int(0.05 * (len(xs) - 1))] - SPARE_KEEPOUT_MARGIN, ys[int(0.05 * (len(ys) - 1))] - SPARE_KEEPOUT_MARGIN,
                xs[int(0.95 * (len(xs) - 1))] + SPARE_KEEPOUT_MARGIN, ys[int(0.95 * (len(ys) - 1))] + SPARE_KEEPOUT_MARGIN)
+        boxes.append(box)
         for name, component in components.items():
             x, y = centre(component) if name.startswith("spare_") else (0.0, 0.0)
             if name.startswith("spare_") and box[0] < x < box[2] and box[1] < y < box[3]:
                 inside.append(f"{name} in the box of {groups[0]}")
+
+    # Spread: distance from each logic cell to the nearest cluster centre.
+    # Logic inside a keep-out box takes spares from its edge, so the 95%
+    # figure counts the logic outside the boxes and the farthest counts all.
+    centres = []
+    for cluster, kinds in clusters.items():
+        points = [(components[n]["x"], components[n]["y"]) for names in kinds.values() for n in names]
+        centres.append((sum(p[0] for p in points) / len(points), sum(p[1] for p in points) / len(points)))
+    logic = [(c["x"], c["y"]) for n, c in components.items()
+             if c["placed"] and c["master"] != MACRO and not PHYSICAL_CELLS.search(c["master"])
+             and not n.startswith("spare_")]
+    outside = [(x, y) for x, y in logic if not any(b[0] < x < b[2] and b[1] < y < b[3] for b in boxes)]
+    if not centres or not outside:
+        report.check("spare spread", False, "no clusters or no logic outside the keep-out boxes")
+    else:
+        def reach_of(points):
+            return sorted(min(math.hypot(x - cx, y - cy) for cx, cy in centres) for x, y in points)
+        reach = reach_of(logic)
+        reach_outside = reach_of(outside)
+        p95 = reach_outside[int(0.95 * (len(reach_outside) - 1))]
+        p95_all = reach[int(0.95 * (len(reach) - 1))]
+        report.check("spare spread", p95 <= SPARE_REACH_P95 and reach[-1] <= SPARE_REACH_MAX,
+                     f"cluster within {p95:.0f} um of 95% of the logic cells outside the keep-out boxes "
+                     f"(limit {SPARE_REACH_P95:.0f}; {p95_all:.0f} um for all), farthest {reach[-1]:.0f} um "
+                     f"(limit {SPARE_REACH_MAX:.0f}), {len(logic) - len(outside)} of {len(logic)} logic cells inside the boxes")
+
     report.check("spare keep-out", not inside, "; ".join(inside[:3]) if inside else
                  "no spare among the slot CAM's tags or the cell ingress's second stage")
 
