@@ -52,6 +52,9 @@ scan_in           in   8                Scan chain inputs (chains 0 to 5 clk_cor
 scan_out          out  8                Scan chain outputs, 0 in the RTL
 ================  ===  =====  ========  ==================================================
 
+The clocks run at the rates in the table, in any phase to each other, and
+every bound in this document holds at those rates.
+
 Both streams follow AXI4-Stream. A beat is transferred in a cycle in which
 tvalid and tready are both high. tvalid does not wait on tready, and the
 payload is held while tvalid is high and tready is low. cell_tready may fall
@@ -88,14 +91,16 @@ The result of an illegal cell is undefined.
 ----------
 
 A cell table starts with a beat that has cell_tuser high and ends with the
-beat that has cell_tlast high. A one-beat table has both. The source must
-obey the rules below, and the result is undefined where it does not.
+beat that has cell_tlast high. The source must obey the rules below, and the
+result is undefined where it does not, except that the slot rules of
+section 11 hold for any table.
 
 * Cells are sorted by src_y, nondecreasing.
 * The first cell of a tile in table order carries open, and the last carries
-  close. A one-cell tile carries both.
+  close.
 * A tile that a table opens receives exactly one cell for each of its 128
-  pixels. A full table covers all 2,048 tiles of the ground view.
+  pixels in that table, so a legal table has at least 32 beats. A full table
+  covers all 2,048 tiles of the ground view.
 * A table contains at least one valid cell.
 * A new table starts only after the cell_tlast beat of the previous one, and
   the beat after a cell_tlast beat has cell_tuser high.
@@ -194,7 +199,10 @@ Addr   Name            Access  Reset       Fields
 0x038  ACTIVE_CYCLES   RO      0           Core cycles in which the head cell is bound and both its rows are passed
 =====  ==============  ======  ==========  ===========================================
 
-STATUS[0] reads 1 while the core is in reset, as seen in the clk_reg domain.
+STATUS[0] reads 1 in a read whose edge 0 comes three clk_reg cycles or more
+after rst_core_n falls, while it is still low, and 0 in one whose edge 0
+comes four clk_core plus three clk_reg cycles or more after it rises. A read
+in between may return either.
 STATUS[1] is high from the binding of a table until its last cell has
 issued. STATUS[2] is the enable of the configuration that the core applied
 at its last frame start, which is the configuration it kept if that frame
@@ -247,7 +255,8 @@ the clk_reg domain. At a frame start the core requests a fresh copy. The
 register side captures all four registers in one clk_reg cycle and answers,
 and the core loads the copy and then goes on reading the FIFO. The copy
 takes at most about 24 core cycles while the register side is out of reset.
-The frame whose start asked for the copy is received with it.
+The frame whose start asked for the copy is received with it, unless a
+pixel reset abandons the copy (section 13).
 
 A frame start that comes less than 64 core cycles after the core loaded a
 copy, with the register side out of reset since that load, takes the same
@@ -346,8 +355,9 @@ bind to that frame. Rows of other frames are discarded uncounted.
 A frame ends early when its frame-end mark comes before SRC_HEIGHT rows, or
 when a pixel reset or a FIFO clear interrupts it. Each row from the first
 one not completely received up to SRC_HEIGHT - 1, rows below FIRST_ROW
-excepted, is then passed and dropped, and counted under the rule above. The
-cells bound to that frame issue and read zeros for those rows.
+excepted, is then passed and dropped, and counted under the rule above. A
+row already dropped at its start is counted once. The cells bound to that
+frame issue and read zeros for those rows.
 
 10. Frame Binding
 =================
@@ -358,9 +368,11 @@ window, and its cells read rows of that frame only. The binding rules are
 listed below.
 
 * The first table after a core reset binds to the first frame whose frame
-  start comes after the binding moment.
+  start comes after the binding moment. No frame counts as skipped for it.
 * A later table binds to the successor of the frame that the previous table
-  was bound to, even if that frame has already started.
+  was bound to, even if that frame has already started. It is bound from
+  its binding moment, whether or not that frame has started, and STATUS[1]
+  reads 1 from then.
 * If the successor has already lost a row (a counted drop) or has already
   ended, the table binds instead to the first frame that starts after the
   binding moment. SKIPPED_FRAMES counts each frame passed over.
@@ -370,8 +382,9 @@ ignored because enable was 0 receive no tag and are not counted as
 skipped. A table that waits for its frame holds its cells, so the beat
 queue fills and cell_tready falls until the frame starts.
 
-For the release of rows, a waiting table counts as bound to the frame that
-it waits for, although that frame has no tag yet. No other table can read a
+A table waits only when it binds to the first frame that starts after its
+binding moment (the first and third rules). For the release of rows, a
+waiting table counts as bound to the frame that it waits for, although that frame has no tag yet. No other table can read a
 row that is stored before the waiting table's frame starts, so these rows
 are released (section 9). After a frame cut by a pixel reset, a table that
 passed over the cut frame therefore finds row 0 of its own frame stored,
@@ -459,13 +472,24 @@ rst_reg_n    reg_ack low. Configuration returns      A request held across the e
 ===========  ======================================  ============================================
 
 The other ports keep working during a reset of one domain. Cells bound to
-a frame that a pixel reset ends finish with zero rows. A frame whose
-pix_frame_valid rises within eight clk_pix cycles after rst_pix_n rises
-may be received or ignored (the order is free), and a later one is
+a frame that a pixel reset ends finish with zero rows. The FIFO is cleared
+as one unit by either reset, so a frame whose pix_frame_valid rises within
+eight clk_pix cycles after rst_pix_n or rst_core_n rises may be received or
+ignored (the order is free), and a later one is
 received. The bound is that of the nominal clocks, because the pixel logic
 may write only after the FIFO's clear has crossed to clk_core and back.
 A counter read that is waiting for its snapshot when the core enters reset
 returns either zero or a snapshot taken before the reset.
+
+After rst_core_n rises, cell_tready rises at the third rising edge of
+clk_core, or at the fourth if the rise comes within the setup time of the
+first.
+
+A pixel reset that falls while the configuration copy of a frame start is
+under way abandons the copy, and that frame is ignored as one with enable
+0. The copy ends at most 3 clk_pix plus 29 clk_core cycles after
+pix_frame_valid rises, and a reset near its end may do either (the order is
+free).
 
 A read of STATUS or a counter that is waiting for its snapshot when
 rst_reg_n falls loses that snapshot and is not answered during the reset.
@@ -516,6 +540,7 @@ Counter read and start of rst_reg_n        A new snapshot after the reset, if st
 Register request and end of rst_reg_n      Taken at the third clk_reg edge after the reset
 Configuration copy and start of rst_reg_n  Copy from before the reset, or the last one kept
 Frame start and edge of rst_reg_n          Bounds in section 8, free between them
+Pixel reset and configuration copy         Frame ignored, or received and ended early, free near the copy's end
 =========================================  =================================================
 
 The cycle figures t + 9 and t + 3 count from the issue of the last cell that

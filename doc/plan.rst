@@ -259,8 +259,9 @@ periods hold across a frame boundary for any SRC_HEIGHT.
 
 The far-field workload is a ground-plane homography whose densest six
 source rows are streamed at the row rate above. The testbench measures the
-sustained figure as ISSUED_SAMPLES over ACTIVE_CYCLES across those rows and
-prints it as FIGURE sustained_samples_per_cycle, together with FIGURE
+sustained figure as ISSUED_SAMPLES over ACTIVE_CYCLES on the tiles whose
+cells all have src_y on the densest six source rows (447 to 452), so that
+they read rows 447 to 453, and prints it as FIGURE sustained_samples_per_cycle, together with FIGURE
 resolve_lanes and FIGURE dropped_rows. The limits require at least 0.625
 samples a cycle per lane and no dropped row.
 
@@ -592,7 +593,7 @@ Crossing                     Clocks               Structure
 FIFO pointers                clk_pix, clk_core    Gray code, two-flop synchronizers
 FIFO data                    clk_pix to clk_core  Qualified by the synchronized pointer
 Other domain's reset         clk_pix, clk_core    Two-flop synchronizer, FIFO side cleared synchronously
-Configuration copy           clk_core, clk_reg    Toggle request and answer, data held while answered
+Configuration copy           clk_core, clk_reg    Four-phase request and answer, data held while answered
 Counter snapshot             clk_reg, clk_core    Four-phase request and answer, values held while answered
 Core in reset                clk_core to clk_reg  Two-flop synchronizer
 Reset release                each                 dwp_reset_sync, asserted asynchronously, released over two flops
