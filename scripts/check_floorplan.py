@@ -55,6 +55,10 @@ SPARE_DOMAIN_CLUSTERS = 3
 SPARE_MAIN_REACH = 150.0
 SPARE_KEEPOUTS = [("u_slot_cam.tag_q", "u_slot_cam.open_q"), ("u_cell_ingress.stage_b_q",)]
 SPARE_KEEPOUT_MARGIN = 25.0
+SNAPSHOT_HOLDS = ("u_regs.held_active_cycles_q", "u_regs.held_bound_q", "u_regs.held_dropped_rows_q",
+                  "u_regs.held_enable_q", "u_regs.held_issued_samples_q", "u_regs.held_orphan_cells_q",
+                  "u_regs.held_overflow_tiles_q", "u_regs.held_skipped_frames_q", "u_regs.held_stall_cycles_q",
+                  "u_regs.snapshot_fresh_q")
 PHYSICAL_CELLS = re.compile(r"__(tapvpwrvgnd|fill|decap|diode)")
 
 
@@ -486,6 +490,22 @@ def check_scan(report, design, lef):
     return port_of_flop
 
 
+def check_snapshot_holds(report, design, lef):
+    """The counter snapshot crosses to clk_reg as a qualified crossing whose
+    values are held without reset, so that a core reset can't change them
+    while the register side reads them."""
+    components = design["components"]
+    flops = {n: c["master"] for n, c in components.items() if unescape(n).startswith(SNAPSHOT_HOLDS)}
+    reset = sorted(n for n, master in flops.items()
+                   if {"RESET_B", "SET_B"} & set(lef.get(master, {}).get("pins", {})))
+    found = {prefix for prefix in SNAPSHOT_HOLDS if any(unescape(n).startswith(prefix) for n in flops)}
+    missing = sorted(set(SNAPSHOT_HOLDS) - found)
+    report.check("snapshot holds", not reset and not missing,
+                 f"with a reset: {', '.join(unescape(n) for n in reset[:3])}" if reset else
+                 f"not found: {', '.join(missing)}" if missing else
+                 f"{len(flops)} flops of the counter snapshot and its fresh flag, none with a reset")
+
+
 def check_spares(report, design, lef, port_of_flop):
     components = design["components"]
     clusters = collections.defaultdict(lambda: collections.defaultdict(list))
@@ -626,6 +646,7 @@ def main():
         report.check("pin sides", False, "no macro rows to place the gaps")
     check_settings(report, settings)
     port_of_flop = check_scan(report, design, lef)
+    check_snapshot_holds(report, design, lef)
     check_spares(report, design, lef, port_of_flop)
 
     print(f"{report.failures} failed" if report.failures else "floorplan and scan checks passed")

@@ -166,9 +166,9 @@ reason = "a level that the register reset clears at once, brought into clk_core 
 
 [[crossing]]
 scheme = "qualified"
-from   = ["u_regs.held_active_cycles_q", "u_regs.held_bound_q", "u_regs.held_dropped_rows_q", "u_regs.held_enable_q", "u_regs.held_issued_samples_q", "u_regs.held_orphan_cells_q", "u_regs.held_overflow_tiles_q", "u_regs.held_skipped_frames_q", "u_regs.held_stall_cycles_q"]
+from   = ["u_regs.held_active_cycles_q", "u_regs.held_bound_q", "u_regs.held_dropped_rows_q", "u_regs.held_enable_q", "u_regs.held_issued_samples_q", "u_regs.held_orphan_cells_q", "u_regs.held_overflow_tiles_q", "u_regs.held_skipped_frames_q", "u_regs.held_stall_cycles_q", "u_regs.snapshot_fresh_q"]
 to     = ["u_regs.rdata_q"]
-reason = "counter snapshot held in clk_core until the synchronized acknowledge lets clk_reg read it"
+reason = "counter snapshot and its fresh flag, written at the rise of the acknowledge and held in clk_core without reset until the synchronized acknowledge lets clk_reg read them"
 
 [[crossing]]
 scheme = "qualified"
