@@ -22,7 +22,13 @@ that tracing. PI-3 was found by the bench run that holds PI-1, FO-1 by
 reasoning about the same sequences, and RV-1 to RV-4 by a review of the
 revision 3 patch of the RTL, from Ports and Registers and the patch alone.
 Runs marked revision 3 are those of the bench with eco/rev3/bench.patch on
-top of revision 2's. Each fix is written into the Specification or Ports
+top of revision 2's. RT-1 to RT-5 were found by simulation of the top level
+at its ports on the RTL of release 1.3 (revisions 2 and 3 on the frozen
+RTL), and by reading its sign-off configuration. Release 1.4 takes their
+fixes, and that of FO-1, into a new layout. RM-1 to RM-7 were found by a
+review of those fixes, from their RTL, the Specification and Ports and
+Registers, with the review's own simulations of the ring, of the whole
+design with very short frames and of the ring map's arithmetic. Each fix is written into the Specification or Ports
 and Registers. The last column names the testbench run (+test=NAME) or the
 layout run that covers the case. Whether it passes is recorded with
 the runs and the sign-off results, not here.
@@ -622,10 +628,12 @@ The findings are listed below.
        core cycles, while each frame writes two or three words, so the
        16-word FIFO can overflow after about six such frames. Section 5
        says that the FIFO cannot overflow at 40.5 MHz.
-     - Low
-     - Open, in every revision. Found by reasoning and not simulated; no
-       bench run holds it. Camera frames last far longer than a copy.
-     - none
+     - Medium
+     - A frame start within 64 core cycles of the last copy's load takes
+       that copy again and is settled in one cycle (Ports and Registers,
+       section 8), so the reads stop for a copy at most once in 88 cycles
+       (the Specification, section 3). Release 1.4.
+     - faults
    * - RV-1
      - Revision 3 as first written counted the early-end drops of a frame
        that a waiting table had passed over, while the first text of
@@ -651,3 +659,130 @@ The findings are listed below.
      - Low
      - Section 17 added.
      - regs (revision 3)
+   * - RT-1
+     - A table opens T0, then T1 with all its 128 cells, then T2 to T64,
+       and closes the rest. When T1's slot frees it is written back at
+       free-list position 0, and when the head wraps there with one slot
+       free, the window reads 1, 1 and 2, of which only the first is
+       valid. The stale copy of slot 1 overrides the valid one, so the
+       lane issues into slot 1 while its open bit and tag stay clear. T64
+       never leaves and its other cells are orphans; with 66 tiles no
+       forced close can come and the issue stage waits for ever.
+     - High
+     - A window entry at or beyond the free count sets no allocation of the
+       slot it names.
+     - faults
+   * - RT-2
+     - The release of a ring row needs a valid cell at the head of the issue
+       window while the head has passed the row. Padding cells, gaps of the
+       cell stream or a marker at the head withdraw it for a cycle, and a
+       row that arrives in the next cycle finds every slot unreleased and
+       is dropped (rows 11 and 27 of a 32-row frame with four padding cells
+       after each valid one).
+     - High
+     - A release holds until its slot takes a new row, as section 9 allows,
+       since the head and the binding only move forward.
+     - faults
+   * - RT-3
+     - Every frame started at slot 0 and gave row r slot r mod 6. With
+       SRC_HEIGHT mod 6 of 1 or 2, row 0 or 1 of the next frame took the
+       slot of the last rows of the frame before, whose cells start only
+       once those rows are complete, so the backlog across the boundary
+       shrank to (SRC_HEIGHT mod 6) - 2 rows. With SRC_HEIGHT 13 and 62
+       blank clk_pix a row, row 0 of every second frame was dropped and
+       its table passed that frame over.
+     - High
+     - Rows take the six slots in turn across frame starts, and the bank's
+       row-parity bit is the slot's (the Specification, section 3.1; Ports
+       and Registers, section 9). The issue stage finds rows by frame and
+       row and moves the window's banks and addresses by the bound frame's
+       slot base. This changes the ring map, and RM-1 onward give its
+       review.
+     - faults
+   * - RT-4
+     - A core reset cleared snapshot_fresh_q at once while the register
+       side was loading a counter snapshot through it, so the bits of
+       reg_rdata that held 1 could fall at different times (0x105 read as
+       0x100 or 0x005) or go metastable. The qualified crossing of the
+       snapshot listed the flop as a held value, which was not true of a
+       flop with a reset.
+     - Medium
+     - snapshot_fresh_q has no reset, like the held values, so such a read
+       returns the snapshot from before the reset. The floorplan check
+       fails if any flop of that crossing has a reset.
+     - floorplan check in CI
+   * - RT-5
+     - The sign-off configuration gave the SRAM address and mask pins the
+       reason "held to the SDC's 0.5 ns", while the constraints set 1.5 ns
+       on the design, so sign-off accepted 1.5 ns there. The layout's
+       repair kept them near 0.5 ns only because the view copy dropped the
+       0.04 ns limit and the timer then used the library's default, which
+       a metal-only ECO, routing without repair, would not apply.
+     - Low
+     - The view copy gives these pins 0.5 ns, which the layout's and the
+       kit update's repairs read, and make check-sram-slew holds every
+       released database's sign-off slew report to it. Sign-off itself
+       holds listed macro pins to the constraints' limit, which can't be
+       set for a macro pin.
+     - check-sram-slew
+   * - RM-1
+     - With a frame start settled in one cycle, the next frame can start in
+       the cycle in which the last one ends early. The early end's count of
+       missing rows then replaces the count of a row 0 dropped two cycles
+       later, so DROPPED_ROWS reads one short.
+     - Medium
+     - The third cycle of the early-end count adds a row dropped in that
+       cycle.
+     - none (the review's ring simulation)
+   * - RM-2
+     - The move of the ring addresses by the slot base lengthens the path
+       from the window to the ring address flops beside the macros:
+       synthesis estimates its slack at -0.80 ns, against +3.51 ns before.
+     - Low
+     - The layout's repair meets it. The worst setup slack of R15 and E9 at
+       ss lies at the slot CAM's tags, not on this path.
+     - sign-off slack of R15 and E9
+   * - RM-3
+     - A frame mark after a pixel word costs the core a cycle for the row
+       end put in front of it, so the reads between copies drain only two
+       words in three cycles, and the first text of the FIFO's bound needed
+       copies of at most about 21 cycles against the 24 it stated. Copies
+       of 23 to 25 cycles, made by slowing clk_reg, overflowed the FIFO.
+       While the register side was in reset, every frame start still took
+       about five cycles to skip the copy.
+     - Medium
+     - The Specification, section 3, gives the copy's bound at the nominal
+       clocks (about 17 cycles, 17 seen) and the read rate. A frame start
+       while the register side is seen in reset keeps the last copy in one
+       cycle, as one within 64 cycles of a load does.
+     - faults; the review's simulation (FIFO at most 10 of 16 words)
+   * - RM-4
+     - A row left in the ring across a wrap of the 8-bit frame tag binds as
+       a row of the new frame with the same tag, and its slot base then
+       spoils the base of every row of that frame, where it spoiled only
+       its own row before.
+     - Low
+     - An assertion fires in simulation when bound rows carry different
+       bases. A row survives 256 tagged frames only while no table binds.
+     - none
+   * - RM-5
+     - A cell on row 1023, which no legal table holds, has next_row 0 and
+       could match row 0 of the bound frame in the wrong slot.
+     - Low
+     - The next row never matches when it wraps to 0.
+     - none
+   * - RM-6
+     - The slot base was defined from the frame before, which is wrong after
+       frames ignored with enable 0, and counted a cut row without saying
+       that only one with a word in the core counts.
+     - Low
+     - Ports and Registers, section 9, and the Specification, section 3.1,
+       say both.
+     - none
+   * - RM-7
+     - A pixel reset abandons a copy in the ring, but the register block
+       still loads it and opens the window of reuse, so the first frame
+       after the reset can take that copy again.
+     - Low
+     - Ports and Registers, section 8, says so.
+     - none

@@ -261,9 +261,11 @@ pixel reset abandons the copy (section 13).
 A frame start that comes less than 64 core cycles after the core loaded a
 copy, with the register side out of reset since that load, takes the same
 copy again and requests none. Only a frame that follows one shorter than
-about 64 core cycles can start so soon. A write that lands after the
-capture of a copy is therefore in the copy of the first frame that starts
-64 core cycles or more after that copy was loaded.
+about 64 core cycles can start so soon, or the first frame after a pixel
+reset that abandoned a copy (section 13), which the core still loads. A
+write that lands after the capture of a copy is therefore in the copy of
+the first frame that starts 64 core cycles or more after that copy was
+loaded.
 
 A frame that starts while the copied enable is 0 is ignored. None of its
 rows is stored or counted, and no table binds to it.
@@ -282,7 +284,8 @@ SRC_HEIGHT and writes enable 1 only when STATUS[3] reads 0 (section 16).
 While the register side is in reset, the core does not wait for it. A
 frame start that finds the register side in reset skips the copy, and the
 frame is received or ignored with the configuration that the core loaded
-last. After a core reset with no copy loaded yet, that is the reset values,
+last. Such a frame start, like one that takes a recent copy again, is
+settled in one core cycle. After a core reset with no copy loaded yet, that is the reset values,
 with enable 0. STATUS[2] follows the kept configuration, so after a skipped
 copy it can read 1 while CONTROL reads 0. Software that wants the frames
 after a register reset processed writes the configuration again before the
@@ -323,9 +326,10 @@ side leaves reset takes a fresh copy.
 
 Rows take the six ring slots in turn, and the turn goes on across frame
 starts. Row r of an enabled frame f takes slot (b + r) mod 6, where the
-frame's base b is the slot after the last row below SRC_HEIGHT that the
-frame before it received, counting a row that the frame's end cut short,
-and b is 0 after a core reset. Row 0 of a frame therefore takes the slot of
+frame's base b is the slot after the last row below SRC_HEIGHT of the last
+frame received before f, frames ignored with enable 0 aside, and b is 0
+after a core reset. A row that a frame's end cuts short counts if any word
+of it reached the core, which a pixel reset leaves free. Row 0 of a frame therefore takes the slot of
 the oldest row in the ring. A row with FIRST_ROW <= r < SRC_HEIGHT is
 written to its slot if that slot is free or released. Otherwise the row is
 dropped whole. The choice is made once per row, before its first word is

@@ -74,26 +74,29 @@ staging macros and sends it as 32 beats. The register port holds the
 configuration, which the core copies at each frame start, and reads the
 core's counters through a snapshot.
 
-In revision 3 (section 16.4) a row that ends as its frame ends sends no
-row-end mark, and a frame start that meets a waiting frame-end mark takes
-its place. The core ends an open row when a frame mark follows a pixel word,
-by loading a row end into its word register and reading the mark in the
-next cycle. A frame boundary then sends at most a partial word and one mark
-before the next frame's first pixel word, which leaves at least one cycle
-after the earliest frame start, so a row 0 of one pixel keeps its word.
-Revisions 1 and 2 send a partial word, a row-end mark, a frame-end mark and
-a frame-start mark, and lose the first word of a row 0 that is formed while
-one of them waits (Ports and Registers, section 17).
+A row that ends as its frame ends sends no row-end mark, and a frame start
+that meets a waiting frame-end mark takes its place. The core ends an open
+row when a frame mark follows a pixel word, by loading a row end into its
+word register and reading the mark in the next cycle. A frame boundary then
+sends at most a partial word and one mark before the next frame's first
+pixel word, which leaves at least one cycle after the earliest frame start,
+so a row 0 of one pixel keeps its word.
 
 The core reads a FIFO word each cycle except during the configuration copy
-at a frame start, which takes at most about 24 cycles. A frame start within
-64 cycles of the last copy's load takes that copy again and is settled in
-its own cycle (Ports and Registers, section 8), so the reads stop for a copy
-at most once in 88 cycles. The pixel side writes at most one word a clk_pix
-cycle, two core cycles, so a copy adds at most 12 words to the 16-word FIFO,
-and the core reads them back before the next copy even when every frame is
-two or three clk_pix cycles long. An assertion fires if a write finds the
-FIFO full.
+at a frame start, and it spends one more cycle on the row end that it puts
+in front of a frame mark after a pixel word. A copy takes at most about 17
+core cycles at the nominal clocks: two clk_core cycles to raise the request,
+up to three clk_reg cycles to synchronize it and answer, and up to four
+clk_core cycles to synchronize the answer and load. A frame start within 64
+cycles of the last copy's load, or while the register side is seen in reset,
+keeps the last copy and is settled in its own cycle (Ports and Registers,
+section 8), so the reads stop for a copy at most once in 81 cycles. The
+pixel side writes at most one word a clk_pix cycle, two core cycles, so a
+copy adds at most 9 words to the 16-word FIFO. Between copies the core reads
+at least two words in three cycles, against one word in two cycles written,
+so it empties the FIFO within 54 cycles, before the next copy, even when
+every frame is two or three clk_pix cycles long. An assertion fires if a
+write finds the FIFO full.
 
 3.1 Source Ring
 ---------------
@@ -102,8 +105,9 @@ The ring holds six rows in four macros, banked by slot parity and word
 parity. A row has 320 words at full width, four pixels to a word with the
 lowest column in bits 7:0. Rows take the six slots in turn, and the turn
 goes on across frame starts. A frame's slot base b is the slot after the
-last row below SRC_HEIGHT that the frame before it received, a row cut
-short by the frame's end included, and is 0 after a core reset. Row 0 of a
+last row below SRC_HEIGHT of the last frame received before it, frames
+ignored with enable 0 aside, and is 0 after a core reset. A row that the
+frame's end cuts short counts if any word of it reached the core. Row 0 of a
 frame therefore replaces the oldest row in the ring. The map is given
 below.
 
@@ -196,8 +200,10 @@ at issue. Invalid cells are removed before the window.
 
 The slot-full stall looks up each lane's tile in the CAM and holds their
 issue and the ring read enables (the D inputs of the cycle-1 enable flops)
-in the same cycle. Address arithmetic is done before the window, so the
-issue cycle holds only compares, the CAM and the stall. The stall drives the
+in the same cycle. Address arithmetic is done before the window, except
+the move of the ring addresses by the bound frame's slot base (section
+3.1), which lies off the issue and stall path, so the issue cycle holds only
+compares, the CAM and the stall. The stall drives the
 window registers, the CAM and free-list updates and the ring enables only.
 The window registers sit behind clock gates whose enable is driven from the
 stall, so the net drives tens of gates rather than the window flops themselves.
@@ -895,7 +901,8 @@ remainder. A bin with several clusters is cut into equal parts along x,
 and each cluster goes to the median of its part. The sparse blocks get
 their cluster in their fullest bin. Each of the clock domains clk_pix and
 clk_reg gets clusters at the median of its registers until three lie
-within 100 um of it.
+within 100 um of it, and clk_core until one lies within 150 um. A median
+inside a keep-out box is taken at the box's nearest edge.
 
 The fresh global route of R13 overflowed at the slot CAM's tags and open
 flags and at the second stage of the cell ingress. No spare is placed in
@@ -912,7 +919,7 @@ pool's count (64 to 96 clusters) and mix, the ties, the spread (95% of the
 logic cells outside the keep-out boxes within 175 um of a cluster, none
 farther than 450 um), the
 keep-out boxes, three clusters within 100 um of each minor clock domain and
-one within 150 um of clk_core's registers.
+one within 150 um of clk_core's registers, each median taken as above.
 
 15.3 Ties, Scan and Cost
 ------------------------

@@ -199,9 +199,10 @@ module dwp_issue
             row_done         = frame_passed_q || (frame_current_q && (window_q[i].row < receive_row));
             next_row_done    = frame_passed_q || (frame_current_q && (next_row[i] < receive_row));
             rows_passed[i]   = window_q[i].marker || (row_done && next_row_done);
+            // next_row wraps to 0 only for a cell on row 1023, which no table holds
             for (int s = 0; s < RING_ROWS; s++) begin
                 row_hit[i][s]      = slot_bound[s] && (slot_row[s] == window_q[i].row);
-                next_row_hit[i][s] = slot_bound[s] && (slot_row[s] == next_row[i]);
+                next_row_hit[i][s] = slot_bound[s] && (slot_row[s] == next_row[i]) && (next_row[i] != 10'd0);
             end
             row_zero[i]      = (row_hit[i] == '0);
             next_row_zero[i] = (next_row_hit[i] == '0);
@@ -605,5 +606,12 @@ module dwp_issue
 
     assert property (@(posedge clk) disable iff (!rst_n) ((issue + 1'b1) & issue) == '0)
     else $error("dwp_issue: issue group is not a prefix");
+
+    // A row left in the ring across a wrap of the frame tag would bind with
+    // another slot base.
+    for (genvar s = 0; s < RING_ROWS; s++) begin : g_base_check
+        assert property (@(posedge clk) disable iff (!rst_n) !slot_bound[s] || (slot_base[s] == bound_base))
+        else $error("dwp_issue: bound rows with different slot bases");
+    end
 
 endmodule

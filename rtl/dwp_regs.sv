@@ -564,7 +564,8 @@ module dwp_regs (
 
     // A frame start soon after a load takes the same copy, because frames
     // shorter than a copy would otherwise fill the pixel FIFO. A register
-    // reset since the load ends the window.
+    // reset since the load ends the window. While the register side is seen
+    // in reset, the frame start keeps the last copy in the same way.
     localparam int REUSE_CYCLES = 64;
 
     logic [6:0]      reuse_count_q;
@@ -581,7 +582,7 @@ module dwp_regs (
         end
     end
 
-    assign cfg_reuse = (reuse_count_q != 7'd0);
+    assign cfg_reuse = core_settled_q && ((reuse_count_q != 7'd0) || !reg_alive_at_core);
 
     // copy loaded under the synchronized answer
     dwp_clock_gate u_load_gate (

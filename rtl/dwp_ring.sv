@@ -426,8 +426,9 @@ module dwp_ring
     // ------------------------------------------------------------------------
 
     // Counted over three cycles: the first missing row, then the first that
-    // counts, then the rows from there to the last one.  No row starts in
-    // the meantime, since the frame has ended.
+    // counts, then the rows from there to the last one. A frame that starts
+    // with the kept configuration in the cycle of the end can drop its row 0
+    // in the third cycle, which is added there.
     logic                                   end_from_valid_q;
     logic [10:0]                            end_from_q;
     logic                                   end_start_valid_q;
@@ -446,7 +447,7 @@ module dwp_ring
             end_start_valid_q <= end_from_valid_q && (end_from_q < {1'b0, cfg_height});
             end_start_q       <= (end_from_q > {1'b0, cfg_first_row}) ? end_from_q : {1'b0, cfg_first_row};
             if (end_start_valid_q && (end_start_q < {1'b0, cfg_height})) begin
-                ev_dropped_rows <= cfg_height - end_start_q[9:0];
+                ev_dropped_rows <= (cfg_height - end_start_q[9:0]) + {9'd0, row_drop};
             end else begin
                 ev_dropped_rows <= {9'd0, row_drop};
             end
