@@ -46,9 +46,12 @@ set keepout_margin 25.0
 # The register block and the pixel ingress hold the control logic behind
 # the register map and the pixel port, where late fixes are most likely, so
 # each minor clock domain gets this many clusters within this distance of
-# the median of its registers.
+# the median of its registers, and the main domain one. A median inside a
+# keep-out box is taken at the box edge.
 set domain_clusters 3
 set domain_reach    100.0
+set main_clusters   1
+set main_reach      150.0
 
 set db    [ord::get_db]
 set block [ord::get_db_block]
@@ -241,7 +244,7 @@ foreach key [lsort [dict keys $counts]] {
   }
 }
 
-# Minor clock domains
+# Clock domains
 set main_domain ""
 foreach port [dict keys $domain_points] {
   if { $main_domain eq "" || [llength [dict get $domain_points $port]] > [llength [dict get $domain_points $main_domain]] } {
@@ -250,8 +253,15 @@ foreach port [dict keys $domain_points] {
 }
 foreach port [lsort [dict keys $domain_points]] {
   set points [dict get $domain_points $port]
-  if { $port eq "" || $port eq $main_domain } {
+  if { $port eq "" } {
     continue
+  }
+  if { $port eq $main_domain } {
+    set wanted $main_clusters
+    set reach  $main_reach
+  } else {
+    set wanted $domain_clusters
+    set reach  $domain_reach
   }
   set xs {}
   set ys {}
@@ -264,11 +274,11 @@ foreach port [lsort [dict keys $domain_points]] {
   set near 0
   foreach centre $centres {
     lassign $centre cx cy
-    if { hypot($cx - $x, $cy - $y) <= $domain_reach } {
+    if { hypot($cx - $x, $cy - $y) <= $reach } {
       incr near
     }
   }
-  for {set added $near} {$added < $domain_clusters} {incr added} {
+  for {set added $near} {$added < $wanted} {incr added} {
     lappend centres [list $x $y]
     puts "spare_cells: cluster added for $port at [format {%.1f %.1f} $x $y]"
   }

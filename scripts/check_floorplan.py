@@ -609,13 +609,17 @@ def check_spares(report, design, lef, port_of_flop):
         xs = sorted(p[0] for p in points)
         ys = sorted(p[1] for p in points)
         x, y = xs[len(xs) // 2], ys[len(ys) // 2]
+        # a median inside a keep-out box is taken at the box edge
+        for x0, y0, x1, y1 in boxes:
+            if x0 < x < x1 and y0 < y < y1:
+                x, y = min(((x - x0, x0, y), (x1 - x, x1, y), (y - y0, x, y0), (y1 - y, x, y1)))[1:]
         reach, wanted = ((SPARE_MAIN_REACH, 1) if domain == main_domain
                          else (SPARE_DOMAIN_REACH, SPARE_DOMAIN_CLUSTERS))
         near = sum(1 for cx, cy in centres if math.hypot(x - cx, y - cy) <= reach)
         far.append(f"{domain} {near} within {reach:.0f} um" if near < wanted else None)
     report.check("spare domains", not any(far), "; ".join(f for f in far if f) if any(far) else
                  f"{SPARE_DOMAIN_CLUSTERS} clusters within {SPARE_DOMAIN_REACH:.0f} um of the median register of each "
-                 f"minor clock domain, one within {SPARE_MAIN_REACH:.0f} um of the main one's")
+                 f"minor clock domain, one within {SPARE_MAIN_REACH:.0f} um of the main one's (at a keep-out edge)")
 
 
 def main():
