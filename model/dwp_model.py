@@ -416,6 +416,7 @@ def receive(cycles, config):
 class OfferedTable:
     cells: list
     offer: int                          # cycle at which its beats are offered
+    beat_cycles: int = 1                # core cycles in which the source offers one beat, at most
     bound: int = -1                     # frame index, set by sequence()
     skipped: int = 0
     bind: tuple = (0, 0)                # window of the binding moment
@@ -481,12 +482,23 @@ def _bind(frames, tables, config):
         frame = frames[table.bound]
         earliest, latest = low, high
         table.issued = []
+        # Once both its rows are passed, a cell issues within ISSUE_PIPE core
+        # cycles of the cell before it or of the passing, whichever is later,
+        # plus the core cycles that its beat takes to follow the beat of the
+        # cell before (one beat in table.beat_cycles core cycles, padding cells
+        # included).
+        beats = [position // 4 for position, cell in enumerate(table.cells) if cell["valid"]]
+        issued = None
         for order, cell in enumerate(valid):
             row = cell["src_y"]
             for needed in (row, min(row + 1, config.height - 1)):
                 earliest = max(earliest, frame.passed(needed)[0])
                 latest = max(latest, frame.passed(needed)[1])
-            table.issued.append(latest + (order + 1 + ISSUE_PIPE) / 2)
+            behind = beats[order] - (beats[order - 1] if order else 0)
+            step = max(1, behind * table.beat_cycles)
+            ready = latest + (1 + ISSUE_PIPE + (behind * table.beat_cycles if order == 0 else 0)) / 2
+            issued = ready if issued is None else max(ready, issued + step / 2)
+            table.issued.append(issued)
         table.done = (earliest, table.issued[-1])
 
 
@@ -537,23 +549,33 @@ def _check_slots(frames, tables, config):
     """Every row in range must find its slot free or released (section 9), for
     every timing within the bounds; the model has no row dropped for want of
     a slot."""
-    reads = []                          # (frame, row, latest issue) for each row a cell reads
+    # The ring holds the six latest rows (the Requirements): a stored row
+    # takes the slot of the oldest row held, so the slots follow the stored
+    # rows in turn across frame starts. Which slot that is stays the RTL's;
+    # the model only needs which earlier rows share it.
+    slot_of = {}
+    for frame in frames:
+        for number in sorted(frame.stored):
+            slot_of[(frame.index, number)] = len(slot_of) % RING_ROWS
+
+    reads = []                          # (frame, row, latest issue) for each stored row a cell reads
     for table in tables:
         valid = [cell for cell in table.cells if cell["valid"]]
         for cell, issued in zip(valid, table.issued):
             row = cell["src_y"]
             for needed in {row, min(row + 1, config.height - 1)}:
-                reads.append((table.bound, needed, issued))
+                if (table.bound, needed) in slot_of:
+                    reads.append((table.bound, needed, issued))
 
     occupant = [None] * RING_ROWS
     for frame in frames:
         for number in sorted(frame.stored):
-            slot = number % RING_ROWS
+            slot = slot_of[(frame.index, number)]
             arrival = frame.row(number).first + WORD_EARLY
             what = f"frame {frame.index} row {number}"
             for read_frame, read_row, issued in reads:
                 earlier = (read_frame, read_row) < (frame.index, number)
-                if earlier and read_row % RING_ROWS == slot and issued + OVERWRITE >= arrival:
+                if earlier and slot_of[(read_frame, read_row)] == slot and issued + OVERWRITE >= arrival:
                     raise UndecidedSequence(f"{what}: a read of frame {read_frame} row {read_row} in slot {slot} "
                                             f"may still be in flight")
             held = occupant[slot]
@@ -583,12 +605,14 @@ def _released(frames, tables, held, receiving, arrival):
                 and max(table.bind[1], stored) + OVERWRITE < arrival):
             return True
     if receiving > frame_index and not any(table.bound == frame_index for table in tables):
-        # no table is or can be bound to the frame: not the successor of the last bound frame
+        # no table is or can be bound to the frame: not the successor of the
+        # last bound frame. The core reads the row's first word after its
+        # frame's start mark, so that frame is being received at the choice.
         verdicts = set()
         for count in _tables_bound_by(tables, arrival - OVERWRITE, arrival):
             last = tables[count - 1].bound if count > 0 else None
             verdicts.add(last is None or last + 1 != frame_index)
-        if verdicts == {True} and frames[receiving].start_window()[1] + OVERWRITE < arrival:
+        if verdicts == {True}:
             return True
     return False
 
@@ -646,3 +670,20 @@ def sequence(cycles, tables, config):
     counters.dropped_rows = sum(len(frame.dropped) for frame in frames if frame.counted)
     counters.skipped_frames = sum(table.skipped for table in tables)
     return SequenceResult(frames, tables, tiles, counters, left_open)
+
+
+def ignore_frames_before(cycles, cycle):
+    """The cycles as the core sees them when enable is 0 until `cycle`: frames
+    that rise before it are ignored (section 8), so the port reads idle there."""
+    seen = []
+    ignoring = False
+    previous = 0
+    for number, level in enumerate(cycles):
+        if level.frame_valid and not previous:
+            ignoring = number < cycle
+        previous = level.frame_valid
+        if ignoring and level.frame_valid:
+            seen.append(PortCycle(0, 0, None, level.reset))
+        else:
+            seen.append(level)
+    return seen

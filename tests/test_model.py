@@ -587,3 +587,118 @@ def test_sequence_case_files_decode_to_the_model(name):
         counters = result.counters
         assert entry[7:] == [counters.dropped_rows, counters.skipped_frames, counters.overflow_tiles,
                              counters.orphan_cells, counters.issued_samples], sequence_name
+
+
+# ------------------------------------------------------------------------------
+# Ring slots across frame starts, issue bounds, ignored frames (faults of 1.3)
+# ------------------------------------------------------------------------------
+
+RING = dwp_model.Config(width=8, height=7, first_row=0)
+
+
+def boundary_port(gap, lead=0, tail=0):
+    """Two frames of seven rows, 40 idle cycles between rows, the first
+    frame's last row ending `tail` cycles before pix_frame_valid falls,
+    `gap` low cycles, then the next frame's row 0 `lead` cycles after the
+    rise."""
+    port = dwp_model.PixelPort(21)
+    port.idle(gen_cases.LEAD_IN)
+    port.frame([8] * 7, lead=2, gaps=40, tail=tail)
+    port.idle(gap)
+    port.frame([8] * 7, lead=lead, gaps=40, tail=2)
+    port.idle(16)
+    return port
+
+
+def boundary_tables():
+    rows = {row: 8 for row in range(7)}
+    return [dwp_model.OfferedTable(gen_cases.pixel_table(rows, config=RING), offer=0),
+            dwp_model.OfferedTable(gen_cases.pixel_table(rows, config=RING, tile=1), offer=0)]
+
+
+def test_sequence_ring_takes_the_oldest_slot_at_a_frame_start():
+    # Requirements: the ring holds the six latest rows. With seven rows a
+    # frame, row 0 of the next frame replaces row 1 of the frame before,
+    # which the head has passed, not row 6 (6 mod 6 = 0), which the first
+    # table still reads while row 0 comes: decided, no row dropped.
+    port = boundary_port(gap=1)
+    result = dwp_model.sequence(port.cycles, boundary_tables(), RING)
+    assert [(t.bound, t.skipped) for t in result.tables] == [(0, 0), (1, 0)]
+    assert result.counters.dropped_rows == 0 and result.counters.skipped_frames == 0
+    assert [tile.index for tile in result.tiles] == [0, 1]
+
+
+def test_sequence_ring_slot_of_a_row_still_read_is_undecided():
+    # The oldest row is not free while a table still reads it: 128 cells on
+    # row 1 issue after row 2 has passed, and rows 2 to 6 and the next
+    # frame's row 0 follow at once, so row 0 may find row 1's slot in use.
+    port = dwp_model.PixelPort(22)
+    port.idle(gen_cases.LEAD_IN)
+    port.frame([8] * 7, lead=2, gaps=[40, 1, 1, 1, 1, 1], tail=0)
+    port.idle(1)
+    port.frame([8] * 7, lead=0, gaps=40, tail=2)
+    port.idle(16)
+    cells = [cell(0, k, 16 * (k % 8), 1, src_fy=8, opened=int(k == 0), closed=int(k == 127)) for k in range(128)]
+    tables = [dwp_model.OfferedTable(cells, offer=0)]
+    with pytest.raises(dwp_model.UndecidedSequence, match="frame 1 row 0: .*frame 0 row 1 in slot 1"):
+        dwp_model.sequence(port.cycles, tables, RING)
+
+
+def test_issue_bound_follows_the_cell_before():
+    # Once its rows are passed a cell issues within ISSUE_PIPE core cycles,
+    # and each later cell within one core cycle of the one before, or within
+    # the core cycles that its beat takes behind the beat before (padding
+    # cells included, beat_cycles a beat).
+    port = dwp_model.PixelPort(23)
+    port.idle(gen_cases.LEAD_IN)
+    port.frame([8, 8], lead=2, gaps=4, tail=2)
+    port.idle(16)
+    cells = [cell(0, k, 16 * k, 0, opened=int(k == 0), closed=int(k == 7)) for k in range(8)]
+    padding = {"tile": 0, "offset": 0, "src_x": 0, "src_y": 0, "src_fy": 0, "open": 0, "close": 0, "valid": 0}
+    plain = dwp_model.OfferedTable(list(cells), offer=0)
+    dwp_model._bind(dwp_model.receive(port.cycles, SEQ), [plain], SEQ)
+    passed = gen_cases.LEAD_IN + 2 + 8 + 4 + 8 + dwp_model.WORD_LATE     # row 1 passed at the latest
+    assert plain.issued == [passed + 8.5 + 0.5 * k for k in range(8)]
+    # seven padding cells after each valid cell: two beats apart, three core
+    # cycles a beat
+    spaced = dwp_model.OfferedTable([c for valid in cells for c in [valid] + [padding] * 7], offer=0,
+                                    beat_cycles=3)
+    dwp_model._bind(dwp_model.receive(port.cycles, SEQ), [spaced], SEQ)
+    assert spaced.issued == [passed + 8.5 + 3.0 * k for k in range(8)]
+
+
+def test_sequence_short_frames_release_by_order():
+    # Section 9: a row of an older frame that no table is or can be bound to
+    # is released for a row of a later frame, whose first word the core reads
+    # after that frame's start mark, even one that comes in the frame's
+    # first cycle. Eight one-pixel frames with no table, then a frame and
+    # its table: decided, no row counted.
+    port = dwp_model.PixelPort(24)
+    port.idle(gen_cases.LEAD_IN)
+    for _ in range(8):
+        port.idle(1)
+        port.row(1)
+        port.idle(1, frame_valid=True)
+    port.idle(200)
+    offer = port.now()
+    port.idle(40)
+    port.frame([8] * 6, lead=2, gaps=4, tail=2)
+    port.idle(16)
+    tables = [dwp_model.OfferedTable(gen_cases.pixel_table({row: 8 for row in range(6)}), offer=offer)]
+    result = dwp_model.sequence(port.cycles, tables, SEQ)
+    assert [t.bound for t in result.tables] == [8]
+    assert result.counters.dropped_rows == 0
+
+
+def test_ignore_frames_before():
+    port = dwp_model.PixelPort(25)
+    port.idle(2)
+    port.frame([3], lead=1, tail=1)
+    port.idle(2)
+    enable = port.now()
+    port.frame([3], lead=1, tail=1)
+    port.idle(2)
+    seen = dwp_model.ignore_frames_before(port.cycles, enable)
+    assert [c.frame_valid for c in seen[:enable]] == [0] * enable
+    assert seen[enable:] == port.cycles[enable:]
+    assert len(dwp_model.receive(seen, SEQ)) == 1
