@@ -5,6 +5,7 @@
 
 import argparse
 import filecmp
+import math
 import shutil
 import sys
 import tempfile
@@ -185,6 +186,13 @@ class SequenceCase:
     cycles: list
     tables: list
     result: object = None
+    # the bench's settings of the sequence (settings.hex, faults only)
+    config: dwp_model.Config = field(default_factory=lambda: SEQUENCE_CONFIG)
+    enable: int = 1                 # CONTROL written before the core reset
+    cell_gap: int = 0               # percent of cycles without cell_tvalid
+    ready: int = 100                # percent of cycles with tile_tready high
+    enable_cycle: int = -1          # port cycle at which the bench writes CONTROL = 1
+    wait_us: int = 20               # time after the last port cycle for the tiles
 
 
 def pixel_table(rows, config=SEQUENCE_CONFIG, tile=0):
@@ -434,9 +442,221 @@ def rebind_sequences():
     return cases
 
 
+# ------------------------------------------------------------------------------
+# Faults of release 1.3, each as its input was found
+# ------------------------------------------------------------------------------
+
+def random_cell(generator, config, tile, offset, row, opened=0, closed=0):
+    return {"tile": tile, "offset": offset, "src_x": int(generator.integers(0, config.width * 16)),
+            "src_y": row, "src_fy": int(generator.integers(0, 16)), "open": opened, "close": closed, "valid": 1}
+
+
+PADDING = {"tile": 0, "offset": 0, "src_x": 0, "src_y": 0, "src_fy": 0, "open": 0, "close": 0, "valid": 0}
+
+
+def fault_finish(name, port, tables, config, **settings):
+    """finish() with the sequence's own settings; with enable 0 the frames
+    before enable_cycle are ignored (section 8), so the model sees that span
+    idle."""
+    port.idle(LEAD_OUT)
+    case = SequenceCase(name, port.cycles, tables, config=config, **settings)
+    cycles = port.cycles
+    if case.enable == 0:
+        cycles = dwp_model.ignore_frames_before(cycles, case.enable_cycle)
+    case.result = dwp_model.sequence(cycles, tables, config)
+    return case
+
+
+def stale_slot_sequence(tiles, early=1, seed=401):
+    """Section 11: T0 opens, T`early` (the second or a later one opened) opens
+    and closes at once, then the other tiles open, then the rest of every
+    tile follows, tile by tile. All cells lie on source row 1 of a 32 x 4
+    frame that comes after the table. With 66 tiles the last open finds
+    every slot open and forces T0 out."""
+    config = dwp_model.Config(width=32, height=4, first_row=0)
+    generator = np.random.default_rng(seed)
+    indices = [(37 * number + 5) % 2048 for number in range(tiles)]
+    cells = [random_cell(generator, config, indices[number], 0, 1, opened=1) for number in range(early)]
+    cells.append(random_cell(generator, config, indices[early], 0, 1, opened=1))
+    cells += [random_cell(generator, config, indices[early], offset, 1, closed=int(offset == 127))
+              for offset in range(1, dwp_model.TILE_BYTES)]
+    cells += [random_cell(generator, config, indices[number], 0, 1, opened=1) for number in range(early + 1, tiles)]
+    for number in range(tiles):
+        if number == early:
+            continue
+        cells += [random_cell(generator, config, indices[number], offset, 1, closed=int(offset == 127))
+                  for offset in range(1, dwp_model.TILE_BYTES)]
+    port = dwp_model.PixelPort(seed)
+    port.idle(LEAD_IN)
+    port.frame([config.width] * config.height, lead=2, gaps=8, tail=2)
+    tables = [dwp_model.OfferedTable(cells, offer=0)]
+    return fault_finish(f"stale_free_entry_{tiles}_tiles_close{early}", port, tables, config, wait_us=80)
+
+
+def spread_table(generator, config, tiles, rows, per_row, padding=0, raster=False):
+    """`tiles` tiles whose 128 cells are spread over source rows `rows`,
+    per_row[i] cells of each tile on rows[i] (one number for all rows; the
+    last row takes what is left), offsets in order, in row order, each valid
+    cell followed by `padding` padding cells. With `raster`, the cells of a
+    row read neighbouring columns from left to right, so that several issue
+    in one cycle, else random ones."""
+    rows = list(rows)
+    if isinstance(per_row, int):
+        per_row = [per_row] * len(rows)
+    cells = []
+    first = 0
+    for number, row in enumerate(rows):
+        count = per_row[number] if number < len(rows) - 1 else dwp_model.TILE_BYTES - first
+        for index, tile in enumerate(tiles):
+            for k in range(count):
+                offset = first + k
+                if offset >= dwp_model.TILE_BYTES:
+                    continue
+                cell = random_cell(generator, config, tile, offset, row, opened=int(offset == 0),
+                                   closed=int(offset == dwp_model.TILE_BYTES - 1))
+                if raster:
+                    column = ((index * count + k) * config.width) // (len(tiles) * count)
+                    cell["src_x"] = 16 * column + (cell["src_x"] & 15)
+                cells.append(cell)
+                cells += [dict(PADDING)] * padding
+        first += count
+    return cells
+
+
+def release_padding_sequence(seed=411, padding=4, raster=False, blank=7, frame_gap=2):
+    """Section 9 with section 3.1: every valid cell followed by padding
+    cells, so that the head often holds no valid cell, on three frames of
+    32 rows, `blank` idle cycles after each row and `frame_gap` more low
+    between frames. A long gap keeps the last rows' slow cells away from
+    the next frame's first rows, whose ring slots the frame-boundary fault
+    takes."""
+    config = dwp_model.Config(width=64, height=32, first_row=0)
+    generator = np.random.default_rng(seed)
+    tables = []
+    for number in range(3):
+        tiles = [64 * number + 2 * k + 1 for k in range(4)]
+        cells = spread_table(generator, config, tiles, range(32), 4, padding=padding, raster=raster)
+        tables.append(dwp_model.OfferedTable(cells, offer=0))
+    port = dwp_model.PixelPort(seed)
+    port.idle(LEAD_IN)
+    for _ in range(3):
+        port.frame([config.width] * config.height, lead=2, gaps=blank, tail=blank - 4)
+        port.idle(frame_gap)
+    name = (f"release_padding{padding}_{'raster' if raster else 'random'}_blank{blank}"
+            f"{f'_gap{frame_gap}' if frame_gap != 2 else ''}_3_tables")
+    return fault_finish(name, port, tables, config)
+
+
+def beat_cycles(cell_gap):
+    """Core cycles a beat of a source that holds cell_tvalid low in cell_gap
+    percent of cycles is taken to need, for the model's issue bound: 1.6
+    times the mean. The bound is statistical: it holds for the sum over the
+    tens of beats that a row's cells take (for 80%, 160 beats take 800
+    cycles on average with a deviation of 57, against a bound of 1280), not
+    for every single beat."""
+    return 1 if cell_gap == 0 else math.ceil(1.6 * 100 / (100 - cell_gap))
+
+
+def release_gaps_sequence(seed=421, per_row=(43, 43), raster=False, padding=0, cell_gap=80):
+    """Section 9 with cell_tvalid high in 20% of cycles and tile_tready in
+    90%: eight tables of one tile each on rows y0 to y0 + 2, one frame each."""
+    config = dwp_model.Config(width=124, height=36, first_row=1)
+    generator = np.random.default_rng(seed)
+    tables = []
+    starts = [8 + (22 * number) // 7 for number in range(8)]
+    for number, first in enumerate(starts):
+        cells = spread_table(generator, config, [3 * number + 100], range(first, first + 3), list(per_row) + [0],
+                             raster=raster, padding=padding)
+        tables.append(dwp_model.OfferedTable(cells, offer=0, beat_cycles=beat_cycles(cell_gap)))
+    port = dwp_model.PixelPort(seed)
+    port.idle(LEAD_IN)
+    for _ in range(8):
+        port.frame([config.width] * config.height, lead=2, gaps=4, tail=1)
+        port.idle(1)
+    name = (f"release_gaps_rows{per_row[0]}_{per_row[1]}_{'raster' if raster else 'random'}"
+            f"{f'_padding{padding}' if padding else ''}_duty20_ready90")
+    return fault_finish(name, port, tables, config, cell_gap=cell_gap, ready=90, wait_us=40)
+
+
+def ring_boundary_sequence(height, seed=431):
+    """Requirements (six latest rows) and the Specification, section 7 (a
+    backlog of four row periods): seven frames of `height` rows, 62 blank
+    cycles after each row, one low cycle between frames and the first pixel
+    in the frame's first cycle; a table of two tiles on every row for each
+    frame, so that the last frame too has its rows released (six tables for
+    seven frames would leave the last frame, the successor of the last bound
+    one, dropping its rows 6 on)."""
+    config = dwp_model.Config(width=64, height=height, first_row=0)
+    generator = np.random.default_rng(seed + height)
+    tables = []
+    for number in range(7):
+        tiles = [32 * number + 7, 32 * number + 8]
+        per_row = [8] * height
+        per_row[height - 2] = dwp_model.TILE_BYTES - 8 * (height - 1)
+        cells = spread_table(generator, config, tiles, range(height), per_row)
+        tables.append(dwp_model.OfferedTable(cells, offer=0))
+    port = dwp_model.PixelPort(seed)
+    port.idle(LEAD_IN)
+    for _ in range(7):
+        port.frame([config.width] * height, lead=0, gaps=62, tail=0)
+        port.idle(1)
+    return fault_finish(f"ring_boundary_height{height}_7_frames", port, tables, config)
+
+
+BURST_FRAMES = 64
+
+
+def short_frames_sequence(enable, seed=441):
+    """Section 5: 64 frames back to back, alternately one cycle high with no
+    pixel and two cycles high with a one-pixel row, each after one low cycle;
+    then, once the burst has settled, a table and a normal frame for it."""
+    config = dwp_model.Config(width=16, height=6, first_row=0)
+    generator = np.random.default_rng(seed)
+    port = dwp_model.PixelPort(seed)
+    port.idle(LEAD_IN)
+    for number in range(BURST_FRAMES):
+        port.idle(1)
+        if number % 2 == 0:
+            port.idle(1, frame_valid=True)
+        else:
+            port.row(1)
+            port.idle(1, frame_valid=True)
+    port.idle(600)
+    enable_cycle = port.now() if enable == 0 else -1
+    port.idle(400)
+    offer = port.now()
+    port.idle(dwp_model.BIND_DELAY + 40)
+    port.frame([config.width] * config.height, lead=2, gaps=4, tail=2)
+    cells = spread_table(generator, config, [777], range(config.height), 22)
+    tables = [dwp_model.OfferedTable(cells, offer=offer)]
+    return fault_finish(f"short_frames_{BURST_FRAMES}_enable{enable}", port, tables, config, enable=enable,
+                        enable_cycle=enable_cycle)
+
+
+def fault_sequences():
+    """Inputs A and B of the release fault (section 9) meet an empty window
+    at a row's store choice only in some clock phases, so each comes as
+    found and in a variant that starves the window in every phase: twelve
+    padding cells after each valid cell (A), or four (B)."""
+    return [
+        stale_slot_sequence(65),
+        stale_slot_sequence(66),
+        stale_slot_sequence(65, early=2, seed=402),
+        release_padding_sequence(),
+        release_padding_sequence(padding=12, frame_gap=100),
+        release_gaps_sequence(),
+        release_gaps_sequence(padding=4),
+        ring_boundary_sequence(13),
+        ring_boundary_sequence(14),
+        short_frames_sequence(1),
+        short_frames_sequence(0),
+    ]
+
+
 SEQUENCES = {
     "pixel_rows": pixel_rows_sequences,
     "rebind": rebind_sequences,
+    "faults": fault_sequences,
 }
 
 
@@ -549,7 +769,15 @@ def generate(name, case, folder):
 #   port.hex       runs of equal clk_pix cycles: {count[19:0], rst_pix_n low,
 #                  pix_frame_valid, pix_line_valid, pix_data at random, pix_data}
 #   cells.hex and tiles.hex as for the other cases
+#   settings.hex   (faults only) 8 words a sequence: SRC_WIDTH, SRC_HEIGHT,
+#                  FIRST_ROW and CONTROL written during its core reset, the
+#                  percent of cycles with cell_tvalid held low, the percent
+#                  with tile_tready high, the port cycle at which CONTROL = 1
+#                  is written (all ones for none), and the microseconds
+#                  allowed after the last port cycle for its tiles
 SEQUENCE_FILES = ("meta.hex", "names.txt", "sequences.hex", "tables.hex", "port.hex", "cells.hex", "tiles.hex")
+SETTINGS_FILE = "settings.hex"
+SETTINGS_SEQUENCES = ("faults",)
 
 
 def port_runs(cycles):
@@ -569,7 +797,9 @@ def port_runs(cycles):
 
 
 def generate_sequences(name, cases, folder, config=SEQUENCE_CONFIG):
-    port, cells, tiles, tables, sequences = [], [], [], [], []
+    port, cells, tiles, tables, sequences, settings = [], [], [], [], [], []
+    if name in SETTINGS_SEQUENCES:
+        config = cases[0].config
     for case in cases:
         result = case.result
         check_tiles(f"{name} {case.name}", result.tiles, result.left_open)
@@ -585,6 +815,8 @@ def generate_sequences(name, cases, folder, config=SEQUENCE_CONFIG):
         sequences.append((len(port), len(words), len(case.cycles), first_table, len(result.tables), first_tile,
                           len(tiles) - first_tile, counters.dropped_rows, counters.skipped_frames,
                           counters.overflow_tiles, counters.orphan_cells, counters.issued_samples))
+        settings.append((case.config.width, case.config.height, case.config.first_row, case.enable, case.cell_gap,
+                         case.ready, case.enable_cycle & 0xFFFFFFFF, case.wait_us))
         port += words
     meta = [config.width, config.height, config.first_row, len(cases), len(port), len(cells), len(tiles),
             len(tables)]
@@ -597,6 +829,11 @@ def generate_sequences(name, cases, folder, config=SEQUENCE_CONFIG):
     write_lines(folder / "port.hex", [f"{word:08x}" for word in port])
     write_lines(folder / "cells.hex", [f"{(last << 257) | (first << 256) | data:066x}" for last, first, data in cells])
     write_lines(folder / "tiles.hex", [f"{dwp_model.beat_word(*beat):016x}" for beat in tiles])
+    if name in SETTINGS_SEQUENCES:
+        write_lines(folder / SETTINGS_FILE, [f"{value:08x}" for entry in settings for value in entry])
+    elif any(case.config != config or case.enable != 1 or case.cell_gap or case.ready != 100
+             or case.enable_cycle >= 0 or case.wait_us != 20 for case in cases):
+        raise ValueError(f"{name}: sequences with their own settings need {SETTINGS_FILE}")
     return {"sequences": len(cases), "cycles": sum(len(case.cycles) for case in cases), "tables": len(tables),
             "tile_beats": len(tiles)}
 
@@ -668,7 +905,7 @@ def main():
                 if not kept.exists() or not filecmp.cmp(fresh, kept, shallow=False):
                     mismatched.append(f"{name}/{file_name}")
         for name in sequence_names:
-            for file_name in SEQUENCE_FILES:
+            for file_name in SEQUENCE_FILES + ((SETTINGS_FILE,) if name in SETTINGS_SEQUENCES else ()):
                 fresh = target / name / file_name
                 kept = args.out / name / file_name
                 if not kept.exists() or not filecmp.cmp(fresh, kept, shallow=False):

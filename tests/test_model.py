@@ -557,6 +557,10 @@ def read_sequence_case(folder):
     beats = read_hex(folder / "cells.hex")
     names = [line for line in (folder / "names.txt").read_text().splitlines() if not line.startswith("//")]
     assert len(names) == meta[3] and len(words) == 12 * meta[3] and len(port_words) == meta[4]
+    settings = None
+    if (folder / gen_cases.SETTINGS_FILE).exists():
+        settings = read_hex(folder / gen_cases.SETTINGS_FILE)
+        assert len(settings) == 8 * meta[3]
     sequences = []
     for number in range(meta[3]):
         entry = words[12 * number:12 * number + 12]
@@ -564,13 +568,19 @@ def read_sequence_case(folder):
         for word in port_words[entry[0]:entry[0] + entry[1]]:
             data = None if word >> 8 & 1 else word & 0xFF
             cycles += [dwp_model.PortCycle(word >> 10 & 1, word >> 9 & 1, data, word >> 11 & 1)] * (word >> 12)
+        own, cell_gap = config, 0
+        if settings is not None:
+            width, height, first_row, enable, cell_gap, _, enable_cycle, _ = settings[8 * number:8 * number + 8]
+            own = dwp_model.Config(width, height, first_row)
+            if enable == 0:
+                cycles = dwp_model.ignore_frames_before(cycles, enable_cycle)
         tables = []
         for index in range(entry[3], entry[3] + entry[4]):
             first, count, offer, _ = table_words[4 * index:4 * index + 4]
             cells = [geometry.unpack_cell(beats[beat] >> (64 * lane) & (2**64 - 1))
                      for beat in range(first, first + count) for lane in range(4)]
-            tables.append(dwp_model.OfferedTable(cells, offer=offer))
-        sequences.append((names[number], cycles, tables, entry))
+            tables.append(dwp_model.OfferedTable(cells, offer=offer, beat_cycles=gen_cases.beat_cycles(cell_gap)))
+        sequences.append((names[number], cycles, tables, entry, own))
     return config, sequences
 
 
@@ -579,9 +589,9 @@ def test_sequence_case_files_decode_to_the_model(name):
     folder = CASES / name
     config, sequences = read_sequence_case(folder)
     tiles = read_hex(folder / "tiles.hex")
-    for sequence_name, cycles, tables, entry in sequences:
+    for sequence_name, cycles, tables, entry, own in sequences:
         assert len(cycles) == entry[2], sequence_name
-        result = dwp_model.sequence(cycles, tables, config)
+        result = dwp_model.sequence(cycles, tables, own)
         expected = [dwp_model.beat_word(*beat) for beat in dwp_model.stream(result.tiles)]
         assert tiles[entry[5]:entry[5] + entry[6]] == expected, sequence_name
         counters = result.counters
@@ -702,3 +712,22 @@ def test_ignore_frames_before():
     assert [c.frame_valid for c in seen[:enable]] == [0] * enable
     assert seen[enable:] == port.cycles[enable:]
     assert len(dwp_model.receive(seen, SEQ)) == 1
+
+
+def test_fault_stale_free_entry_forces_the_oldest_tile():
+    # Section 11: 66 tiles, T1 closed at once: T65's open finds every slot
+    # open and forces T0 (partial, its open cell alone), whose other cells
+    # are orphans; every tile leaves.
+    case = gen_cases.stale_slot_sequence(66)
+    tiles = case.result.tiles
+    first = case.tables[0].cells
+    order = [first[0]["tile"], first[1]["tile"]]
+    assert [t.index for t in tiles[:2]] == [order[1], order[0]]
+    assert [t.partial for t in tiles] == [False, True] + [False] * 64
+    assert sum(tiles[1].written) == 1
+    counters = case.result.counters
+    assert (counters.overflow_tiles, counters.orphan_cells, counters.issued_samples) == (1, 127, 65 * 128 + 1)
+    case = gen_cases.stale_slot_sequence(65)
+    counters = case.result.counters
+    assert len(case.result.tiles) == 65 and not any(t.partial for t in case.result.tiles)
+    assert (counters.overflow_tiles, counters.orphan_cells, counters.issued_samples) == (0, 0, 65 * 128)
