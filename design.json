@@ -77,7 +77,7 @@
       "+test=rst_pix",
       "+test=rst_reg",
       "+test=pixel_rows +verilator+error+limit+1000",
-      "+test=rebind"
+      "+test=faults +verilator+error+limit+1000"
     ],
     "timescale": "1ns/1ps"
   },
