@@ -249,6 +249,7 @@ class PortFrame:
     rise: int                           # first cycle with pix_frame_valid high
     end: int = -1                       # first cycle low, or the cycle rst_pix_n falls
     cut: bool = False                   # ended by a pixel reset
+    partial: bool = False               # a row was in progress at that reset
     rows: list = field(default_factory=list)        # rows completely received
     stored: dict = field(default_factory=dict)      # row number -> pixels kept (at most SRC_WIDTH)
     dropped: list = field(default_factory=list)     # rows passed and dropped at an early end
@@ -342,6 +343,7 @@ def receive(cycles, config):
                 if frame is not None:
                     frame.end = cycle
                     frame.cut = True
+                    frame.partial = row is not None
                     frame = None
                     row = None
                 waiting_low = True
@@ -549,15 +551,39 @@ def _check_slots(frames, tables, config):
     """Every row in range must find its slot free or released (section 9), for
     every timing within the bounds; the model has no row dropped for want of
     a slot."""
-    # The ring holds the six latest rows (the Requirements): a stored row
-    # takes the slot of the oldest row held, so the slots follow the stored
-    # rows in turn across frame starts. Which slot that is stays the RTL's;
-    # the model only needs which earlier rows share it.
-    slot_of = {}
+    # The ring holds the six latest rows (the Requirements), so the slots
+    # follow the rows in turn across frame starts. Which rows the turn counts
+    # is the RTL's: the stored rows alone, or every row received below
+    # SRC_HEIGHT (rows under FIRST_ROW too), with the row in progress when a
+    # pixel reset cuts a frame counted or not. The model only needs which
+    # earlier rows share a slot, and a sequence must be safe in every turn.
+    for slot_of in _slot_maps(frames, config):
+        _check_slot_map(frames, tables, config, slot_of)
+
+
+def _slot_maps(frames, config):
+    maps = []
+    stored = {}
     for frame in frames:
         for number in sorted(frame.stored):
-            slot_of[(frame.index, number)] = len(slot_of) % RING_ROWS
+            stored[(frame.index, number)] = len(stored) % RING_ROWS
+    maps.append(stored)
+    for partial_counts in (False, True):
+        received, count = {}, 0
+        for frame in frames:
+            for row in frame.rows:
+                if row.number < config.height:
+                    if row.number in frame.stored:
+                        received[(frame.index, row.number)] = count % RING_ROWS
+                    count += 1
+            if frame.cut and frame.partial and len(frame.rows) < config.height and partial_counts:
+                count += 1
+        if received not in maps:
+            maps.append(received)
+    return maps
 
+
+def _check_slot_map(frames, tables, config, slot_of):
     reads = []                          # (frame, row, latest issue) for each stored row a cell reads
     for table in tables:
         valid = [cell for cell in table.cells if cell["valid"]]

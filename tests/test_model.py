@@ -731,3 +731,23 @@ def test_fault_stale_free_entry_forces_the_oldest_tile():
     counters = case.result.counters
     assert len(case.result.tiles) == 65 and not any(t.partial for t in case.result.tiles)
     assert (counters.overflow_tiles, counters.orphan_cells, counters.issued_samples) == (0, 0, 65 * 128)
+
+
+def test_sequence_ring_turn_counting_rows_under_first_row_is_checked_too():
+    # With FIRST_ROW 4 the turn of slots may count the rows under FIRST_ROW
+    # (received, not stored): then row 5 of the next frame lands on the slot
+    # of the frame before's row 7, which 128 cells still read. Counting the
+    # stored rows alone it would find a free slot; the model takes both.
+    config = dwp_model.Config(width=8, height=8, first_row=4)
+    port = dwp_model.PixelPort(26)
+    port.idle(gen_cases.LEAD_IN)
+    port.frame([8] * 8, lead=2, gaps=[40] * 6 + [1], tail=0)
+    port.idle(1)
+    port.frame([8] * 8, lead=0, gaps=1, tail=2)
+    port.idle(16)
+    cells = [cell(0, k, 16 * (k % 8), 7, opened=int(k == 0), closed=int(k == 127)) for k in range(128)]
+    tables = [dwp_model.OfferedTable(cells, offer=0)]
+    with pytest.raises(dwp_model.UndecidedSequence, match="frame 1 row 5: a read of frame 0 row 7"):
+        dwp_model.sequence(port.cycles, tables, config)
+    maps = dwp_model._slot_maps(dwp_model.receive(port.cycles, config), config)
+    assert maps[0][(1, 5)] == 5 and maps[1][(1, 5)] == maps[1][(0, 7)]
