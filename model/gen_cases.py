@@ -518,7 +518,10 @@ def spread_table(generator, config, tiles, rows, per_row, padding=0, raster=Fals
                     column = ((index * count + k) * config.width) // (len(tiles) * count)
                     cell["src_x"] = 16 * column + (cell["src_x"] & 15)
                 cells.append(cell)
-                cells += [dict(PADDING)] * padding
+                if isinstance(padding, tuple):
+                    cells += [dict(PADDING)] * int(generator.integers(padding[0], padding[1] + 1))
+                else:
+                    cells += [dict(PADDING)] * padding
         first += count
     return cells
 
@@ -542,7 +545,8 @@ def release_padding_sequence(seed=411, padding=4, raster=False, blank=7, frame_g
     for _ in range(3):
         port.frame([config.width] * config.height, lead=2, gaps=blank, tail=blank - 4)
         port.idle(frame_gap)
-    name = (f"release_padding{padding}_{'raster' if raster else 'random'}_blank{blank}"
+    amount = f"{padding[0]}to{padding[1]}" if isinstance(padding, tuple) else padding
+    name = (f"release_padding{amount}_{'raster' if raster else 'random'}_blank{blank}"
             f"{f'_gap{frame_gap}' if frame_gap != 2 else ''}_3_tables")
     return fault_finish(name, port, tables, config)
 
@@ -636,14 +640,19 @@ def short_frames_sequence(enable, seed=441):
 def fault_sequences():
     """Inputs A and B of the release fault (section 9) meet an empty window
     at a row's store choice only in some clock phases, so each comes as
-    found and in a variant that starves the window in every phase: twelve
-    padding cells after each valid cell (A), or four (B)."""
+    found and in a variant that starves the window in every clock phase
+    and at three and five lanes: 4 to 12 padding cells after each valid cell
+    (A), or four (B). The stale free-list entry shows when the tile closed
+    early is the second or third opened at three lanes, and up to the fifth
+    at five."""
     return [
         stale_slot_sequence(65),
         stale_slot_sequence(66),
         stale_slot_sequence(65, early=2, seed=402),
+        stale_slot_sequence(65, early=3, seed=403),
+        stale_slot_sequence(65, early=4, seed=404),
         release_padding_sequence(),
-        release_padding_sequence(padding=12, frame_gap=100),
+        release_padding_sequence(padding=(4, 12), frame_gap=100),
         release_gaps_sequence(),
         release_gaps_sequence(padding=4),
         ring_boundary_sequence(13),
