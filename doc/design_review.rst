@@ -601,7 +601,7 @@ The findings are listed below.
        counts as bound to its frame, so every slot is released while it
        waits. Revision 3 does so. Revisions 1 and 2 fail 3 of the 4
        sequences.
-     - rebind (listed miss on revisions 1 and 2)
+     - pixel_rows, which carries rebind (listed miss on revisions 1 and 2)
    * - PI-3
      - A pixel reset while the port is idle, then a frame that rises five
        clk_pix cycles after rst_pix_n rises: the frame is ignored, where
@@ -623,9 +623,11 @@ The findings are listed below.
        16-word FIFO can overflow after about six such frames. Section 5
        says that the FIFO cannot overflow at 40.5 MHz.
      - Low
-     - Open, in every revision. Found by reasoning and not simulated; no
-       bench run holds it. Camera frames last far longer than a copy.
-     - none
+     - Open, in every revision. Found by reasoning. Camera frames last far
+       longer than a copy. The bench run faults holds it (64 such frames,
+       with enable 1 and 0, then a normal frame and its table), and fails
+       on release 1.3 with the FIFO's write-when-full assertion.
+     - faults (short_frames_64_enable1 and enable0)
    * - RV-1
      - Revision 3 as first written counted the early-end drops of a frame
        that a waiting table had passed over, while the first text of
@@ -634,7 +636,7 @@ The findings are listed below.
      - The text of section 10 is narrowed to the release of rows. The
        counting rule of section 9 and STATUS[1] take a table as bound from
        its frame start, as in revisions 1 and 2, and the RTL is unchanged.
-     - rebind (revision 3)
+     - pixel_rows, which carries rebind (revision 3)
    * - RV-2
      - STATUS[1] reads 0 while a table waits, against the same first text.
      - Low
