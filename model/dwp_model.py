@@ -3,7 +3,6 @@
 # dwp_model.py : bit-exact reference of the tile stream and counters
 # ------------------------------------------------------------------------------
 
-import itertools
 from collections import OrderedDict
 from dataclasses import dataclass, field
 
@@ -250,7 +249,7 @@ class PortFrame:
     rise: int                           # first cycle with pix_frame_valid high
     end: int = -1                       # first cycle low, or the cycle rst_pix_n falls
     cut: bool = False                   # ended by a pixel reset
-    cut_row: int = -1                   # row in progress when the reset fell
+    partial: bool = False               # a row was in progress at that reset
     rows: list = field(default_factory=list)        # rows completely received
     stored: dict = field(default_factory=dict)      # row number -> pixels kept (at most SRC_WIDTH)
     dropped: list = field(default_factory=list)     # rows passed and dropped at an early end
@@ -344,8 +343,7 @@ def receive(cycles, config):
                 if frame is not None:
                     frame.end = cycle
                     frame.cut = True
-                    if row is not None:
-                        frame.cut_row = row.number
+                    frame.partial = row is not None
                     frame = None
                     row = None
                 waiting_low = True
@@ -420,6 +418,7 @@ def receive(cycles, config):
 class OfferedTable:
     cells: list
     offer: int                          # cycle at which its beats are offered
+    beat_cycles: int = 1                # core cycles in which the source offers one beat, at most
     bound: int = -1                     # frame index, set by sequence()
     skipped: int = 0
     bind: tuple = (0, 0)                # window of the binding moment
@@ -485,12 +484,23 @@ def _bind(frames, tables, config):
         frame = frames[table.bound]
         earliest, latest = low, high
         table.issued = []
+        # Once both its rows are passed, a cell issues within ISSUE_PIPE core
+        # cycles of the cell before it or of the passing, whichever is later,
+        # plus the core cycles that its beat takes to follow the beat of the
+        # cell before (one beat in table.beat_cycles core cycles, padding cells
+        # included).
+        beats = [position // 4 for position, cell in enumerate(table.cells) if cell["valid"]]
+        issued = None
         for order, cell in enumerate(valid):
             row = cell["src_y"]
             for needed in (row, min(row + 1, config.height - 1)):
                 earliest = max(earliest, frame.passed(needed)[0])
                 latest = max(latest, frame.passed(needed)[1])
-            table.issued.append(latest + (order + 1 + ISSUE_PIPE) / 2)
+            behind = beats[order] - (beats[order - 1] if order else 0)
+            step = max(1, behind * table.beat_cycles)
+            ready = latest + (1 + ISSUE_PIPE + (behind * table.beat_cycles if order == 0 else 0)) / 2
+            issued = ready if issued is None else max(ready, issued + step / 2)
+            table.issued.append(issued)
         table.done = (earliest, table.issued[-1])
 
 
@@ -537,54 +547,67 @@ def _count_drops(frames, tables):
         frame.counted = verdicts.pop()
 
 
-def _slot_bases(frames, config):
-    """Every possible list of the frames' slot bases (section 9). A row that a
-    pixel reset cuts takes its slot only if a word of it reached the core."""
-    choices = []
-    for frame in frames:
-        received = min(len(frame.rows), config.height)
-        if 0 <= frame.cut_row < config.height:
-            choices.append((received, received + 1))
-        else:
-            choices.append((received,))
-    for steps in itertools.product(*choices):
-        bases = []
-        base = 0
-        for step in steps:
-            bases.append(base)
-            base = (base + step) % RING_ROWS
-        yield bases
-
-
 def _check_slots(frames, tables, config):
     """Every row in range must find its slot free or released (section 9), for
     every timing within the bounds; the model has no row dropped for want of
     a slot."""
-    reads = []                          # (frame, row, latest issue) for each row a cell reads
+    # The ring holds the six latest rows (the Requirements), so the slots
+    # follow the rows in turn across frame starts. Which rows the turn counts
+    # is the RTL's: the stored rows alone, or every row received below
+    # SRC_HEIGHT (rows under FIRST_ROW too), with the row in progress when a
+    # pixel reset cuts a frame counted or not. The model only needs which
+    # earlier rows share a slot, and a sequence must be safe in every turn.
+    for slot_of in _slot_maps(frames, config):
+        _check_slot_map(frames, tables, config, slot_of)
+
+
+def _slot_maps(frames, config):
+    maps = []
+    stored = {}
+    for frame in frames:
+        for number in sorted(frame.stored):
+            stored[(frame.index, number)] = len(stored) % RING_ROWS
+    maps.append(stored)
+    for partial_counts in (False, True):
+        received, count = {}, 0
+        for frame in frames:
+            for row in frame.rows:
+                if row.number < config.height:
+                    if row.number in frame.stored:
+                        received[(frame.index, row.number)] = count % RING_ROWS
+                    count += 1
+            if frame.cut and frame.partial and len(frame.rows) < config.height and partial_counts:
+                count += 1
+        if received not in maps:
+            maps.append(received)
+    return maps
+
+
+def _check_slot_map(frames, tables, config, slot_of):
+    reads = []                          # (frame, row, latest issue) for each stored row a cell reads
     for table in tables:
         valid = [cell for cell in table.cells if cell["valid"]]
         for cell, issued in zip(valid, table.issued):
             row = cell["src_y"]
             for needed in {row, min(row + 1, config.height - 1)}:
-                reads.append((table.bound, needed, issued))
+                if (table.bound, needed) in slot_of:
+                    reads.append((table.bound, needed, issued))
 
-    for bases in _slot_bases(frames, config):
-        occupant = [None] * RING_ROWS
-        for frame in frames:
-            for number in sorted(frame.stored):
-                slot = (bases[frame.index] + number) % RING_ROWS
-                arrival = frame.row(number).first + WORD_EARLY
-                what = f"frame {frame.index} row {number}"
-                for read_frame, read_row, issued in reads:
-                    earlier = (read_frame, read_row) < (frame.index, number)
-                    read_slot = (bases[read_frame] + read_row) % RING_ROWS if 0 <= read_frame < len(frames) else None
-                    if earlier and read_slot == slot and issued + OVERWRITE >= arrival:
-                        raise UndecidedSequence(f"{what}: a read of frame {read_frame} row {read_row} in slot "
-                                                f"{slot} may still be in flight")
-                held = occupant[slot]
-                if held is not None and not _released(frames, tables, held, frame.index, arrival):
-                    raise UndecidedSequence(f"{what}: slot {slot} may still hold frame {held[0]} row {held[1]}")
-                occupant[slot] = (frame.index, number)
+    occupant = [None] * RING_ROWS
+    for frame in frames:
+        for number in sorted(frame.stored):
+            slot = slot_of[(frame.index, number)]
+            arrival = frame.row(number).first + WORD_EARLY
+            what = f"frame {frame.index} row {number}"
+            for read_frame, read_row, issued in reads:
+                earlier = (read_frame, read_row) < (frame.index, number)
+                if earlier and slot_of[(read_frame, read_row)] == slot and issued + OVERWRITE >= arrival:
+                    raise UndecidedSequence(f"{what}: a read of frame {read_frame} row {read_row} in slot {slot} "
+                                            f"may still be in flight")
+            held = occupant[slot]
+            if held is not None and not _released(frames, tables, held, frame.index, arrival):
+                raise UndecidedSequence(f"{what}: slot {slot} may still hold frame {held[0]} row {held[1]}")
+            occupant[slot] = (frame.index, number)
 
 
 def _released(frames, tables, held, receiving, arrival):
@@ -608,12 +631,14 @@ def _released(frames, tables, held, receiving, arrival):
                 and max(table.bind[1], stored) + OVERWRITE < arrival):
             return True
     if receiving > frame_index and not any(table.bound == frame_index for table in tables):
-        # no table is or can be bound to the frame: not the successor of the last bound frame
+        # no table is or can be bound to the frame: not the successor of the
+        # last bound frame. The core reads the row's first word after its
+        # frame's start mark, so that frame is being received at the choice.
         verdicts = set()
         for count in _tables_bound_by(tables, arrival - OVERWRITE, arrival):
             last = tables[count - 1].bound if count > 0 else None
             verdicts.add(last is None or last + 1 != frame_index)
-        if verdicts == {True} and frames[receiving].start_window()[1] + OVERWRITE < arrival:
+        if verdicts == {True}:
             return True
     return False
 
@@ -671,3 +696,20 @@ def sequence(cycles, tables, config):
     counters.dropped_rows = sum(len(frame.dropped) for frame in frames if frame.counted)
     counters.skipped_frames = sum(table.skipped for table in tables)
     return SequenceResult(frames, tables, tiles, counters, left_open)
+
+
+def ignore_frames_before(cycles, cycle):
+    """The cycles as the core sees them when enable is 0 until `cycle`: frames
+    that rise before it are ignored (section 8), so the port reads idle there."""
+    seen = []
+    ignoring = False
+    previous = 0
+    for number, level in enumerate(cycles):
+        if level.frame_valid and not previous:
+            ignoring = number < cycle
+        previous = level.frame_valid
+        if ignoring and level.frame_valid:
+            seen.append(PortCycle(0, 0, None, level.reset))
+        else:
+            seen.append(level)
+    return seen
