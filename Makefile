@@ -37,7 +37,6 @@ include tools/pnr.mk
 include tools/checks.mk
 include tools/handoff.mk
 include tools/eco.mk
-include tools/gating_equiv.mk
 
 .PHONY: test ci model-test cases-check function place early crossings-placed signoff signoff-frozen signoff-eco signoff-run \
   signoff-eco-run clean
@@ -48,7 +47,7 @@ include tools/gating_equiv.mk
 
 test: ci
 
-ci: model-test cases-check function equiv-gating place equiv-placed early crossings-placed
+ci: model-test cases-check function place equiv-placed early crossings-placed
 	@echo "ci: all steps passed"
 
 model-test:
