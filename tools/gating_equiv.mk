@@ -2,7 +2,9 @@
 # gating_equiv.mk          Clock gates proved equal to the release RTL
 # =============================================================================
 #
-# make equiv-gating, from a makefile that includes this one, or
+# The Makefile does not include this file, because the RTL of release 1.4
+# differs in function from that of release 1.0.1. The proof runs from a
+# checkout of commit 3aea6db (release 1.3), with make equiv-gating, or
 # make -f tools/gating_equiv.mk equiv-gating
 
 SHELL             := /bin/bash
