@@ -10,11 +10,9 @@ sky130_sram_2kbyte_1rw1r_32x512_8 macros. It sits between the ISP pipeline
 on its north side and the camera DMA on its south side. The outline is
 3:1, east-west, about 4,200 by 1,410 um until it is fixed at RTL freeze
 (the Specification, section 9). Its function, ports and registers are given
-in the Specification and in Ports and Registers. The frozen layout and
-its kit-update ECO implement revision 1 of the register map, the
-metal-only ECO M1 implements revision 2 (Ports and Registers, section 16),
-and the second metal-only ECO M2 implements revision 3 (Ports and
-Registers, section 17).
+in the Specification and in Ports and Registers. The frozen layout R15 and
+its kit-update ECO E9 implement revision 3 of the register map (Ports and
+Registers, sections 16 and 17).
 
 2. Clocks and Resets
 ====================
@@ -112,13 +110,8 @@ estimates.
 =================
 
 The hand-off views are written from the routed layout by ``make handoff``,
-once for each of the frozen layout, its kit-update ECO and the metal-only
-ECOs of register-map revisions 2 (M1) and 3 (M2), into
-``build/handoff/frozen``, ``build/handoff/eco``, ``build/handoff/metal`` and
-``build/handoff/rev3``. The metal ECOs' views have the same pins, abstract
-outline and power straps as the kit-update ECO's, and differ from them in
-function (Ports and Registers, sections 16 and 17), netlist and wiring on
-met1 to met4. Each view is made from
+once for each of the frozen layout and its kit-update ECO, into
+``build/handoff/frozen`` and ``build/handoff/eco``. Each view is made from
 the layout's DEF, read with its technology LEF, the cell LEF and the SRAM's
 run-time views, as the table below gives. CORNER stands for ss_100C_1v60,
 tt_025C_1v80 and ff_n40C_1v95, and MODE for func and shift.
@@ -142,7 +135,7 @@ SDC                      navsari_dwp_MODE.sdc        Constraints of the mode wit
 =======================  ==========================  ==========================================
 
 The frozen views take the platform's technology LEF and the kit's extraction
-rules. The views of the ECOs take the technology LEF, extraction rules and layer RC
+rules. The views of the ECO take the technology LEF, extraction rules and layer RC
 settings of the late kit update, which raises the capacitance of met1 to met3
 by 12%. Via resistances come from the layer RC settings of each layout,
 because the technology LEF gives none for most vias.
@@ -188,39 +181,25 @@ clock pin earlier than its own registers by the insertion delay. The table
 below gives that delay for a rising edge with a 0 ns transition at the
 clock pin, from the least to the greatest register latency. It is read from
 the clock tree paths of the frozen layout's models in the hand-off views of
-R14, written in the working checkout after its sign-off run (Sign-off of
-R14, E8 and M1). The release run of 1.2 wrote models equal to them byte for
-byte (Release Runs, Release 1.2).
+R15, written in the working checkout after its layout run (Release 1.4
+Fault Fixes and the R15 and E9 Runs).
 
 =========  ===============  ===============  ===============
 Clock      ss_100C_1v60     tt_025C_1v80     ff_n40C_1v95
 =========  ===============  ===============  ===============
-clk_core   4.24 to 4.84 ns  2.28 to 2.62 ns  1.49 to 1.72 ns
-clk_pix    0.82 to 0.86 ns  0.47 to 0.49 ns  0.33 to 0.34 ns
-clk_reg    0.56 to 1.32 ns  0.31 to 0.72 ns  0.21 to 0.48 ns
+clk_core   4.19 to 5.29 ns  2.24 to 2.82 ns  1.45 to 1.83 ns
+clk_pix    1.04 to 1.06 ns  0.60 to 0.62 ns  0.42 to 0.43 ns
+clk_reg    0.49 to 1.18 ns  0.28 to 0.64 ns  0.19 to 0.43 ns
 =========  ===============  ===============  ===============
 
-The delays of the kit-update ECO (E8) and of the metal-only ECOs (M1 and
-M2) are equal to each other within 0.01 ns and up to 0.21 ns longer than
-R14's (clk_core 4.38 to 5.05 ns at ss_100C_1v60). M2's clock tree paths
-were compared with M1's in the models of the release run of 1.3, at all
-three corners, and its two new flops sit on existing clk_core leaves. The
-figures at ss_100C_1v60 and ff_n40C_1v95 are estimates (section 6.5). Release 1.1's
-frozen models read clk_core 4.21 to 4.82 ns and clk_pix 0.67 to 0.70 ns at
-ss_100C_1v60, so the spare pool left clk_core within 0.03 ns and lengthened
-clk_pix by about 0.15 ns. R14's clk_pix tree has two more inverter
-levels than R13's for the same registers at the same places. With the
-port's driving cell of the func constraints, which counts R13's slower port
-wire, R14's registers are not clocked later (Sign-off of R14, E8 and M1,
-clk_pix Insertion Delay). Against release
-1.0.1 (clk_core 3.29 to 3.90 ns at ss_100C_1v60) the clock plan of release
-1.1 (Specification, section 11) adds about 0.9 ns. The upper end of clk_reg
-is that of the configuration and snapshot registers behind their clock
-gates. At ss_100C_1v60, for example, the 4.9 ns budget of the tile outputs
-leaves 0.06 to 0.66 ns outside the frozen block, and -0.15 to 0.52 ns
-outside either ECO block, when the parent's clock is not advanced at the
-block: the parent must advance it by the insertion delay, as the budgets
-assume.
+The delays of the kit-update ECO (E9) are up to 0.16 ns longer than R15's
+(clk_core 4.34 to 5.44 ns at ss_100C_1v60). The figures at ss_100C_1v60 and
+ff_n40C_1v95 are estimates (section 6.5). The upper end of clk_reg is that
+of the configuration and snapshot registers behind their clock gates. At
+ss_100C_1v60, for example, the 4.9 ns budget of the tile outputs leaves
+-0.39 to 0.71 ns outside the frozen block, and -0.54 to 0.56 ns outside the
+ECO block, when the parent's clock is not advanced at the block: the parent
+must advance it by the insertion delay, as the budgets assume.
 
 6.2 Abstract
 ------------
@@ -346,10 +325,14 @@ which reads 0x44575001 on revision 1, 0x44575002 on revision 2 and
 0x44575003 on revision 3. Revision 3 keeps revision 2's registers. A driver
 that feeds rows shorter than four pixels, or frames separated by one or two
 low clk_pix cycles, needs revision 3, and so does one that offers a table
-after a frame cut by a pixel reset and expects that table's row 0.
+after a frame cut by a pixel reset and expects that table's row 0. Release
+1.4 reads 0x44575003 as release 1.3 does, and the ID does not tell them
+apart. A driver that relies on frames shorter than about 64 core cycles,
+on padding cells or gaps in the cell stream, or on SRC_HEIGHT mod 6 of 1 or
+2 with little blanking, needs release 1.4.
 
 8. Sign-off Status
 ==================
 
 These notes give targets and rules, not measured figures. Sign-off status
-is kept in the README and signoff/pending.
+is kept in the README.
