@@ -27,7 +27,10 @@ are marked there. R14, E8 and M1 are the work of release 1.2, with the
 spare cells and revision 2 (Spare Cells and the Revision 2 Metal ECO Runs,
 Sign-off of R14, E8 and M1), and the trials before them are in the first
 of those records. M2 is the work of release 1.3, with revision 3 (Revision
-3 and the Second Metal ECO (M2) Runs).
+3 and the Second Metal ECO (M2) Runs). R15 and E9 are those of release 1.4,
+a new layout of the RTL with revisions 2 and 3 and the fault fixes, made at
+the pinned threads of the make targets (Release 1.4 Fault Fixes and the R15
+and E9 Runs).
 
 .. list-table::
    :header-rows: 1
@@ -416,6 +419,30 @@ of those records. M2 is the work of release 1.3, with revision 3 (Revision
      - 50,742
      - 0 (no cell changed)
      - revision3.rst
+   * - R15
+     - ``be55316``
+     - GDS, sign-off slack
+     - +1.713 / 0 (sign-off)
+     - met
+     - +0.099
+     - 98 routed afresh
+     - 0
+     - 584,517
+     - 50,328
+     - 132 (0.26%)
+     - faults14.rst
+   * - E9
+     - R15 with the kit update
+     - ECO to GDS, sign-off slack
+     - +1.353 / 0 (sign-off)
+     - met
+     - +0.137
+     - 101 routed afresh
+     - 0
+     - 585,719
+     - 50,453
+     - 0 (0.51% changed)
+     - faults14.rst
 
 RTL freeze
 ==========
