@@ -467,7 +467,7 @@ def fault_finish(name, port, tables, config, **settings):
     return case
 
 
-def stale_slot_sequence(tiles, early=1, seed=401):
+def stale_slot_sequence(tiles, early=1, seed=401, wait_us=80):
     """Section 11: T0 opens, T`early` (the second or a later one opened) opens
     and closes at once, then the other tiles open, then the rest of every
     tile follows, tile by tile. All cells lie on source row 1 of a 32 x 4
@@ -490,7 +490,7 @@ def stale_slot_sequence(tiles, early=1, seed=401):
     port.idle(LEAD_IN)
     port.frame([config.width] * config.height, lead=2, gaps=8, tail=2)
     tables = [dwp_model.OfferedTable(cells, offer=0)]
-    return fault_finish(f"stale_free_entry_{tiles}_tiles_close{early}", port, tables, config, wait_us=80)
+    return fault_finish(f"stale_free_entry_{tiles}_tiles_close{early}", port, tables, config, wait_us=wait_us)
 
 
 def spread_table(generator, config, tiles, rows, per_row, padding=0, raster=False):
@@ -637,6 +637,43 @@ def short_frames_sequence(enable, seed=441):
                         enable_cycle=enable_cycle)
 
 
+def high_rows_sequence(seed=451):
+    """FIRST_ROW of 64 in a frame of 68 rows: four tiles on source rows 64 to
+    66, whose row numbers have bit 6 set, each valid cell followed by 0 to 3
+    padding cells, so that every beat position carries such cells in every
+    alignment of the cell queue."""
+    config = dwp_model.Config(width=16, height=68, first_row=64)
+    generator = np.random.default_rng(seed)
+    cells = spread_table(generator, config, [11, 12, 13, 14], range(64, 67), 43, padding=(0, 3))
+    port = dwp_model.PixelPort(seed)
+    port.idle(LEAD_IN)
+    port.frame([config.width] * config.height, lead=2, gaps=4, tail=2)
+    tables = [dwp_model.OfferedTable(cells, offer=0)]
+    return fault_finish("first_row64_rows64_to_66_padding0to3", port, tables, config)
+
+
+def late_table_sequence(passed, seed=461):
+    """Section 10: the second table is offered only after `passed` frames
+    have followed the first table's frame, so it passes over its successor
+    and adds `passed` skipped frames in one step. The frames between
+    carry no row, so that the successor's rows, which stay until the second
+    table binds, are never met by a later row."""
+    config = SEQUENCE_CONFIG
+    port = dwp_model.PixelPort(seed)
+    port.idle(LEAD_IN)
+    first_read = first_frame(port, WIDTH)
+    for _ in range(passed):
+        port.idle(2)
+        port.idle(4, frame_valid=True)
+    port.idle(dwp_model.WORD_LATE + 6)
+    offer = port.now()
+    port.idle(dwp_model.BIND_DELAY + 8)
+    port.frame([WIDTH] * config.height, lead=1, gaps=4, tail=2)
+    tables = [dwp_model.OfferedTable(pixel_table(first_read), offer=0),
+              dwp_model.OfferedTable(pixel_table({0: WIDTH, 1: WIDTH, 2: WIDTH}), offer=offer)]
+    return fault_finish(f"table_after_{passed}_frames", port, tables, config)
+
+
 def fault_sequences():
     """Inputs A and B of the release fault (section 9) meet an empty window
     at a row's store choice only in some clock phases, so each comes as
@@ -659,6 +696,10 @@ def fault_sequences():
         ring_boundary_sequence(14),
         short_frames_sequence(1),
         short_frames_sequence(0),
+        stale_slot_sequence(88, seed=405, wait_us=300),
+        high_rows_sequence(),
+        late_table_sequence(7),
+        late_table_sequence(13, seed=462),
     ]
 
 
