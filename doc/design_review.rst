@@ -578,8 +578,14 @@ The findings are listed below.
      - Low
      - None needed. For a slot not yet occupied the store decision on later
        words of a row equals the first word's, which already set the bit, so
-       the mutant only sets bits that are set. No port can show it.
-     - none (traced by simulation of all twelve runs)
+       the mutant only sets bits that are set. No port can show it. The bit
+       is cleared only by the core reset, and a slot never occupied is
+       released and never read, so its store decision is in_range, which
+       holds for the whole row. The draw on release 1.4's RTL holds it as
+       mutant 100.
+     - none (traced by simulation of all twelve runs, again on release
+       1.4's RTL with the faults sequences of FIRST_ROW 64, 23 forced
+       closes and late tables)
    * - PI-1
      - A frame whose last row ends as pix_frame_valid falls, one low cycle,
        then a frame with a one-pixel row 0: the ingress drops that pixel's
