@@ -6,6 +6,27 @@
 Release Runs
 =============
 
+Release 1.4
+===========
+
+Release 1.4 was judged from a fresh clone of commit ``7aa3c87`` with an
+empty build folder, a link to a new empty folder under the machine's cache,
+and an empty HOME. ``make eco`` synthesized and built R15, the kit update
+and E9 in 3.1 min, and ``make signoff-eco SIGNOFF_ARGS=--release`` ran E9's
+whole sign-off run with the release bars and its own checks in 31.8 min.
+It exited 0 with the verdict:
+
+::
+
+    SIGNOFF PASS navsari_dwp-eco: 31 passed; not applicable: lock, levels, faults
+
+The record check compared E9's main figures with runs/signoff.csv, written
+by the run with ``--record`` from a fresh clone of ``b937752`` (Release 1.4
+Fault Fixes and the R15 and E9 Runs), where R15 and E9 both passed. R15 was
+not run again with the release bars, for want of time. CI (``.ci/run`` on a
+fresh clone with an empty HOME) passed on ``b937752`` in 20.0 min and on
+``7aa3c87`` in 19.1 min.
+
 Release 1.3
 ===========
 
