@@ -34,6 +34,7 @@ module dwp_issue
 
     // binding state for row release
     output logic                                    bind_valid,
+    output logic                                    bind_counting,
     output logic                                    bind_active,
     output logic [FRAME_TAG_BITS-1:0]               bind_frame,
     output logic                                    bind_waiting,
@@ -75,6 +76,11 @@ module dwp_issue
         BIND_ACTIVE
     } bind_state_t;
 
+    // frames between the receiver and the bound frame, saturating
+    localparam int LEAD_BITS = 16;
+    localparam logic signed [LEAD_BITS-1:0] LEAD_ONE = 16'sd1;
+    localparam logic signed [LEAD_BITS-1:0] LEAD_MAX = 16'sh7fff;
+
     // ------------------------------------------------------------------------
     // State
     // ------------------------------------------------------------------------
@@ -86,7 +92,7 @@ module dwp_issue
     logic                               bind_valid_q;
     logic [FRAME_TAG_BITS-1:0]          bind_frame_q;
     logic                               first_pending_q;
-    logic [FRAME_TAG_BITS-1:0]          skip_remaining_q;
+    logic [LEAD_BITS-1:0]               skip_remaining_q;
 
     logic                               active;
 
@@ -139,11 +145,14 @@ module dwp_issue
     // Row presence
     // ------------------------------------------------------------------------
 
-    // The bound frame's standing against the receiver is registered for the
-    // next bound frame, which is the same frame, the next one or the one
-    // starting now.  A change on the receive side shows one cycle late,
-    // which only delays an issue.
-    logic signed [FRAME_TAG_BITS-1:0]   receive_lead;
+    // The receiver's lead over the bound frame is counted rather than taken
+    // from the 8-bit tags, so that it stays exact however many frames pass
+    // without a table. A tag handed out at the last edge shows as a change
+    // of receive_frame.
+    logic signed [LEAD_BITS-1:0]        receive_lead;
+    logic signed [LEAD_BITS-1:0]        lead_q;
+    logic [FRAME_TAG_BITS-1:0]          receive_seen_q;
+    logic                               frame_tagged;
     logic [FRAME_TAG_BITS-1:0]          bind_frame_next;
     logic                               bind_advance;
     logic                               bind_start;
@@ -151,7 +160,24 @@ module dwp_issue
     logic                               frame_current_q;
     logic [RING_ROWS-1:0]               slot_bound;
 
-    assign receive_lead = receive_frame - bind_frame_q;
+    assign frame_tagged = (receive_frame != receive_seen_q);
+    assign receive_lead = (frame_tagged && (lead_q != LEAD_MAX)) ? lead_q + LEAD_ONE : lead_q;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            receive_seen_q <= '0;
+            lead_q         <= '0;
+        end else begin
+            receive_seen_q <= receive_frame;
+            if (bind_start) begin
+                lead_q <= '0;
+            end else if (bind_advance) begin
+                lead_q <= receive_lead - LEAD_ONE;
+            end else begin
+                lead_q <= receive_lead;
+            end
+        end
+    end
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -472,6 +498,7 @@ module dwp_issue
     end
 
     assign bind_valid  = bind_valid_q;
+    assign bind_counting = bind_valid_q && ((receive_lead == 0) || (receive_lead == 1));
     assign bind_active = active;
     assign bind_frame  = bind_frame_q;
     assign bind_waiting = (bind_state_q == BIND_WAIT);
@@ -609,6 +636,10 @@ module dwp_issue
 
     // A row left in the ring across a wrap of the frame tag would bind with
     // another slot base.
+    assert property (@(posedge clk) disable iff (!rst_n)
+                     (lead_q == LEAD_MAX) || (receive_lead[FRAME_TAG_BITS-1:0] == receive_frame - bind_frame_q))
+    else $error("dwp_issue: counted lead differs from the frame tags");
+
     for (genvar s = 0; s < RING_ROWS; s++) begin : g_base_check
         assert property (@(posedge clk) disable iff (!rst_n) !slot_bound[s] || (slot_base[s] == bound_base))
         else $error("dwp_issue: bound rows with different slot bases");

@@ -26,6 +26,7 @@ module dwp_ring
 
     // binding state from issue
     input  logic                                    bind_valid,
+    input  logic                                    bind_counting,
     input  logic                                    bind_active,
     input  logic [FRAME_TAG_BITS-1:0]               bind_frame,
     input  logic                                    bind_waiting,
@@ -143,6 +144,11 @@ module dwp_ring
     // and the binding only move forward, so a release seen late is never
     // wrong, and one seen once holds until the slot takes a new row. The
     // head term lapses in any cycle without a valid cell at the head.
+    //
+    // The tag differences below wrap for a row 128 or more frames old. Such
+    // a row was released long before, unless a table is still bound to it,
+    // and the release holds. A frame start removes any row that carries the
+    // tag it hands out, so no row is ever taken for a later frame's.
     logic [RING_ROWS-1:0]                   released;
     logic [RING_ROWS-1:0]                   slot_stored;
 
@@ -151,17 +157,15 @@ module dwp_ring
             logic signed [FRAME_TAG_BITS-1:0] bind_lead;
             logic signed [FRAME_TAG_BITS-1:0] receive_lead;
             logic                             same_bound;
-            logic                             successor;
 
             bind_lead    = bind_frame - slot_frame_q[s];
             receive_lead = receive_frame_q - slot_frame_q[s];
             same_bound   = bind_valid && (slot_frame_q[s] == bind_frame);
-            successor    = bind_valid && (bind_lead == -1);
 
             released[s] = !slot_occupied_q[s]
                           || (bind_valid && (bind_lead > 0))
                           || (same_bound && (!bind_active || (head_valid && (head_row > slot_row_q[s]))))
-                          || ((receive_lead > 0) && !same_bound && !successor);
+                          || ((receive_lead > 0) && !same_bound);
         end
     end
 
@@ -202,8 +206,7 @@ module dwp_ring
     logic [8:0]                             start_address;
     logic                                   start_now;
 
-    assign countable        = bind_valid && ((receive_frame_q == bind_frame)
-                                             || (receive_frame_q == bind_frame + 1'b1));
+    assign countable        = bind_counting;
     assign below_height     = (receive_row_q < cfg_height);
     assign in_range         = (receive_row_q >= cfg_first_row) && below_height;
 
@@ -414,6 +417,11 @@ module dwp_ring
                     row_store_q     <= 1'b0;
                     row_counted_q   <= 1'b0;
                     frame_start_q   <= 1'b1;
+                    for (int s = 0; s < RING_ROWS; s++) begin
+                        if (slot_frame_q[s] == receive_frame_q + 1'b1) begin
+                            slot_occupied_q[s] <= 1'b0;
+                        end
+                    end
                 end
             end
         end

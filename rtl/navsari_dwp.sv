@@ -177,6 +177,7 @@ module navsari_dwp
     // ========================================================================
 
     logic                                     bind_valid;
+    logic                                     bind_counting;
     logic                                     bind_active;
     logic [FRAME_TAG_BITS-1:0]                bind_frame;
     logic                                     bind_waiting;
@@ -214,6 +215,7 @@ module navsari_dwp
         .cfg_height      (cfg_height),
         .cfg_first_row   (cfg_first_row),
         .bind_valid      (bind_valid),
+        .bind_counting   (bind_counting),
         .bind_active     (bind_active),
         .bind_frame      (bind_frame),
         .bind_waiting    (bind_waiting),
@@ -308,6 +310,7 @@ module navsari_dwp
         .slot_row       (slot_row),
         .slot_base      (slot_base),
         .bind_valid     (bind_valid),
+        .bind_counting  (bind_counting),
         .bind_active    (bind_active),
         .bind_frame     (bind_frame),
         .bind_waiting   (bind_waiting),
