@@ -3,7 +3,7 @@
 # =============================================================================
 
 # Mean late clock arrival at the registers below a net, through buffers,
-# inverters and clock gates
+# inverters and clock gates, or -1 where no register is found
 proc tree_latency { net } {
   set total 0.0
   set count 0
@@ -16,11 +16,12 @@ proc tree_latency { net } {
         continue
       }
       set inst [$iterm getInst]
-      if { [[$iterm getMTerm] getName] eq "CLK" && [$inst findITerm SCD] ne "NULL" } {
+      set master [$inst getMaster]
+      if { [[$iterm getMTerm] getName] eq "CLK" && [$master isSequential] && [$inst findITerm GCLK] eq "NULL" } {
         set pin [get_pins [get_full_name [sta::db_inst_to_sta $inst]]/CLK]
         set total [expr {$total + [get_property $pin arrival_max_rise]}]
         incr count
-      } elseif { [regexp {__(clkbuf|clkinv|clkinvlp|buf|inv|bufinv|sdlclkp)_[0-9]+$} [[$inst getMaster] getName]] } {
+      } elseif { [regexp {__(clkbuf|clkinv|clkinvlp|buf|bufbuf|inv|bufinv|sdlclkp)_[0-9]+$} [$master getName]] } {
         foreach output [$inst getITerms] {
           if { [$output isOutputSignal] && [$output getNet] ne "NULL" } {
             lappend queue [$output getNet]
@@ -29,7 +30,7 @@ proc tree_latency { net } {
       }
     }
   }
-  return [expr {$count ? $total / $count : 0.0}]
+  return [expr {$count ? $total / $count : -1.0}]
 }
 
 # Root nets of the trees below the trunk
@@ -79,6 +80,10 @@ proc balance_trees { names rounds parasitics } {
     foreach name $names {
       set net [$block findNet $name]
       set latency [tree_latency $net]
+      if { $latency < 0 } {
+        utl::warn FLW 968 "no register found below $name, left as it is"
+        continue
+      }
       if { $latency >= $target - $step } {
         continue
       }
