@@ -4,8 +4,9 @@
 
 # The slot CAM's tag and state registers each feed the lookups of every lane.
 # Packed at the design's density, the nets of that compare logic need more
-# tracks than the area holds. The CAM's registers and the two levels of logic
-# behind them get one site of room on each side.
+# tracks than the area holds, mostly on met2. The CAM's registers get one
+# site of room on each side, and the two levels of logic behind them, whose
+# small gates carry most of the pins, get two.
 set block      [ord::get_db_block]
 set frontier   {}
 set cam_cells  {}
@@ -48,7 +49,9 @@ for {set level 0} {$level < 2} {incr level} {
   set frontier $next
 }
 
-set cam_names [lmap inst $cam_cells {string map {[ \\[ ] \\]} [$inst getName]}]
-set_placement_padding -instances [get_cells $cam_names] -left 1 -right 1
+set reg_names [lmap inst [lrange $cam_cells 0 [expr {$cam_registers - 1}]] {string map {[ \\[ ] \\]} [$inst getName]}]
+set logic_names [lmap inst [lrange $cam_cells $cam_registers end] {string map {[ \\[ ] \\]} [$inst getName]}]
+set_placement_padding -instances [get_cells $reg_names] -left 1 -right 1
+set_placement_padding -instances [get_cells $logic_names] -left 2 -right 2
 puts "cam_padding: $cam_registers registers and [expr {[llength $cam_cells] - $cam_registers}] cells behind them padded"
 array unset cam_seen

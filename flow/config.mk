@@ -72,6 +72,14 @@ export PRE_DETAIL_PLACE_TCL          = $(FLOW_SETTINGS)padding.tcl
 export POST_DETAIL_PLACE_TCL         = $(FLOW_SETTINGS)placed_report.tcl
 export PLACE_DENSITY                 = 0.50
 
+# Sign-off's extraction reads the slew of long select nets up to 8% above
+# the flow's estimate, so repairs aim 20% under the 1.5 ns limit.
+export SLEW_MARGIN                   = 20
+# The placer's routing estimate sees the slot CAM at about 1.2 times its
+# aim, and its stock swelling leaves it there. Aiming at 0.9 with steeper
+# swelling makes room in that area alone.
+export GLOBAL_PLACEMENT_ARGS         = -routability_inflation_ratio_coef 4 -routability_target_rc_metric 0.9
+
 # -----------------------------------------------------------------------------
 # Later stages
 # -----------------------------------------------------------------------------
