@@ -674,6 +674,85 @@ def late_table_sequence(passed, seed=461):
     return fault_finish(f"table_after_{passed}_frames", port, tables, config)
 
 
+# ------------------------------------------------------------------------------
+# Faults of release 1.4 at the wrap of the frame tag
+# ------------------------------------------------------------------------------
+
+# The RTL's frame tag has eight bits, so frame k + 256 gets the tag of frame k
+TAG_FRAMES = 256
+WRAP_TABLES = 8          # tables bound back to back, from frame 254 on
+
+
+def empty_frames(port, count):
+    """`count` frames with no row, each two cycles low and four high."""
+    for _ in range(count):
+        port.idle(2)
+        port.idle(4, frame_valid=True)
+
+
+def tag_wrap_sequence(first_row, cuts, filler_row=0, seed=471):
+    """Sections 9 and 10: row r of a frame takes slot (b + r) mod 6 and a
+    table reads rows of its own frame only. Frames 0 on follow `cuts`: a
+    number is a frame cut after that many rows, None a full frame. Each cut
+    moves the base of the frames after it, so each full frame leaves rows
+    FIRST_ROW to 5 in slots that no later frame takes. Frames with six rows
+    of `filler_row` pixels, or with no row, follow up to frame 253, then
+    eight full frames with a table each, bound back to back from frame 254.
+    Frame k + 256 gets the tag of frame k, and the tables' cells lie on rows
+    FIRST_ROW to 5."""
+    config = dwp_model.Config(width=16, height=6, first_row=first_row)
+    generator = np.random.default_rng(seed)
+    port = dwp_model.PixelPort(seed)
+    port.idle(LEAD_IN)
+    for rows in cuts:
+        count = config.height if rows is None else rows
+        port.frame([config.width] * count, lead=2, gaps=4, tail=2)
+        port.idle(8)
+    for _ in range(len(cuts), TAG_FRAMES - 2):
+        if filler_row:
+            port.frame([filler_row] * config.height, lead=2, gaps=2, tail=2)
+            port.idle(2)
+        else:
+            empty_frames(port, 1)
+    port.idle(dwp_model.WORD_LATE + 6)
+    offer = port.now()
+    port.idle(dwp_model.BIND_DELAY + 8)
+    tables = []
+    for number in range(WRAP_TABLES):
+        rows = range(first_row, config.height)
+        cells = spread_table(generator, config, [200 + number], rows, dwp_model.TILE_BYTES // len(rows))
+        tables.append(dwp_model.OfferedTable(cells, offer=offer))
+        port.frame([config.width] * config.height, lead=2, gaps=8, tail=2)
+        port.idle(8)
+    fillers = f"{filler_row}px_rows" if filler_row else "no_rows"
+    return fault_finish(f"tag_wrap_first_row{first_row}_fillers_{fillers}", port, tables, config)
+
+
+def long_pause_sequence(passed, seed=481):
+    """Section 10: a table bound to frame X, then `passed` frames with no
+    row and no table, then two tables. The first passes over X's successor,
+    which has ended, and every frame after it, and waits for frame Y, so
+    SKIPPED_FRAMES counts all `passed` frames; the second binds to Y's
+    successor Z. Of the empty frames only X's successor counts its dropped
+    rows (section 9)."""
+    config = SEQUENCE_CONFIG
+    port = dwp_model.PixelPort(seed)
+    port.idle(LEAD_IN)
+    first_read = first_frame(port, WIDTH)
+    empty_frames(port, passed)
+    port.idle(dwp_model.WORD_LATE + 6)
+    offer = port.now()
+    port.idle(dwp_model.BIND_DELAY + 8)
+    for _ in range(2):
+        port.frame([WIDTH] * config.height, lead=1, gaps=4, tail=2)
+        port.idle(READ_BLANK)
+    rows = {row: WIDTH for row in range(config.height)}
+    tables = [dwp_model.OfferedTable(pixel_table(first_read), offer=0),
+              dwp_model.OfferedTable(pixel_table({0: WIDTH, 1: WIDTH, 2: WIDTH}), offer=offer),
+              dwp_model.OfferedTable(pixel_table(rows, tile=1), offer=offer)]
+    return fault_finish(f"long_pause_{passed}_frames", port, tables, config)
+
+
 def fault_sequences():
     """Inputs A and B of the release fault (section 9) meet an empty window
     at a row's store choice only in some clock phases, so each comes as
@@ -681,7 +760,11 @@ def fault_sequences():
     and at three and five lanes: 4 to 12 padding cells after each valid cell
     (A), or four (B). The stale free-list entry shows when the tile closed
     early is the second or third opened at three lanes, and up to the fifth
-    at five."""
+    at five. Release 1.4 reads a row left 256 frames before only where that
+    row's slot base has a bit that the base of the later frame lacks, so the
+    cuts before the tag-wrap inputs' full frames give bases 1 and 3 against
+    2, and 1 against 4. With a full frame at base 0 and one cut, every tile
+    is right and only its assertion fires."""
     return [
         stale_slot_sequence(65),
         stale_slot_sequence(66),
@@ -700,6 +783,10 @@ def fault_sequences():
         high_rows_sequence(),
         late_table_sequence(7),
         late_table_sequence(13, seed=462),
+        tag_wrap_sequence(5, [1, None, 2, None, 5], filler_row=4),
+        tag_wrap_sequence(3, [1, None, 3], seed=472),
+        long_pause_sequence(150),
+        long_pause_sequence(300, seed=482),
     ]
 
 

@@ -766,3 +766,33 @@ def test_sequence_ring_turn_counting_rows_under_first_row_is_checked_too():
         dwp_model.sequence(port.cycles, tables, config)
     maps = dwp_model._slot_maps(dwp_model.receive(port.cycles, config), config)
     assert maps[0][(1, 5)] == 5 and maps[1][(1, 5)] == maps[1][(0, 7)]
+
+
+# ------------------------------------------------------------------------------
+# Frame tags over 256 frames (faults of 1.4)
+# ------------------------------------------------------------------------------
+
+def test_fault_tag_wrap_tables_bind_back_to_back():
+    # Sections 9 and 10: frames 0, 2 and 4 are cut after 1, 2 and 5 rows and
+    # frames 1 and 3 store row 5 alone. The first table waits for frame 254
+    # and the seven after it bind to its successors, none skipped, so two of
+    # them read frames 257 and 259. No frame ends early once a table is bound.
+    case = gen_cases.tag_wrap_sequence(5, [1, None, 2, None, 5], filler_row=4)
+    result = case.result
+    assert [len(result.frames[k].rows) for k in range(5)] == [1, 6, 2, 6, 5]
+    assert [sorted(result.frames[k].stored) for k in range(5)] == [[], [5], [], [5], []]
+    assert [(t.bound, t.skipped) for t in result.tables] == [(254 + k, 0) for k in range(8)]
+    assert (result.counters.dropped_rows, result.counters.skipped_frames) == (0, 0)
+    assert [t.index for t in result.tiles] == [200 + k for k in range(8)]
+
+
+@pytest.mark.parametrize("passed", [150, 300])
+def test_fault_long_pause_skips_every_frame_passed_over(passed):
+    # Section 10: the second table passes over the first table's successor,
+    # which has ended, and every empty frame after it, and waits for the next
+    # frame; the third binds to that frame's successor. Of the empty frames
+    # only the successor counts its six dropped rows (section 9).
+    result = gen_cases.long_pause_sequence(passed).result
+    assert [(t.bound, t.skipped) for t in result.tables] == [(0, 0), (passed + 1, passed), (passed + 2, 0)]
+    assert (result.counters.dropped_rows, result.counters.skipped_frames) == (6, passed)
+    assert [t.index for t in result.tiles] == [0, 0, 1]
