@@ -28,7 +28,9 @@ RTL), and by reading its sign-off configuration. Release 1.4 takes their
 fixes, and that of FO-1, into a new layout. RM-1 to RM-7 were found by a
 review of those fixes, from their RTL, the Specification and Ports and
 Registers, with the review's own simulations of the ring, of the whole
-design with very short frames and of the ring map's arithmetic. Each fix is written into the Specification or Ports
+design with very short frames and of the ring map's arithmetic. RM-8 was
+found by reasoning about the fix of RM-4, which release 1.5 takes into a
+new layout. Each fix is written into the Specification or Ports
 and Registers. The last column names the testbench run (+test=NAME) or the
 layout run that covers the case. Whether it passes is recorded with
 the runs and the sign-off results, not here.
@@ -765,14 +767,17 @@ The findings are listed below.
        cycle, as one within 64 cycles of a load does.
      - faults; the review's simulation (FIFO at most 10 of 16 words)
    * - RM-4
-     - A row left in the ring across a wrap of the 8-bit frame tag binds as
-       a row of the new frame with the same tag, and its slot base then
-       spoils the base of every row of that frame, where it spoiled only
-       its own row before.
-     - Low
-     - An assertion fires in simulation when bound rows carry different
-       bases. A row survives 256 tagged frames only while no table binds.
-     - none
+     - A ring row that no later row overwrites keeps its 8-bit frame tag.
+       256 tagged frames later it binds as a row of the frame with the same
+       tag, spoils the slot base of that frame's rows and can be read in
+       place of its own row. FIRST_ROW near SRC_HEIGHT, or an early end
+       that moves the slot base, leaves such rows.
+     - Medium
+     - A frame start removes every ring row that carries the tag it hands
+       out. A table must issue its last cell before the 256th frame after
+       its own starts (Ports and Registers, section 10).
+     - faults (tag_wrap_first_row5_fillers_4px_rows,
+       tag_wrap_first_row3_fillers_no_rows)
    * - RM-5
      - A cell on row 1023, which no legal table holds, has next_row 0 and
        could match row 0 of the bound frame in the wrong slot.
@@ -794,3 +799,16 @@ The findings are listed below.
      - Low
      - Ports and Registers, section 8, says so.
      - none
+   * - RM-8
+     - The issue stage took the receiver's lead over the bound frame as a
+       signed 8-bit tag difference. A table that binds after 128 or more
+       tagged frames without a table then took the long-ended successor of
+       the last bound frame and waited for rows never passed, and
+       SKIPPED_FRAMES and DROPPED_ROWS were counted against the wrong
+       frames.
+     - Medium
+     - The lead is counted in 16 bits from frame starts and bindings, and
+       drops are counted for the bound frame and its successor by that
+       count. A row older than the frame being received is released unless
+       its frame is bound, since no later table can bind to it.
+     - faults (long_pause_150_frames, long_pause_300_frames)

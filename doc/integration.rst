@@ -10,9 +10,8 @@ sky130_sram_2kbyte_1rw1r_32x512_8 macros. It sits between the ISP pipeline
 on its north side and the camera DMA on its south side. The outline is
 3:1, east-west, about 4,200 by 1,410 um until it is fixed at RTL freeze
 (the Specification, section 9). Its function, ports and registers are given
-in the Specification and in Ports and Registers. The frozen layout R15 and
-its kit-update ECO E9 implement revision 3 of the register map (Ports and
-Registers, sections 16 and 17).
+in the Specification and in Ports and Registers. The register map is given in
+Ports and Registers, section 6.
 
 2. Clocks and Resets
 ====================
@@ -320,16 +319,13 @@ slot holds a row that no cell reads, and changes the geometry only as
 described in Ports and Registers, section 8. The full rules are given in
 Ports and Registers, sections 3, 4 and 15.
 
-Software tells the revisions apart by the ID register at address 0x000,
-which reads 0x44575001 on revision 1, 0x44575002 on revision 2 and
-0x44575003 on revision 3. Revision 3 keeps revision 2's registers. A driver
-that feeds rows shorter than four pixels, or frames separated by one or two
-low clk_pix cycles, needs revision 3, and so does one that offers a table
-after a frame cut by a pixel reset and expects that table's row 0. Release
-1.4 reads 0x44575003 as release 1.3 does, and the ID does not tell them
-apart. A driver that relies on frames shorter than about 64 core cycles,
-on padding cells or gaps in the cell stream, or on SRC_HEIGHT mod 6 of 1 or
-2 with little blanking, needs release 1.4.
+Parts with earlier register maps read another ID (Ports and Registers,
+section 6). Releases 1.3 to 1.5 all read 0x44575003, so the ID does not
+tell them apart. A driver that relies on frames shorter than about 64 core
+cycles, on padding cells or gaps in the cell stream, or on SRC_HEIGHT mod 6
+of 1 or 2 with little blanking, needs release 1.4 or later. One that leaves
+the cell stream without a table for 128 frames or more, or sets FIRST_ROW so
+that some ring slots take no row for 256 frames, needs release 1.5.
 
 8. Sign-off Status
 ==================

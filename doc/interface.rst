@@ -175,8 +175,7 @@ clk_pix cycles plus 5 clk_core cycles, after pix_frame_valid rises.
 6. Register Map
 ===============
 
-The registers of revision 1 are listed below (revision 2 is given in
-section 16). Addresses are byte addresses. Reads of
+The registers are listed below. Addresses are byte addresses. Reads of
 unmapped addresses return zero. Writes to read-only or unmapped addresses
 are ignored and still acknowledged. Bits outside the listed fields read as
 zero and ignore writes.
@@ -184,12 +183,12 @@ zero and ignore writes.
 =====  ==============  ======  ==========  ===========================================
 Addr   Name            Access  Reset       Fields
 =====  ==============  ======  ==========  ===========================================
-0x000  ID              RO      0x44575001  Constant
+0x000  ID              RO      0x44575003  Constant
 0x004  CONTROL         RW      0x0         [0] enable
-0x008  SRC_WIDTH       RW      1280        [10:0] source width in pixels, a multiple of 4 from 8 to 1280
-0x00C  SRC_HEIGHT      RW      960         [9:0] source height in rows, 2 to 960
+0x008  SRC_WIDTH       RW      1280        [10:0] source width in pixels, a multiple of 4 from 8 to 1280; a write of another value is rejected (section 16)
+0x00C  SRC_HEIGHT      RW      960         [9:0] source height in rows, 2 to 960; a write of another value is rejected (section 16)
 0x010  FIRST_ROW       RW      0           [9:0] first source row stored in the ring
-0x014  STATUS          RO      0x0         [0] core in reset, [1] a table is bound, [2] enable in use by the core, [3] revision 2 only
+0x014  STATUS          RO      0x0         [0] core in reset, [1] a table is bound, [2] enable in use by the core, [3] geometry write rejected (section 16)
 0x020  DROPPED_ROWS    RO      0           Rows dropped (section 9)
 0x024  OVERFLOW_TILES  RO      0           Forced closes (section 11)
 0x028  ORPHAN_CELLS    RO      0           Orphan cells (section 11)
@@ -206,10 +205,27 @@ in between may return either.
 STATUS[1] is high from the binding of a table until its last cell has
 issued. STATUS[2] is the enable of the configuration that the core applied
 at its last frame start, which is the configuration it kept if that frame
-start skipped the copy (section 8). Values of SRC_WIDTH, SRC_HEIGHT and
-FIRST_ROW outside the listed ranges are stored as written, and the block's
-behaviour with them is undefined. Revision 2 rejects such writes to
-SRC_WIDTH and SRC_HEIGHT and reports them in STATUS[3] (section 16).
+start skipped the copy (section 8). STATUS[3] and the range checks of
+SRC_WIDTH and SRC_HEIGHT are given in section 16. FIRST_ROW is not checked,
+and the block's behaviour with FIRST_ROW at or above SRC_HEIGHT is
+undefined.
+
+Parts with earlier revisions of the register map read another ID. For
+software that meets them, their differences from this map are listed below.
+
+=======================================  ======================  ======================
+Item                                     ID 0x44575001           ID 0x44575002
+=======================================  ======================  ======================
+Out-of-range SRC_WIDTH or SRC_HEIGHT     Stored as written       Rejected as here
+STATUS[3]                                Reads 0                 As here
+Short row 0 after a short gap            First word can be lost  First word can be lost
+Row 0 of a waiting table after a cut     Dropped and counted     Dropped and counted
+=======================================  ======================  ======================
+
+On the earlier IDs the first word of row 0 can be lost when row 0 is
+shorter than four pixels and pix_frame_valid was low for only one or two
+clk_pix cycles before it, and a table that waits after a frame cut by a
+pixel reset finds its row 0 dropped and counted in DROPPED_ROWS.
 
 7. Register Protocol and Latency
 ================================
@@ -277,9 +293,9 @@ table that is still issuing against an earlier frame, so results are
 undefined when it changes while a table is bound. To change the geometry,
 software holds the cell source at a table boundary, waits until STATUS[1]
 reads 0, writes enable 0, waits until STATUS[2] reads 0, writes the
-geometry, writes enable 1 last and then releases the cell source. Under
-revision 2, software reads STATUS after each write to SRC_WIDTH or
-SRC_HEIGHT and writes enable 1 only when STATUS[3] reads 0 (section 16).
+geometry, writes enable 1 last and then releases the cell source. It reads
+STATUS after each write to SRC_WIDTH or SRC_HEIGHT and writes enable 1 only
+when STATUS[3] reads 0 (section 16).
 
 While the register side is in reset, the core does not wait for it. A
 frame start that finds the register side in reset skips the copy, and the
@@ -341,8 +357,9 @@ the conditions below holds.
 * The head cell's (bound frame, src_y) is later than (f, r), meaning its
   frame is later than f, or it is f and src_y > r.
 * The table bound to f has issued its last cell.
-* f is older than the frame being received, and no table is or can be bound
-  to f (f is not the successor of the last bound frame).
+* f is older than the frame being received, and no table is bound to f. A
+  table that binds later binds to the frame being received or a later one
+  (section 10).
 * A table waits for its frame (section 10). A waiting table reads no row
   stored before its frame starts, so every row in the ring is released for
   it, and row 0 of its frame finds its slot free unless a read is still in
@@ -383,7 +400,10 @@ listed below.
 
 The successor of a frame is the next frame that receives a tag. Frames
 ignored because enable was 0 receive no tag and are not counted as
-skipped. A table that waits for its frame holds its cells, so the beat
+skipped. SKIPPED_FRAMES counts up to 32,767 frames at one binding, however
+long the cell stream has been without a table. The tag has 8 bits, so a
+table must issue its last cell before the 256th frame after its own starts.
+Otherwise its cells read undefined rows. A table that waits for its frame holds its cells, so the beat
 queue fills and cell_tready falls until the frame starts.
 
 A table waits only when it binds to the first frame that starts after its
@@ -440,8 +460,8 @@ ACTIVE_CYCLES   A cycle with the head bound and both its rows passed       1
 
 A read of a counter or of STATUS copies all counters and STATUS[2:1] in one
 core cycle, so the values of one read, and of reads served by one snapshot,
-belong to a single core cycle. STATUS[3] of revision 2 is not part of the
-snapshot (section 16). An event in the same core cycle as the
+belong to a single core cycle. STATUS[3] is not part of the snapshot
+(section 16). An event in the same core cycle as the
 snapshot may be in the value or not (the order is free). While the core is
 in reset, STATUS[0] reads 1 and all counters and STATUS[2:1] read zero
 without a snapshot.
@@ -567,30 +587,16 @@ waits for the next frame start. The cell source may go on with its table,
 whose remaining beats are accepted and discarded up to the next cell_tuser
 beat, or it may start the next table at once.
 
-16. Register Map Revision 2
-===========================
-
-The frozen layout and its kit-update ECO implement revision 1 of the
-register map, as given in sections 6 and 7. The metal-only ECO of the
-kit-update database implements revision 2, which checks the source geometry
-as it is written. The differences are listed below.
-
-========================================  ===========================  =====================================
-Item                                      Revision 1                   Revision 2
-========================================  ===========================  =====================================
-ID                                        0x44575001                   0x44575002
-Write to SRC_WIDTH, field out of range    Stored as written            Acknowledged, ignored, STATUS[3] set
-Write to SRC_HEIGHT, field out of range   Stored as written            Acknowledged, ignored, STATUS[3] set
-Write to either, field in range           Stored                       Stored, STATUS[3] cleared
-STATUS[3]                                 Reads 0                      Geometry write rejected
-========================================  ===========================  =====================================
+16. Geometry Write Checks
+=========================
 
 A write to SRC_WIDTH is in range when its field [10:0] is a multiple of 4
 from 8 to 1280, and a write to SRC_HEIGHT when its field [9:0] is from 2 to
-960. Only the field is judged, and the bits above it are ignored as in
-revision 1, so a SRC_WIDTH write of 0x800 (field 0) is out of range and one
-of 0x1500 (field 1280) is in range. The geometry registers therefore never
-hold a value outside these ranges, and no frame start can copy one.
+960. Only the field is judged, and the bits above it are ignored, so a
+SRC_WIDTH write of 0x800 (field 0) is out of range and one of 0x1500 (field
+1280) is in range. An out-of-range write is rejected. The geometry
+registers therefore never hold a value outside these ranges, and no frame
+start can copy one.
 
 Every write, in range or not, is acknowledged within the bounds of section
 7. An out-of-range write leaves the register and the configuration copy as
@@ -608,7 +614,7 @@ acknowledged before the read was taken. A STATUS read answered without a
 snapshot, while the core is in reset, returns bit 0 set and bit 3 as in a
 read with a snapshot.
 
-The outcomes where a revision 2 write meets another event are listed below.
+The outcomes where a geometry write meets another event are listed below.
 
 =============================================  ==========================================================
 Meeting                                        Outcome
@@ -635,52 +641,4 @@ case. The bounds of section 7 hold in every case.
 
 STATUS[3] is one flag for both registers, so a rejected write to one is no
 longer shown once the other is written in range. Software therefore reads
-STATUS after each geometry write (section 8). FIRST_ROW is not checked, nor
-is FIRST_ROW against SRC_HEIGHT, and the block's behaviour with FIRST_ROW at
-or above SRC_HEIGHT is undefined as in revision 1.
-
-17. Register Map Revision 3
-===========================
-
-The second metal-only ECO, on the revision 2 database, implements revision
-3. It keeps every register behaviour of revision 2 and fixes two faults of
-revisions 1 and 2, one at the pixel port and one in the release of rows.
-Sections 5, 9 and 10 describe revision 3. The differences are listed below.
-
-====================================  ================================  ================================
-Item                                  Revisions 1 and 2                 Revision 3
-====================================  ================================  ================================
-ID                                    0x44575001, 0x44575002            0x44575003
-Short row 0 after a frame boundary    First word of the row lost        Received
-Row 0 of a table that waits           Dropped and counted if its slot   Stored, since every slot is
-                                      holds a row of an earlier frame   released while a table waits
-====================================  ================================  ================================
-
-Revisions 1 and 2 lose a word when the last row of a frame ends on the
-clk_pix cycle at which pix_frame_valid falls, or is cut by that fall, and
-the first word of the next frame follows too soon. The lost word is the
-partial word of a short row 0 or a mark behind it, and the row then reads
-zero or other pixels at the tile port. The sequences below fail in this
-way, where G is the number of low
-clk_pix cycles of pix_frame_valid, D the number of cycles from its rise to
-the first pixel, and L the length of row 0 in pixels.
-
-=====================================  ================================
-Last row of the frame before           Row 0 of the next frame
-=====================================  ================================
-Length not a multiple of 4             G = 1, D = 0, L = 1 or 2
-Length not a multiple of 4             G = 1, D = 1, L = 1
-Length not a multiple of 4             G = 2, D = 0, L = 1
-Length a multiple of 4                 G = 1, D = 0, L = 1
-=====================================  ================================
-
-A train of one-pixel rows, one idle cycle apart, that follows such a
-boundary loses a word in the same way even where row 0 is longer. Rows of
-1,280 pixels with the row period of section 5 never meet these sequences.
-Revision 3 receives every one of them.
-
-Revisions 1 and 2 release a slot for a waiting table only when it binds at
-its frame start. After a frame cut by a pixel reset that stored row 0, a
-table that passed over that frame therefore finds slot 0 occupied, and row
-0 of its own frame is dropped and counted in DROPPED_ROWS. In revision 3
-the row is stored. Software tells the revisions apart by the ID register.
+STATUS after each geometry write (section 8).

@@ -844,9 +844,9 @@ The frozen layout carries a pool of unconnected spare cells, so that a
 functional fix found after the masks are made can be taken by changing
 only the metal and via layers. The pool is sized for the changes that a
 block of this kind needs late: a fix in the control logic of one unit, such
-as revision 2 of the register map (Ports and Registers, section 16). That
-change needs 52 gates and one flop with a reset, all beside the register
-block. The pool is meant to take a change of about three times
+as the range checks of the geometry registers (Ports and Registers,
+section 16), taken as a metal-only change. That change needs 52 gates and
+one flop with a reset, all beside the register block. The pool is meant to take a change of about three times
 that size at any place in the logic, and several smaller ones.
 
 15.1 Cluster Mix
@@ -886,7 +886,7 @@ register map and the pixel port, where late fixes are most likely, so each
 of the minor clock domains clk_reg and clk_pix has three clusters within
 100 um of the median of its registers. That gives 89 clusters on R15. On
 R14 it gave 60 gates and 6 flops within 100 um of the register block
-against revision 2's need of 52 gates and one flop. The mix follows revision 2's gates,
+against the range checks' need of 52 gates and one flop. The mix follows those gates,
 which are mostly two- and three-input decode and buffers for drive-1
 sources.
 
@@ -948,17 +948,18 @@ A metal-only ECO takes a functional change into the kit-update database by
 connecting spare cells, and changes only met1 to met4, the vias between
 them and the contacts at cell pins. Cells, fill cells, met5 and its vias,
 pins and outline stay as they are. The frozen design's RTL and scripts stay
-as they are too.
+as they are too. The flow of such an ECO is outside the build, and its
+scripts and patches run at commit 3aea6db.
 
 16.1 Patch and Reference
 ------------------------
 
 The change to the RTL, the reference model, the testbench and the cases is
-kept as a patch in eco/, which the build applies to a copy of the sources
-in build/metal/src. The patched RTL is synthesized with the frozen design's
-settings, and that netlist is the reference of the equivalence check. The
-patched bench runs on the patched RTL in the function checks of the metal
-ECO's sign-off configuration, navsari_dwp_metal.
+kept as a patch in eco/, which is applied to a copy of the sources. The
+patched RTL is synthesized with the frozen design's settings, and that
+netlist is the reference of the equivalence check. The patched bench runs
+on the patched RTL in the function checks of the ECO's own sign-off
+configuration.
 
 16.2 Gate Change and Spare Mapping
 ----------------------------------
@@ -993,38 +994,11 @@ change, since no cell can be added.
 16.3 Checks
 -----------
 
-The metal ECO database (M1) is judged with the kit update's technology and
+A metal ECO database is judged with the kit update's technology and
 extraction rules. Its frozen check holds base layers, pins, pin order and
-outline to the kit-update database E8, with met5 and via4 held, and its
+outline to the database that it changes, with met5 and via4 held, and its
 goals are zero cells added, removed, moved or resized and power at most
-136.4 mW. Every target of the kit-update database applies too.
-
-16.4 Revision 3 on the Metal ECO (M2)
--------------------------------------
-
-Revision 3 (Ports and Registers, section 17) is taken into M1's database as
-a second metal-only ECO, M2, by the same script and rules. Its patch in
-eco/rev3/ applies on top of revision 2's, and its gate change connects 35
-spares from 13 clusters and moves 15 pins. A spare counts as free only
-while every input is on its cluster's tie and no output is connected, so
-the 53 spares that M1 took stay out of the pool.
-
-The change has four parts. At the pixel ingress, 15 gates from the three
-clusters beside it gate the next state of the three waiting-mark flags and
-the mark bits of the FIFO word. In the ring, a spare flop holds whether the
-last word taken was a pixel word. It joins the clk_core tree at the leaf
-nearest the spare, 41 um from the leaf buffer, and takes the ring's reset. Its hold term reaches the FIFO's load enable in one
-gate, because that path is late in the cycle. The release of every slot
-while a table waits is an OR behind each released_q flop, at its one
-functional load, since the path into the flop has no room for another
-gate. The scan chain keeps each flop's own output. The waiting state that
-it ORs is held in a second spare flop, on the clk_core leaf 27 um from it,
-so that it also covers the cycle after the frame start, in which row 0's
-first word is taken. Neither spare flop is on a scan chain. One more gate sets bit
-0 of the ID answer, which revision 2 clears, so ID reads 0x44575003.
-
-M2 is judged with the kit update's rules, as M1 is. Its frozen check holds
-base layers, pins, pin order and outline to M1's database, with met5 and
-via4 held, and its goals are zero cells added, removed, moved or resized
-and power at most 136.4 mW. Its own check holds every instance of M1 to its
-cell and place and every spare either as it was or taken.
+136.4 mW. Its own check holds every instance to its cell and place and
+every spare either as it was or taken. A spare counts as free only while
+every input is on its cluster's tie and no output is connected. Every
+target of the kit-update database applies too.
