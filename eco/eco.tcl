@@ -110,7 +110,10 @@ utl::info ECO 7 "[llength $kept] of [llength $replaced] replaced cells fit on th
 # -----------------------------------------------------------------------------
 # Electrical limits, setup and hold at every corner
 # -----------------------------------------------------------------------------
-repair_design
+# The repair aims 20% under the slew limit, as the frozen layout's does,
+# and takes the nets of ports under case analysis too (scan_mode), whose
+# long wire the kit's larger capacitance takes over the limit.
+repair_design -slew_margin 20 -case_ports
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_cell_moves
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -skip_cell_moves
 report_figures $block $banned repaired $frozen $work/repaired_figures.txt

@@ -68,7 +68,7 @@ export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_SETTINGS)scan_stitch.tcl
 export POST_GLOBAL_PLACE_TCL         = $(FLOW_SETTINGS)placed_checks.tcl
 export PRE_IO_PLACEMENT_TCL          = $(FLOW_SETTINGS)pins.tcl
 export PRE_GLOBAL_PLACE_TCL          = $(FLOW_SETTINGS)cam_padding.tcl
-export PRE_DETAIL_PLACE_TCL          = $(FLOW_SETTINGS)padding.tcl
+export PRE_DETAIL_PLACE_TCL          = $(FLOW_SETTINGS)case_ports.tcl
 export POST_DETAIL_PLACE_TCL         = $(FLOW_SETTINGS)placed_report.tcl
 export PLACE_DENSITY                 = 0.50
 
