@@ -471,7 +471,8 @@ module dwp_issue
                             first_pending_q <= 1'b1;
                         end else begin
                             bind_state_q     <= BIND_WAIT;
-                            skip_remaining_q <= skip_remaining_q + $unsigned(receive_lead);
+                            skip_remaining_q <= skip_remaining_q - LEAD_BITS'(skip_remaining_q != '0)
+                                                + $unsigned(receive_lead);
                         end
                     end
                 end
@@ -498,7 +499,8 @@ module dwp_issue
     end
 
     assign bind_valid  = bind_valid_q;
-    assign bind_counting = bind_valid_q && ((receive_lead == 0) || (receive_lead == 1));
+    // a table that waits counts as bound from its frame start on
+    assign bind_counting = bind_start || (bind_valid_q && ((receive_lead == 0) || (receive_lead == 1)));
     assign bind_active = active;
     assign bind_frame  = bind_frame_q;
     assign bind_waiting = (bind_state_q == BIND_WAIT);
