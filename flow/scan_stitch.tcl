@@ -14,6 +14,7 @@ set column_width  50.0
 set output_buffer sky130_fd_sc_hd__buf_2
 set enable_buffer sky130_fd_sc_hd__buf_4
 set enable_fanout 24
+set enable_span   200.0
 
 set db    [ord::get_db]
 set block [ord::get_db_block]
@@ -309,9 +310,10 @@ dict for {chain members} $chains {
 
 # Scan enable tree
 # scan_en reaches every SCE pin of the flops and clock gates. Its loads are
-# taken in the same column order as the chains and cut into groups of 24, each
-# behind a buffer at its centre, level by level until the port drives 24 or
-# fewer. The buffers are kept from later buffer removal.
+# taken in the same column order as the chains and cut into groups of 24 or
+# fewer within 200 um, each behind a buffer at its centre, level by level
+# until the port drives 24 or fewer. The buffers are kept from later buffer
+# removal.
 set enable_net [[$block findBTerm scan_en] getNet]
 set loads {}
 foreach iterm [$enable_net getITerms] {
@@ -330,9 +332,27 @@ while { [llength $loads] > $enable_fanout } {
     lappend keyed [list $column [expr {$column % 2 ? -$y : $y}] $iterm]
   }
   set ordered [lsort -integer -index 0 [lsort -real -index 1 $keyed]]
+
+  # A leaf group also ends where a load lies farther than the span from its
+  # first, so that no leaf net runs the length of a sparse column.
+  set groups {}
+  set group {}
+  foreach item $ordered {
+    lassign [centre [[lindex $item 2] getInst] $dbu] x y
+    if { [llength $group] > 0 } {
+      lassign [centre [[lindex [lindex $group 0] 2] getInst] $dbu] first_x first_y
+      set far [expr {$level == 1 && abs($x - $first_x) + abs($y - $first_y) > $enable_span}]
+      if { [llength $group] >= $enable_fanout || $far } {
+        lappend groups $group
+        set group {}
+      }
+    }
+    lappend group $item
+  }
+  lappend groups $group
+
   set next_loads {}
-  for { set first 0 } { $first < [llength $ordered] } { incr first $enable_fanout } {
-    set group [lrange $ordered $first [expr {$first + $enable_fanout - 1}]]
+  foreach group $groups {
     set index [llength $next_loads]
     set net [odb::dbNet_create $block "scan_en_level${level}_$index"]
     set buffer [odb::dbInst_create $block [$db findMaster $enable_buffer] "scan_en_buffer_${level}_$index"]
