@@ -753,6 +753,34 @@ def long_pause_sequence(passed, seed=481):
     return fault_finish(f"long_pause_{passed}_frames", port, tables, config)
 
 
+def skip_overlap_sequence(passed, seed=491):
+    """Section 10: a table bound to frame X, `passed` frames with no row and
+    no table, then a table that passes over them all and waits for frame Y.
+    Y and its successor Z carry no row, so the table finishes at once and Z
+    ends. A third table, offered once Z has ended, passes over Z alone while
+    the skip count of the second still runs out of SKIPPED_FRAMES one per
+    core cycle, and binds to the frame after Z."""
+    config = SEQUENCE_CONFIG
+    port = dwp_model.PixelPort(seed)
+    port.idle(LEAD_IN)
+    first_read = first_frame(port, WIDTH)
+    empty_frames(port, passed)
+    port.idle(dwp_model.WORD_LATE + 6)
+    offer = port.now()
+    port.idle(dwp_model.BIND_DELAY - 4)
+    empty_frames(port, 2)
+    port.idle(dwp_model.WORD_LATE + 1)
+    second_offer = port.now()
+    port.idle(READ_BLANK)
+    port.frame([WIDTH] * config.height, lead=1, gaps=4, tail=2)
+    port.idle(READ_BLANK)
+    rows = {row: WIDTH for row in range(config.height)}
+    tables = [dwp_model.OfferedTable(pixel_table(first_read), offer=0),
+              dwp_model.OfferedTable(pixel_table({0: WIDTH, 1: WIDTH, 2: WIDTH}), offer=offer),
+              dwp_model.OfferedTable(pixel_table(rows, tile=1), offer=second_offer)]
+    return fault_finish(f"skip_overlap_{passed}_frames", port, tables, config)
+
+
 def fault_sequences():
     """Inputs A and B of the release fault (section 9) meet an empty window
     at a row's store choice only in some clock phases, so each comes as
@@ -787,6 +815,7 @@ def fault_sequences():
         tag_wrap_sequence(3, [1, None, 3], seed=472),
         long_pause_sequence(150),
         long_pause_sequence(300, seed=482),
+        skip_overlap_sequence(200),
     ]
 
 
