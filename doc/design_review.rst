@@ -29,8 +29,10 @@ fixes, and that of FO-1, into a new layout. RM-1 to RM-7 were found by a
 review of those fixes, from their RTL, the Specification and Ports and
 Registers, with the review's own simulations of the ring, of the whole
 design with very short frames and of the ring map's arithmetic. RM-8 was
-found by reasoning about the fix of RM-4, which release 1.5 takes into a
-new layout. Each fix is written into the Specification or Ports
+found by reasoning about the fix of RM-4, and RW-1 and RW-2 by a review of
+the fix of both, from its RTL and Ports and Registers, with the review's own
+simulation of the ring and the issue stage. Release 1.5 takes these fixes
+into a new layout. Each fix is written into the Specification or Ports
 and Registers. The last column names the testbench run (+test=NAME) or the
 layout run that covers the case. Whether it passes is recorded with
 the runs and the sign-off results, not here.
@@ -812,3 +814,19 @@ The findings are listed below.
        count. A row older than the frame being received is released unless
        its frame is bound, since no later table can bind to it.
      - faults (long_pause_150_frames, long_pause_300_frames)
+   * - RW-1
+     - A binding that skips frames while an earlier binding's skips are
+       still being counted out lost that cycle's decrement, so
+       SKIPPED_FRAMES read one too many. With the 16-bit count, short
+       frames can make the two meet.
+     - Low
+     - The cycle's decrement is kept when a new count is added.
+     - faults (skip_overlap_200_frames)
+   * - RW-2
+     - In the cycle of a waiting table's frame start, drops were not
+       counted for that frame, so a FIFO clear or pixel reset in exactly
+       that cycle left SRC_HEIGHT - FIRST_ROW dropped rows uncounted.
+     - Low
+     - The frame start of a waiting table counts as bound for the count of
+       drops.
+     - none (the review's simulation)

@@ -401,7 +401,9 @@ listed below.
 The successor of a frame is the next frame that receives a tag. Frames
 ignored because enable was 0 receive no tag and are not counted as
 skipped. SKIPPED_FRAMES counts up to 32,767 frames at one binding, however
-long the cell stream has been without a table. The tag has 8 bits, so a
+long the cell stream has been without a table. It takes them one per core
+cycle from the binding on, so a read within that many cycles of the binding
+can show part of them. The tag has 8 bits, so a
 table must issue its last cell before the 256th frame after its own starts.
 Otherwise its cells read undefined rows. A table that waits for its frame holds its cells, so the beat
 queue fills and cell_tready falls until the frame starts.
