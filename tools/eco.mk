@@ -84,7 +84,7 @@ $(filter-out %/banned_cells.txt,$(ECO_KIT_FILES)): $(ECO_KIT_DIR)/banned_cells.t
 # -----------------------------------------------------------------------------
 # ECO database from the frozen routed database
 # -----------------------------------------------------------------------------
-eco: eco-db eco-gds eco-netlist eco-timing
+eco: pnr-final eco-db eco-gds eco-netlist eco-timing
 
 eco-db: $(ECO_DB)
 
