@@ -180,23 +180,23 @@ clock pin earlier than its own registers by the insertion delay. The table
 below gives that delay for a rising edge with a 0 ns transition at the
 clock pin, from the least to the greatest register latency. It is read from
 the clock tree paths of the frozen layout's models in the hand-off views of
-R15, written in the working checkout after its layout run (Release 1.4
-Fault Fixes and the R15 and E9 Runs).
+R16, written by the record run of release 1.5 from a fresh clone (Release
+1.5 Frame Tag Fix, Overflow Runs and R16 and E10).
 
 =========  ===============  ===============  ===============
 Clock      ss_100C_1v60     tt_025C_1v80     ff_n40C_1v95
 =========  ===============  ===============  ===============
-clk_core   4.19 to 5.29 ns  2.24 to 2.82 ns  1.45 to 1.83 ns
-clk_pix    1.04 to 1.06 ns  0.60 to 0.62 ns  0.42 to 0.43 ns
-clk_reg    0.49 to 1.18 ns  0.28 to 0.64 ns  0.19 to 0.43 ns
+clk_core   4.16 to 4.75 ns  2.22 to 2.56 ns  1.44 to 1.69 ns
+clk_pix    0.89 to 0.91 ns  0.52 to 0.53 ns  0.36 to 0.38 ns
+clk_reg    0.26 to 0.89 ns  0.15 to 0.48 ns  0.11 to 0.33 ns
 =========  ===============  ===============  ===============
 
-The delays of the kit-update ECO (E9) are up to 0.16 ns longer than R15's
-(clk_core 4.34 to 5.44 ns at ss_100C_1v60). The figures at ss_100C_1v60 and
+The delays of the kit-update ECO (E10) are up to 0.16 ns longer than R16's
+(clk_core 4.32 to 4.90 ns at ss_100C_1v60). The figures at ss_100C_1v60 and
 ff_n40C_1v95 are estimates (section 6.5). The upper end of clk_reg is that
 of the configuration and snapshot registers behind their clock gates. At
 ss_100C_1v60, for example, the 4.9 ns budget of the tile outputs leaves
--0.39 to 0.71 ns outside the frozen block, and -0.54 to 0.56 ns outside the
+0.15 to 0.74 ns outside the frozen block, and 0.00 to 0.58 ns outside the
 ECO block, when the parent's clock is not advanced at the block: the parent
 must advance it by the insertion delay, as the budgets assume.
 

@@ -27,7 +27,7 @@ Item                 Name
 ===================  ==================================================
 Top module           navsari_dwp
 ECO configuration    navsari_dwp_eco
-Layouts of 1.4       R15 (frozen, with spares), E9 (kit update on R15)
+Layouts of 1.5       R16 (frozen, with spares), E10 (kit update on R16)
 Spare cells          spare_NN_CELL_K (cluster NN, cell type CELL, copy K), tie spare_NN_tie (conb_1)
 Clocks               clk_core (12.345 ns), clk_pix (24.691 ns), clk_reg (40.0 ns)
 Resets               rst_core_n, rst_pix_n, rst_reg_n (asserted low, asynchronously)
@@ -884,7 +884,7 @@ um that holds 40 or more logic cells and no cluster by density. The
 register block and the pixel ingress hold the control logic behind the
 register map and the pixel port, where late fixes are most likely, so each
 of the minor clock domains clk_reg and clk_pix has three clusters within
-100 um of the median of its registers. That gives 89 clusters on R15. On
+100 um of the median of its registers. That gives 89 clusters on R16. On
 R14 it gave 60 gates and 6 flops within 100 um of the register block
 against the range checks' need of 52 gates and one flop. The mix follows those gates,
 which are mostly two- and three-input decode and buffers for drive-1
@@ -905,11 +905,11 @@ inside a keep-out box is taken at the box's nearest edge.
 
 The fresh global route of R13 overflowed at the slot CAM's tags and open
 flags and at the second stage of the cell ingress. No spare is placed in
-the box of the middle 90% of those registers, widened by 25 um (about 660
-x 430 um at the CAM and 410 x 300 um at the cell ingress on R15), and a
+the box of the middle 90% of those registers, widened by 25 um (about 410
+x 800 um at the CAM and 310 x 650 um at the cell ingress on R16), and a
 cluster whose centre falls there is moved to the nearest edge. A change
 inside the CAM's box therefore takes spares from its edge, up to about
-240 um away on R15, where the boxes hold a third of the logic cells. Macros and the soft blockages over the side channels count as
+205 um away on R16, where the boxes hold a third of the logic cells. Macros and the soft blockages over the side channels count as
 taken sites, so no spare lands there. The script
 finds free sites by query of each row's placed cells and blockages, and
 keeps one free site on each side of every spare, which the padding of the
@@ -939,7 +939,7 @@ use therefore stays outside the chains, and its faults are not covered by
 scan.
 
 The pool costs 1,958 spares and 89 tie cells, 18,151 um2 or 4.2% of the
-synthesized cell area (run R15). Its inputs never switch, so it adds only leakage to the power.
+synthesized cell area (run R15; R16 has the same pool). Its inputs never switch, so it adds only leakage to the power.
 
 16. Metal-Only ECO
 ==================

@@ -133,4 +133,49 @@ buffers at level 1), and both layouts pass.
 4. R16 and E10
 ==============
 
-RESULTS
+R16 and E10 were built and signed off from a fresh clone of ``3625372``
+with an empty build folder and HOME: ``make eco`` (3.8 min), then ``make
+signoff SIGNOFF_ARGS=--record`` with ``make handoff handoff-check`` beside
+it. The hand-off check passed. E10's sign-off passed, but the frozen part
+stopped at once, because the two makes copied the frozen layout's final GDS
+to the name that sign-off reads at the same moment (``cp: cannot create
+regular file ... final.gds: File exists``). ``make eco`` now makes that copy
+itself (commit ``f022798``). R16's sign-off was then run again alone in the
+same clone. The verdicts were:
+
+::
+
+    SIGNOFF PASS navsari_dwp-eco: 30 passed; not applicable: lock, levels, faults, record
+    SIGNOFF PASS navsari_dwp: 29 passed; not applicable: lock, frozen, levels, faults, record
+
+The own checks passed on both (scan shift through the 8 chains, the
+reset checks on the RTL and the netlist, the limits, the SRAM slew and the
+ECO's check), and ``make check-overflow`` in the same clone gave 6 tracks
+on R16 and 5 on E10. The main figures are listed below, against R15 and E9
+of release 1.4.
+
+============================================  =========  =========  =========  =========
+Figure                                        R15        R16        E9         E10
+============================================  =========  =========  =========  =========
+Setup, func, ss_100C_1v60 (ns)                +1.713     +1.013     +1.353     +0.920
+Hold, func, ff_n40C_1v95 (ns)                 +0.099     +0.079     +0.137     +0.120
+Power on the workload, ss_100C_1v60 (mW)      103.9      104.0      104.6      104.7
+Port-register skew of clk_core, ss (ns)       0.167      0.149      0.193      0.154
+Clock slew at registers, tt (ps)              96.9       100.1      104.1      104.4
+Hold buffers (% of cell area)                 1.83       1.57       1.90       1.94
+Drive-1 AOI/OAI cells (banned by the kit)     132        0          0          0
+Overflow, routed afresh (tracks)              98         6          101        5
+Cell area (um2)                               584,517    589,027    585,719    591,361
+============================================  =========  =========  =========  =========
+
+Setup and hold rest on the SRAM's typical-only model and are estimates.
+R16 has 0.7 ns less setup margin than R15. Its worst path at ss runs in
+lane 2 (vertical_fraction_y_q to result_value), and its worst hold at ff is
+the input cell_tdata[39] into the cell ingress. Why the lane lost margin
+was not traced. R16 holds no drive-1 AOI/OAI cell, so the kit update's ECO
+resizes nothing and adds 594 cells for timing and the kit's capacitance.
+Mutants gave 29 of 30 and 19 of 20. The survivors are u_drain.push_q
+without its reset, which MU-5 shows no port can see in functional use, and
+the ring's occupied bit set on every word of a row, of the kind of MU-6,
+which was not traced further. Coverage is 99.19% of lines and 98.15% of
+branches.

@@ -30,7 +30,9 @@ of those records. M2 is the work of release 1.3, with revision 3 (Revision
 3 and the Second Metal ECO (M2) Runs). R15 and E9 are those of release 1.4,
 a new layout of the RTL with revisions 2 and 3 and the fault fixes, made at
 the pinned threads of the make targets (Release 1.4 Fault Fixes and the R15
-and E9 Runs).
+and E9 Runs). G8 to G14f are the overflow trials of release 1.5, in copies
+of the checkout at four threads but G8, and R16 and E10 its layouts (Release
+1.5 Frame Tag Fix, Overflow Runs and R16 and E10).
 
 .. list-table::
    :header-rows: 1
@@ -443,6 +445,138 @@ and E9 Runs).
      - 50,453
      - 0 (0.51% changed)
      - faults14.rst
+   * - G8
+     - ``cc84350``, release 1.4 flow
+     - GDS
+     - +1.169 / 0 (global route)
+     - met
+     - met
+     - 136 routed afresh
+     - not counted
+     - not recorded
+     - not recorded
+     - not recorded
+     - release15.rst
+   * - G9
+     - G8, CAM cone padding 2
+     - GDS, 4 threads
+     - +0.976 / 0 (global route)
+     - met
+     - met
+     - 88 routed afresh
+     - not counted
+     - 588,143
+     - 50,684
+     - 119 (0.23%)
+     - release15.rst
+   * - G9b
+     - G9, placement seed 2
+     - GDS, 4 threads
+     - +1.325 / 0 (global route)
+     - met
+     - met
+     - 107 routed afresh
+     - not counted
+     - 590,017
+     - 50,519
+     - 180 (0.36%)
+     - release15.rst
+   * - G10
+     - G8, timing-driven placement off
+     - GDS, 4 threads
+     - +0.649 / 0 (global route)
+     - met
+     - met
+     - 178 routed afresh
+     - not counted
+     - 595,997
+     - 50,627
+     - 20 (0.04%)
+     - release15.rst
+   * - G11
+     - G8, padding over three levels
+     - GDS, 4 threads
+     - +0.801 / 0 (global route)
+     - met
+     - met
+     - 156 routed afresh
+     - not counted
+     - 579,353
+     - 49,812
+     - 154 (0.31%)
+     - release15.rst
+   * - G12
+     - G8, CAM entries in an array
+     - GDS, 4 threads
+     - +1.102 / 0 (global route)
+     - met
+     - met
+     - 597 routed afresh
+     - not counted
+     - 606,505
+     - 52,556
+     - 168 (0.32%)
+     - release15.rst
+   * - G13
+     - G8, placer aim 0.9, inflation 4
+     - GDS, 4 threads
+     - +1.112 / 0 (global route)
+     - met
+     - met
+     - 84 routed afresh
+     - not counted
+     - 589,153
+     - 49,763
+     - 76 (0.15%)
+     - release15.rst
+   * - G14
+     - G9 and G13, seeds 1, 2, 3
+     - GDS, 4 threads
+     - -0.334, -0.178, +1.001 (global route)
+     - met
+     - met
+     - 8, 434, 4 routed afresh
+     - not counted
+     - 626,839, 645,234, 583,567
+     - 57,540, 60,938, 50,426
+     - 88, 117, 146
+     - release15.rst
+   * - G14f
+     - G14 with the clock balance fix
+     - GDS, 4 threads
+     - +0.949, +0.938, +1.001 (global route)
+     - met
+     - met
+     - 10, 11, 4 routed afresh
+     - not counted
+     - 596,154, 598,378, 583,567
+     - 51,761, 51,154, 50,426
+     - 67, 100, 146
+     - release15.rst
+   * - R16
+     - ``3625372``
+     - GDS, whole sign-off
+     - +1.013 / 0 (sign-off)
+     - met
+     - +0.079
+     - 6 routed afresh
+     - 0
+     - 589,027
+     - 49,819
+     - 0 (0%)
+     - release15.rst
+   * - E10
+     - R16 with the kit update
+     - ECO to GDS, whole sign-off
+     - +0.920 / 0 (sign-off)
+     - met
+     - +0.120
+     - 5 routed afresh
+     - 0
+     - 591,361
+     - 50,413
+     - 0 (1.19% changed)
+     - release15.rst
 
 RTL freeze
 ==========
