@@ -6,6 +6,29 @@
 Release Runs
 =============
 
+Release 1.5
+===========
+
+Release 1.5 was judged from a fresh clone of commit ``45e6b6b`` with an
+empty build folder, a link to a new empty folder under the machine's cache,
+and an empty HOME. ``make eco`` synthesized and built R16, the kit update
+and E10 in 3.7 min. ``make signoff SIGNOFF_ARGS=--release`` then ran the
+whole sign-off run of R16 and of E10 with the release bars and their own
+checks in 73.8 min, and ``make handoff handoff-check`` ran beside it and exited 0. The
+verdicts were:
+
+::
+
+    SIGNOFF PASS navsari_dwp: 30 passed; not applicable: lock, frozen, levels, faults
+    SIGNOFF PASS navsari_dwp-eco: 31 passed; not applicable: lock, levels, faults
+
+The record check passed 19 of 19 on R16 and 20 of 20 on E10 against runs/signoff.csv,
+written by the run with ``--record`` from a fresh clone of ``3625372``
+(Release 1.5 Frame Tag Fix, Overflow Runs and R16 and E10). ``make
+check-overflow`` in the same clone gave 6 tracks on R16 and 5 on E10, against 37. CI (``.ci/run`` on a fresh
+clone with an empty HOME) passed on ``3625372`` in 22.8 min, beside the
+record run.
+
 Release 1.4
 ===========
 

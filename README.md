@@ -13,50 +13,31 @@ taken by ECO on the frozen routed database.
 
 ![Routed layout: ring macros along the north edge, staging macros along the south edge, logic and its wiring between them](doc/images/navsari_dwp_routed.png)
 
-The picture is the routed frozen layout of run R15, with its spare-cell
+The picture is the routed frozen layout of run R16, with its spare-cell
 pool, drawn by `flow/layout_image.tcl` with `LAYOUT_VIEW=routing
 LAYOUT_WIDTH=800`. Its global-route congestion map is
 `doc/images/navsari_dwp_congestion.png`.
 
-**Release 1.4 is the signed-off release, at commit `7aa3c87`, on the
-frozen layout R15 and its kit-update ECO E9.**Both layouts were signed off
-from a fresh clone of `b937752` with an empty build folder and HOME and
-`SIGNOFF_ARGS=--record`: SIGNOFF PASS on R15 (29 passed) and on E9 (30
-passed), with their own checks and the hand-off check (70 of 70). E9, the
-released database, was then judged from a fresh clone of `7aa3c87` with the
-release bars: SIGNOFF PASS navsari_dwp-eco, 31 passed, and its own checks
-passed (Release Runs, Release 1.4). R15 was not run again with the release
-bars.
+**Release 1.5 is the signed-off release, at commit `45e6b6b`, on the
+frozen layout R16 and its kit-update ECO E10.** Both were judged from a
+fresh clone of `45e6b6b` with an empty build folder and HOME and
+`SIGNOFF_ARGS=--release`: SIGNOFF PASS navsari_dwp (30 passed) and
+SIGNOFF PASS navsari_dwp-eco (31 passed), with their own checks and the hand-off check (Release Runs,
+Release 1.5). runs/signoff.csv was written by the record run of both from a
+fresh clone of `3625372`.
 
-Release 1.4 is a new layout. Its RTL holds register-map revisions 2 and 3
-(ID 0x44575003, Ports and Registers, sections 16 and 17) and mends five
-faults that simulation of release 1.3 at its ports found (Design Review,
-RT-1 to RT-5 and FO-1):
+The RTL of release 1.5 holds register map 0x44575003 (Ports and
+Registers, section 6). Against release 1.4 it removes every ring row whose
+frame tag a frame start hands out again, and counts the receiver's lead
+over the bound frame in 16 bits, so rows and bindings stay right however
+many frames pass (Design Review, RM-4, RM-8, RW-1 and RW-2). The layout
+meets the global-route overflow target again (Release 1.5 Frame Tag Fix,
+Overflow Runs and R16 and E10). The bench run faults holds 22 sequences,
+five of them for the frame tag, which fail on the RTL of release 1.4.
 
-- A stale entry of the slot free list no longer cancels the allocation of
-  the only free slot, which lost a tile and then held the issue stage for
-  ever.
-- A ring row's release holds until its slot takes a new row, so padding
-  cells, gaps in the cell stream or a marker at the head of the issue
-  window no longer drop rows still to be read.
-- Rows take the ring's slots in turn across frame starts (the
-  Specification, section 3.1), so row 0 of a frame replaces the oldest row
-  and the four row periods of backlog hold across a frame boundary for any
-  SRC_HEIGHT.
-- A frame start within 64 core cycles of the last configuration copy, or
-  while the register side is in reset, keeps the last copy (Ports and
-  Registers, section 8), so frames of a few clk_pix cycles back to back no
-  longer overflow the pixel FIFO.
-- A core reset can no longer tear a counter read, and the SRAM address and
-  mask pins are held to 0.5 ns by the layout and the kit update's ECO.
-
-The bench run faults holds the first four with 13 sequences: it fails on
-the RTL of release 1.3 and passes on that of 1.4. The register map is
-unchanged. An independent review of the fixes found one more fault and six
-smaller items (RM-1 to RM-7), which are mended or listed below.
-
-Release 1.3, at commit `3aea6db`, is the previous release, signed off on
-the second metal-only ECO M2 of release 1.2's layouts. The metal-only ECOs
+Release 1.4 (`7aa3c87`, layouts R15 and E9) is the previous release.
+Release 1.3, at commit `3aea6db`, was signed off on the second metal-only
+ECO M2 of release 1.2's layouts. The metal-only ECOs
 M1 and M2 and what builds them (`eco/rev2/`, `eco/rev3/`,
 `eco/metal_eco.tcl`, `tools/metal.mk`, `tools/rev3.mk`,
 `signoff/navsari_dwp_metal.toml`, `signoff/navsari_dwp_rev3.toml` and
@@ -69,14 +50,13 @@ built by their own checkout.
 
 The frozen layout carries 89 clusters of 22 spare cells (inverters,
 buffers, two- and three-input gates, AOI/OAI, a mux and two flops, all of
-drive 2), 1,958 spares and 89 tie cells, 18,151 um2 or 4.2% of the
-synthesized cell area, placed after detailed placement by logic density
+drive 2), 1,958 spares and 89 tie cells, 18,151 um2, placed after detailed placement by logic density
 with every input tied low and none among the slot CAM's congested
-registers (Specification, section 15). E9 keeps every spare.
+registers (Specification, section 15). E10 keeps every spare.
 
-![Spare pool on E9's routed layout: the 89 clusters, none taken](doc/images/navsari_dwp_spares.png)
+![Spare pool on E10's routed layout: the 89 clusters, none taken](doc/images/navsari_dwp_spares.png)
 
-The spare-pool picture is drawn from E9's routed DEF by
+The spare-pool picture is drawn from E10's routed DEF by
 `flow/spare_image.py` (`make spares-image`).
 
 ## Targets and results
@@ -84,55 +64,56 @@ The spare-pool picture is drawn from E9's routed DEF by
 The targets are the specification's (Requirements, sections 1 to 4, 8 and
 exit criteria), with the power goals, the port-register skew, the
 global-route overflow and the floorplan that release 1.1 added, and the
-spare-cell pool and ECO targets of release 1.2. The figures of R15 and E9
-come from the sign-off runs of the fresh clones above, their overflow from the working checkout, and
-those of M2 from the release run of 1.3 on commit `3aea6db` (Release Runs;
-Release 1.4 Fault Fixes and the R15 and E9 Runs). Setup, hold, power and
-IR drop rest on the SRAM's typical-only model and are estimates.
+spare-cell pool and ECO targets of release 1.2. The figures of R16 and E10
+come from the record run of release 1.5 from a fresh clone (Release 1.5
+Frame Tag Fix, Overflow Runs and R16 and E10), and those of E9 from the
+runs of release 1.4 (Release 1.4 Fault Fixes and the R15 and E9 Runs).
+Setup, hold, power and IR drop rest on the SRAM's typical-only model and
+are estimates.
 
-| Target | Limit | 1.4 frozen (R15) | 1.4 kit update (E9) | 1.3 second metal ECO (M2) | Source |
-|---|---|---|---|---|---|
-| Power on the workload, ss_100C_1v60 | at most 135.6 mW frozen, 136.4 mW for the ECO | 103.9 mW | 104.6 mW | 105.7 mW | sign-off power and goals (estimate) |
+| Target | Limit | 1.5 frozen (R16) | 1.5 kit update (E10) | 1.4 kit update (E9) | Source |
+|---|---|---|---|---|---|---|
+| Power on the workload, ss_100C_1v60 | at most 135.6 mW frozen, 136.4 mW for the ECO | 104.0 mW | 104.7 mW | 104.6 mW | sign-off power and goals (estimate) |
 | Sustained throughput, far-field densest six rows | >= 0.625 samples per lane per cycle | 2.545 per cycle at 3 lanes, 0.848 per lane | same RTL | 2.545, 0.848 | bench workload run |
 | Dropped rows on the workload | 0 | 0 | same RTL | 0 | bench workload run |
 | Resolve lanes | 3 to 5 | 3 | 3 | 3 | Choice of the lane count |
-| Cells | about 36,000 | 38,716 synthesized, 50,328 placed | 50,453 placed | 38,681 synthesized, 50,742 placed | sign-off size, placement |
-| Starting utilization, outline | 46%, die at most 6,040,113 um2 | 45.36%, die 4,254.08 x 1,419.84 um | same outline | 45.52%, same die | `make check-limits`, sign-off goals |
-| Setup, func, ss_100C_1v60, 5% OCV, 3% uncertainty | >= 0 | +1.713 ns (estimate) | +1.353 ns (estimate) | +0.579 ns | sign-off slack |
-| Hold, func, ff_n40C_1v95 (ss, tt) | >= 0 | +0.099 ns (+0.297, +0.163) (estimate) | +0.137 ns (+0.410, +0.225) (estimate) | +0.128 ns (+0.367, +0.216) | sign-off slack |
-| Setup and hold, shift, ss / ff | >= 0 | +16.964 / +0.099 ns | +16.988 / +0.137 ns | +16.883 / +0.128 ns | sign-off slack |
-| Port budgets; port-register skew of clk_core, ss | as specified; at most 0.370 ns (3% of the period) | met; 0.167 ns (tt 0.100, ff 0.067) | met; 0.193 ns (tt 0.114, ff 0.080) | met; 0.211 ns | sign-off sdc, clocks |
-| Clock slew at registers, typical | <= 150 ps | 96.9 ps | 104.1 ps | 115.1 ps | sign-off clocks |
-| Static IR drop per rail at ss, fed at the met5 strap ends | 3% | VDD 0.28% (4.51 mV), VSS 0.28% (4.40 mV) | VDD 0.28% (4.54 mV), VSS 0.28% (4.45 mV) | 0.29% (4.61 mV) | sign-off ir (estimate) |
-| SRAM address and mask slew, ss | 0.5 ns (view copy) | 0.298 ns | 0.310 ns | not measured | `make check-sram-slew` (tool: sign-off judges 1.5 ns) |
-| Hold buffers | < 8% of cell area | 1.83% (2,300) | 1.90% (2,423) | 1.86% (2,434) | `make check-limits`, `make check-eco` |
-| Banned instances | 0 after the ECO | 132 drive-1 AOI/OAI, no delay cells | 0 | 0 | `make check-limits`, `make check-eco` |
-| Instances changed by the ECO | < 10% of placed |  | 0.51% by the own check (125 added, 132 resized, 66 of them moved); 0.64% by the sign-off goal | 0 (metal-only) | `make check-eco`, sign-off goals |
-| Macros, pins, outline | equal to R13's; the ECO's equal to its frozen layout's | equal to release 1.3's RTL laid out by this flow (`scripts/compare_floorplan.py`) | sign-off frozen: 0 changes | sign-off frozen against M1 | `make check-eco`, sign-off frozen |
-| Global-route overflow, routed afresh | not above 37 tracks | 98 tracks (missed) | 101 tracks (missed) | 20 tracks | `make check-overflow` |
+| Cells | about 36,000 | 38,438 synthesized, 49,819 placed | 50,413 placed | 50,453 placed | sign-off size, placement |
+| Starting utilization, outline | 46%, die at most 6,040,113 um2 | 45.39%, die 4,254.08 x 1,419.84 um | same outline | same outline | `make check-limits`, sign-off goals |
+| Setup, func, ss_100C_1v60, 5% OCV, 3% uncertainty | >= 0 | +1.013 ns (estimate) | +0.920 ns (estimate) | +1.353 ns | sign-off slack |
+| Hold, func, ff_n40C_1v95 (ss, tt) | >= 0 | +0.079 ns (+0.275, +0.170) (estimate) | +0.120 ns (+0.349, +0.206) (estimate) | +0.137 ns (+0.410, +0.225) | sign-off slack |
+| Setup and hold, shift, ss / ff | >= 0 | +16.687 / +0.079 ns | +16.767 / +0.120 ns | +16.988 / +0.137 ns | sign-off slack |
+| Port budgets; port-register skew of clk_core, ss | as specified; at most 0.370 ns (3% of the period) | met; 0.149 ns (tt 0.074, ff 0.049) | met; 0.154 ns (tt 0.090, ff 0.059) | met; 0.193 ns | sign-off sdc, clocks |
+| Clock slew at registers, typical | <= 150 ps | 100.1 ps | 104.4 ps | 104.1 ps | sign-off clocks |
+| Static IR drop per rail at ss, fed at the met5 strap ends | 3% | VDD 0.28% (4.48 mV), VSS 0.27% (4.37 mV) | VDD 0.28% (4.50 mV), VSS 0.28% (4.44 mV) | VDD 0.28%, VSS 0.28% | sign-off ir (estimate) |
+| SRAM address and mask slew, ss | 0.5 ns (view copy) | 0.317 ns | 0.331 ns | 0.310 ns | `make check-sram-slew` (tool: sign-off judges 1.5 ns) |
+| Hold buffers | < 8% of cell area | 1.57% (2,030) | 1.94% (2,612) | 1.90% (2,423) | `make check-limits`, `make check-eco` |
+| Banned instances | 0 after the ECO | 0 (no drive-1 AOI/OAI, no delay cells) | 0 | 0 | `make check-limits`, `make check-eco` |
+| Instances changed by the ECO | < 10% of placed |  | 1.19% by the own check (594 added, none resized); 1.18% by the sign-off goal | 0.51%, 0.64% | `make check-eco`, sign-off goals |
+| Macros, pins, outline | equal to R13's; the ECO's equal to its frozen layout's | equal to R15's, rebuilt from `7d26274` (`scripts/compare_floorplan.py`) | sign-off frozen: 0 changes | sign-off frozen: 0 changes | `make check-eco`, sign-off frozen |
+| Global-route overflow, routed afresh | not above 37 tracks | 6 tracks | 5 tracks | 101 tracks (missed) | `make check-overflow` |
 | Router DRC, antennas | clean | 0, clean | 0, clean | 0, clean | sign-off routing, antenna |
-| DRC (KLayout deck), LVS | clean | 3 of 3, 10 of 10 (density not checked) | 3 of 3, 10 of 10 | 3 of 3, 10 of 10 | sign-off drc, lvs |
-| Scan shift through every chain | all chains | 8 chains, 8,895 flops, 0 wrong | 8 chains, 0 wrong | 8 chains, 0 wrong | `make check-scan`, `make check-eco` |
+| DRC (KLayout deck), LVS | clean | 3 of 3, 10 of 10 (density not checked) | 3 of 3, 10 of 10 (density not checked) | 3 of 3, 10 of 10 | sign-off drc, lvs |
+| Scan shift through every chain | all chains | 8 chains, 8,927 flops, 0 wrong | 8 chains, 8,927 flops, 0 wrong | 8 chains, 0 wrong | `make check-scan`, `make check-eco` |
 | No unknown control output after reset | none | none, each domain alone | same RTL | none | `make check-xreset` |
-| Mutants caught, general and control draw | 85% of 30, 70% of 20 | 30 of 30, 19 of 20 | same RTL and bench | 29 of 30, 19 of 20 | sign-off mutants |
-| Line and branch coverage | (recorded) | 99.19%, 98.11% | same RTL and bench | 99.38%, 98.30% | sign-off coverage |
-| Spare-cell pool | count, mix, ties, spread and keep-outs of the Specification, section 15 | 89 clusters, 1,958 spares and 89 ties, 18,151 um2 (4.2% of synthesized cell area) | every spare kept | 35 spares taken, 1,901 kept | floorplan check in CI, `make check-eco` |
+| Mutants caught, general and control draw | 85% of 30, 70% of 20 | 29 of 30, 19 of 20 | same RTL and bench | 30 of 30, 19 of 20 | sign-off mutants |
+| Line and branch coverage | (recorded) | 99.19%, 98.15% | same RTL and bench | 99.19%, 98.11% | sign-off coverage |
+| Spare-cell pool | count, mix, ties, spread and keep-outs of the Specification, section 15 | 89 clusters, 1,958 spares and 89 ties, 18,151 um2 | every spare kept | every spare kept | floorplan check in CI, `make check-eco` |
 
-The power groups of R11, R13, R14 and R15 are given below, in mW, from the
+The power groups of R11, R13, R14, R15 and R16 are given below, in mW, from the
 sign-off runs (Sign-off of R13 and E7, Sign-off of R14, E8 and M1, and for
-R15 its run with `--record`). The macros' Liberty part is the saving of release 1.1's
+R15 and R16 their runs with `--record`, split by `scripts/power_breakdown.py`). The macros' Liberty part is the saving of release 1.1's
 port clock gates, and rests on the model's flat energy for each clock edge.
 The spare pool adds leakage only.
 
-| Group | R11 (1.0.1) | R13 (1.1) | R14 (1.2) | R15 (1.4) |
-|---|---|---|---|---|
-| Clock network | 19.01 | 15.10 | 15.15 | 14.62 |
-| Registers | 27.22 | 17.07 | 17.25 | 17.03 |
-| Combinational logic | 4.21 | 3.75 | 3.90 | 3.70 |
-| Macros, Liberty (clock pins) | 35.81 | 4.46 | 4.60 | 4.60 |
-| Macros, fixed 8 mW each | 64.00 | 64.00 | 64.00 | 64.00 |
-| Leakage | 0.49 | 0.48 | 0.49 | 0.49 |
-| Total | 150.74 | 104.86 | 104.90 | 103.94 |
+| Group | R11 (1.0.1) | R13 (1.1) | R14 (1.2) | R15 (1.4) | R16 (1.5) |
+|---|---|---|---|---|---|
+| Clock network | 19.01 | 15.10 | 15.15 | 14.62 | 14.64 |
+| Registers | 27.22 | 17.07 | 17.25 | 17.03 | 16.93 |
+| Combinational logic | 4.21 | 3.75 | 3.90 | 3.70 | 3.50 |
+| Macros, Liberty (clock pins) | 35.81 | 4.46 | 4.60 | 4.60 | 4.45 |
+| Macros, fixed 8 mW each | 64.00 | 64.00 | 64.00 | 64.00 | 64.00 |
+| Leakage | 0.49 | 0.48 | 0.49 | 0.49 | 0.49 |
+| Total | 150.74 | 104.86 | 104.90 | 103.94 | 104.02 |
 
 ## Known weaknesses
 
@@ -142,24 +123,23 @@ The spare pool adds leakage only.
   A macro that gates its own clock with the select saves less in silicon.
   Without that part R13 would draw about 136.2 mW, above the 135.6 mW goal
   (Power Breakdown of R11, Clock Gating and Power Runs).
-- Routed afresh, R15 and E9 overflow by 98 and 101 tracks against the
-  target of 37 (`make check-overflow`), where release 1.3's RTL placed and
-  routed in the same flow gave 19. The edges over capacity lie in the slot
-  CAM, whose tag registers this placement sets in a ring around their
-  compare logic. The detailed route is clean, and no placement setting
-  was changed for it (Release 1.4 Fault Fixes and the R15 and E9 Runs).
+- The overflow target is met by room that the placement makes at the slot
+  CAM (padding and the placer's swelling), not by a change of the CAM. Over
+  three placement draws of the same settings the trials gave 4 to 11
+  tracks, so a change that moves the placement moves the figure (Release
+  1.5 Frame Tag Fix, Overflow Runs and R16 and E10).
 - The slot CAM's tags and stamps (1,472 registers) and the pixel FIFO storage
   (544 registers at clk_pix) are not gated. Behind gates the tags raised the
   global-route overflow at the CAM by about 50 tracks, and clk_pix has no
   balance step for its gated storage.
-- The CAM's spare keep-out box on R15 is about 660 x 430 um and holds a
-  third of the logic cells, which take spares from its edge, up to about
-  240 um away. The spread target therefore counts the logic outside the
-  boxes (95% within 99 um against 175 um); over all logic 95% lie within
-  182 um.
+- The CAM's spare keep-out box on R16 is about 410 x 800 um, and the two
+  boxes hold a third of the logic cells, which take spares from their edge,
+  up to about 205 um away. The spread target therefore counts the logic
+  outside the boxes (95% within 112 um against 175 um); over all logic 95%
+  lie within 189 um.
 - The port tree lies at the mean of all registers, where R11's lay 0.17 ns
   before it, so the inputs of the cell stream take hold buffers at ff:
-  hold buffers are 1.83% of cell area on R15 against 0.52% on R11.
+  hold buffers are 1.57% of cell area on R16 against 0.52% on R11.
 - The 16 macro port gates join the register tree after it is built, so the
   tree builder's slew and skew bounds do not cover them. A leaf that takes
   one is raised to drive 4. The macro clock pins are not registers and are
@@ -172,27 +152,39 @@ The spare pool adds leakage only.
   sign-off command holds the macro pins that its configuration lists to
   the constraints' limit, and the constraints can't set a limit on a macro
   pin, so sign-off judges them at 1.5 ns. `make check-sram-slew` stands in
-  and reads the sign-off run's slew reports against 0.5 ns (worst 0.298 ns
-  on R15 and 0.310 ns on E9 at ss). A metal-only ECO routes without
+  and reads the sign-off run's slew reports against 0.5 ns (worst 0.317 ns
+  on R16 and 0.331 ns on E10 at ss; the command's note that it holds the
+  listed pins to the constraints' limits was seen again in release 1.5's
+  runs). A metal-only ECO routes without
   repair, and only that check would judge its nets.
 - tile_tready reaches the output hold enable and the drain FIFO pop before
   a flop, as a registered AXI4-Stream master needs; its budget is met.
 - The rtl check proves all but 72 of 27,254 compare points (the lanes'
   results), which rest on 20,000 random cycles.
-- A mutant that no port can show stays uncaught: a slot's occupied bit set
-  again where it is already set (Design Review, MU-6; survivor 100 of
-  release 1.4's control draw). Mutant 13's test of release 1.1's draw
+- Two mutants stay uncaught in release 1.5's draw. u_drain.push_q without
+  its reset (survivor 30 of the general draw) is one that no port can show
+  in functional use, as MU-5 found, since capture_q clears it before the
+  core reset ends; the bench's rst_core reset lands at beat 4 of a tile's
+  drain read and passes with it hand-applied. The ring's occupied bit set
+  on every pixel word rather than the first of a row (survivor 101 of the
+  control draw) is of the kind of MU-6, but was not traced to a port or
+  shown unobservable. Mutant 13's test of release 1.1's draw
   still rests on today's latencies, but its 17 trials sweep the pixel reset
   across the window in which the specification decides the answer, and
   each must be decisive (MU-1). The workload run holds the sustained figure
   to the throughput model's 2.605 samples a cycle less 5% (2.475), a margin
   that is stated, not derived, so a loss of throughput under about 2.7%
   would pass it.
-- The early-end count's fix (RM-1) and the wrap of a cell's next row (RM-5)
-  are held by the review's own simulation and by reasoning, not by a bench
-  run. A row left in the ring across a wrap of the 8-bit frame tag, which
-  needs 256 tagged frames with no table bound, binds as a row of the new
-  frame and spoils its slot base; an assertion fires in simulation (RM-4).
+- The early-end count's fix (RM-1), the wrap of a cell's next row (RM-5)
+  and the count of drops in the frame-start cycle of a waiting table (RW-2)
+  are held by the reviews' own simulations and by reasoning, not by a bench
+  run. Frames are told apart by an 8-bit tag, so a table must issue its
+  last cell before the 256th frame after its own starts (Ports and
+  Registers, section 10); the bench does not run a table that long.
+- The reference model still keeps the rows of the successor of the last
+  bound frame, which Ports and Registers, section 9, releases once a later
+  frame has started. The model is the stricter of the two, so the bench's
+  inputs never rely on that release.
 - The reuse of a recent configuration copy means that a write landing
   within about 1 us before the start of a frame that follows a frame
   shorter than 64 core cycles may miss that frame (Ports and Registers,
@@ -221,17 +213,19 @@ The spare pool adds leakage only.
   The routed netlists, with the clock tree's and the repairs' buffers, are
   judged by it only in the whole sign-off runs, since CI does not route.
 - The ECO's own timer reads setup at ss lower than the sign-off command
-  (+1.294 against +1.353 ns on E9). The ECO takes the kit update once; its
+  (+0.634 against +0.920 ns on E10). The ECO takes the kit update once; its
   extraction reads 6.5% more capacitance than the sign-off extractor on
   both rule sets, mostly at the vias, so its repair margins rest on the
   lower figure (ECO Timing Against Sign-off).
 - The ECO's branch that would replace a delay cell by a buffer never ran,
-  since the frozen design holds no delay cell.
-- The clock insertion delay of clk_core at ss is 4.19 to 5.29 ns on R15
-  and 4.34 to 5.44 ns on E9 (integration notes, Use of the Views). The port
+  since the frozen design holds no delay cell. On R16 the ECO resizes
+  nothing either, since the layout holds no drive-1 AOI/OAI cell, so its
+  resizing branch did not run in release 1.5.
+- The clock insertion delay of clk_core at ss is 4.16 to 4.75 ns on R16
+  and 4.32 to 4.90 ns on E10 (integration notes, Use of the Views). The port
   budgets count from the block's registers, so a parent whose clock is not
-  advanced at the block leaves the tile outputs -0.39 to 0.71 ns (R15) or
-  -0.54 to 0.56 ns (E9) of their 4.9 ns budget.
+  advanced at the block leaves the tile outputs 0.15 to 0.74 ns (R16) or
+  0.00 to 0.58 ns (E10) of their 4.9 ns budget.
 - The hand-off constraints give each port delay against a register clock
   pin inside the block, so they serve timing of the block's own netlist.
   The parent times the block from its Liberty models, whose arcs include
@@ -300,13 +294,12 @@ release bars: nothing may be open, and the main figures must lie within 2%
 of `runs/signoff.csv`. After a change that moves those figures,
 `SIGNOFF_ARGS=--record` renews the file first (the two options can't be
 combined). Each part runs at a pinned thread count, so its results repeat
-exactly. The times below are those of the release run of 1.4 (E9 only) and of the record run of both layouts.
+exactly. The times below are those of the release run of 1.5.
 
 | Part | Threads | Time |
 |---|---|---|
-| `make eco`: synthesis, R15, the kit update and E9 to GDS | 8, 4 | 3.1 min |
-| `make signoff-eco SIGNOFF_ARGS=--release`: sign-off of E9 and its own checks | 8, 4 | 31.8 min |
-| `make signoff SIGNOFF_ARGS=--record`: both layouts in turn, with the hand-off beside it | 8, 4 | 70.1 min |
+| `make eco`: synthesis, R16, the kit update and E10 to GDS | 8, 4 | 3.7 min |
+| `make signoff SIGNOFF_ARGS=--release`: both layouts in turn with their own checks, the hand-off beside it | 8, 4 | 73.8 min |
 
 ## Tools
 
@@ -340,6 +333,9 @@ README says so under Known weaknesses with a line that starts with
 - `runs/faults14.rst` (Release 1.4 Fault Fixes and the R15 and E9 Runs):
   the bench before the fixes, the fixes and their review, and the layout
   and sign-off runs of R15 and E9
+- `runs/release15.rst` (Release 1.5 Frame Tag Fix, Overflow Runs and R16
+  and E10): the bench before the fix, the overflow trials, the slew steps at
+  the test ports and the sign-off runs of R16 and E10
 - `runs/release.rst`: the release runs (Release Runs)
 - `eco/rev2/`, `eco/rev3/`: revisions 2 and 3 as patches of release 1.3's
   RTL, model and bench, and their gate changes from spare types, which run
