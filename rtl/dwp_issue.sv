@@ -36,6 +36,7 @@ module dwp_issue
     output logic                                    bind_valid,
     output logic                                    bind_counting,
     output logic                                    bind_active,
+    output logic                                    bind_ahead,
     output logic [FRAME_TAG_BITS-1:0]               bind_frame,
     output logic                                    bind_waiting,
     output logic                                    head_valid,
@@ -76,10 +77,15 @@ module dwp_issue
         BIND_ACTIVE
     } bind_state_t;
 
-    // frames between the receiver and the bound frame, saturating
-    localparam int LEAD_BITS = 16;
-    localparam logic signed [LEAD_BITS-1:0] LEAD_ONE = 16'sd1;
-    localparam logic signed [LEAD_BITS-1:0] LEAD_MAX = 16'sh7fff;
+    // Frames from the bound frame to the receiver's. The decisions need only
+    // -1 to 2, so the lead saturates at 3 (3 or more) and at -4, which only
+    // an illegal table of no valid cell reaches. The frames passed over at a
+    // binding are counted apart, modulo 2^32 like SKIPPED_FRAMES.
+    localparam int LEAD_BITS = 3;
+    localparam logic signed [LEAD_BITS-1:0] LEAD_ONE = 3'sd1;
+    localparam logic signed [LEAD_BITS-1:0] LEAD_MAX = 3'sd3;
+    localparam logic signed [LEAD_BITS-1:0] LEAD_MIN = -3'sd4;
+    localparam int PASSED_BITS = 32;
 
     // ------------------------------------------------------------------------
     // State
@@ -92,7 +98,7 @@ module dwp_issue
     logic                               bind_valid_q;
     logic [FRAME_TAG_BITS-1:0]          bind_frame_q;
     logic                               first_pending_q;
-    logic [LEAD_BITS-1:0]               skip_remaining_q;
+    logic [PASSED_BITS-1:0]             skip_remaining_q;
 
     logic                               active;
 
@@ -146,11 +152,12 @@ module dwp_issue
     // ------------------------------------------------------------------------
 
     // The receiver's lead over the bound frame is counted rather than taken
-    // from the 8-bit tags, so that it stays exact however many frames pass
-    // without a table. A tag handed out at the last edge shows as a change
-    // of receive_frame.
+    // from the 8-bit tags, so that it stays right however many frames pass.
+    // A tag handed out at the last edge shows as a change of receive_frame.
     logic signed [LEAD_BITS-1:0]        receive_lead;
     logic signed [LEAD_BITS-1:0]        lead_q;
+    logic [PASSED_BITS-1:0]             receive_passed;
+    logic [PASSED_BITS-1:0]             passed_q;
     logic [FRAME_TAG_BITS-1:0]          receive_seen_q;
     logic                               frame_tagged;
     logic [FRAME_TAG_BITS-1:0]          bind_frame_next;
@@ -160,21 +167,26 @@ module dwp_issue
     logic                               frame_current_q;
     logic [RING_ROWS-1:0]               slot_bound;
 
-    assign frame_tagged = (receive_frame != receive_seen_q);
-    assign receive_lead = (frame_tagged && (lead_q != LEAD_MAX)) ? lead_q + LEAD_ONE : lead_q;
+    assign frame_tagged   = (receive_frame != receive_seen_q);
+    assign receive_lead   = (frame_tagged && (lead_q != LEAD_MAX)) ? lead_q + LEAD_ONE : lead_q;
+    assign receive_passed = passed_q + PASSED_BITS'(frame_tagged);
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             receive_seen_q <= '0;
             lead_q         <= '0;
+            passed_q       <= '0;
         end else begin
             receive_seen_q <= receive_frame;
             if (bind_start) begin
-                lead_q <= '0;
+                lead_q   <= '0;
+                passed_q <= '0;
             end else if (bind_advance) begin
-                lead_q <= receive_lead - LEAD_ONE;
+                lead_q   <= (receive_lead == LEAD_MIN) ? LEAD_MIN : receive_lead - LEAD_ONE;
+                passed_q <= receive_passed - 1'b1;
             end else begin
-                lead_q <= receive_lead;
+                lead_q   <= receive_lead;
+                passed_q <= receive_passed;
             end
         end
     end
@@ -471,8 +483,8 @@ module dwp_issue
                             first_pending_q <= 1'b1;
                         end else begin
                             bind_state_q     <= BIND_WAIT;
-                            skip_remaining_q <= skip_remaining_q - LEAD_BITS'(skip_remaining_q != '0)
-                                                + $unsigned(receive_lead);
+                            skip_remaining_q <= skip_remaining_q - PASSED_BITS'(skip_remaining_q != '0)
+                                                + receive_passed;
                         end
                     end
                 end
@@ -502,6 +514,8 @@ module dwp_issue
     // a table that waits counts as bound from its frame start on
     assign bind_counting = bind_start || (bind_valid_q && ((receive_lead == 0) || (receive_lead == 1)));
     assign bind_active = active;
+    // the bound frame has not started yet, so every stored row is older
+    assign bind_ahead  = bind_valid_q && (receive_lead < 0);
     assign bind_frame  = bind_frame_q;
     assign bind_waiting = (bind_state_q == BIND_WAIT);
     assign head_valid  = active && sample[0] && !table_edge[0];
@@ -636,11 +650,16 @@ module dwp_issue
     assert property (@(posedge clk) disable iff (!rst_n) ((issue + 1'b1) & issue) == '0)
     else $error("dwp_issue: issue group is not a prefix");
 
-    // A row left in the ring across a wrap of the frame tag would bind with
-    // another slot base.
+    // The count of passed frames agrees with the frame tags, and with the
+    // lead wherever the lead is not saturated.
     assert property (@(posedge clk) disable iff (!rst_n)
-                     (lead_q == LEAD_MAX) || (receive_lead[FRAME_TAG_BITS-1:0] == receive_frame - bind_frame_q))
-    else $error("dwp_issue: counted lead differs from the frame tags");
+                     receive_passed[FRAME_TAG_BITS-1:0] == receive_frame - bind_frame_q)
+    else $error("dwp_issue: counted frames differ from the frame tags");
+
+    assert property (@(posedge clk) disable iff (!rst_n)
+                     (receive_lead == LEAD_MAX) || (receive_lead == LEAD_MIN)
+                     || (receive_passed == PASSED_BITS'(receive_lead)))
+    else $error("dwp_issue: lead differs from the counted frames");
 
     for (genvar s = 0; s < RING_ROWS; s++) begin : g_base_check
         assert property (@(posedge clk) disable iff (!rst_n) !slot_bound[s] || (slot_base[s] == bound_base))

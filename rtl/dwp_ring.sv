@@ -28,6 +28,7 @@ module dwp_ring
     input  logic                                    bind_valid,
     input  logic                                    bind_counting,
     input  logic                                    bind_active,
+    input  logic                                    bind_ahead,
     input  logic [FRAME_TAG_BITS-1:0]               bind_frame,
     input  logic                                    bind_waiting,
     input  logic                                    head_valid,
@@ -128,6 +129,8 @@ module dwp_ring
     logic                                   enable_q;
 
     logic [RING_ROWS-1:0]                   slot_occupied_q;
+    logic [RING_ROWS-1:0]                   slot_old_q;
+    logic                                   receive_alias_q;
     logic [RING_ROWS-1:0]                   slot_complete_q;
     logic [RING_ROWS-1:0][FRAME_TAG_BITS-1:0] slot_frame_q;
     logic [RING_ROWS-1:0][9:0]              slot_row_q;
@@ -145,27 +148,28 @@ module dwp_ring
     // wrong, and one seen once holds until the slot takes a new row. The
     // head term lapses in any cycle without a valid cell at the head.
     //
-    // The tag differences below wrap for a row 128 or more frames old. Such
-    // a row was released long before, unless a table is still bound to it,
-    // and the release holds. A frame start removes any row that carries the
-    // tag it hands out, so no row is ever taken for a later frame's.
+    // The order of frames is never taken from the 8-bit tags. A row is older
+    // than the frame being received once a frame has started after it was
+    // stored (slot_old_q), and every row is older than a bound frame that has
+    // not started (bind_ahead). The tags are only compared for equality, and
+    // an occupied row carries the bound frame's tag only if it is a row of
+    // that frame or was released before: a frame start removes the rows that
+    // carry the tag it hands out, and a frame that gets the tag of a frame a
+    // table is still bound to stores no row (receive_alias_q). No table can
+    // bind to such a frame, since a table binds to the successor of the
+    // bound frame or to a frame that starts after its binding moment.
     logic [RING_ROWS-1:0]                   released;
     logic [RING_ROWS-1:0]                   slot_stored;
 
     always_comb begin
         for (int s = 0; s < RING_ROWS; s++) begin
-            logic signed [FRAME_TAG_BITS-1:0] bind_lead;
-            logic signed [FRAME_TAG_BITS-1:0] receive_lead;
-            logic                             same_bound;
+            logic same_bound;
 
-            bind_lead    = bind_frame - slot_frame_q[s];
-            receive_lead = receive_frame_q - slot_frame_q[s];
-            same_bound   = bind_valid && (slot_frame_q[s] == bind_frame);
-
+            same_bound  = bind_valid && (slot_frame_q[s] == bind_frame);
             released[s] = !slot_occupied_q[s]
-                          || (bind_valid && (bind_lead > 0))
+                          || bind_ahead
                           || (same_bound && (!bind_active || (head_valid && (head_row > slot_row_q[s]))))
-                          || ((receive_lead > 0) && !same_bound);
+                          || (slot_old_q[s] && !same_bound);
         end
     end
 
@@ -225,7 +229,7 @@ module dwp_ring
     // starts, so every slot counts as released while it waits. The flag is
     // registered like the release, so it also covers the cycle after the
     // frame start, in which row 0's first word can come.
-    assign store_now        = in_range
+    assign store_now        = in_range && !receive_alias_q
                               && |((released_q | {RING_ROWS{waiting_q}}) & ~in_flight & slot_select);
     assign storing          = row_first_word ? store_now : row_store_q;
     assign write_word       = pixel_word && storing && ({word_index_q, 2'b00} < cfg_width);
@@ -242,6 +246,13 @@ module dwp_ring
     // counting a row that its end cut short.
     assign slot_close       = early_end && (word_index_q != 9'd0) && below_height;
     assign start_slot       = slot_close ? next_slot : row_slot_q;
+
+    // The frame that starts gets the tag of the frame that an active table
+    // is bound to, and is later than it.
+    logic                                   start_alias;
+
+    assign start_alias      = bind_valid && bind_active && !bind_ahead
+                              && (bind_frame == receive_frame_q + 1'b1);
 
     always_comb begin
         for (int s = 0; s < RING_ROWS; s++) begin
@@ -299,6 +310,8 @@ module dwp_ring
             frame_start_q   <= 1'b0;
             enable_q        <= 1'b0;
             slot_occupied_q <= '0;
+            slot_old_q      <= '1;
+            receive_alias_q <= 1'b0;
             slot_complete_q <= '0;
             slot_frame_q    <= '0;
             slot_row_q      <= '0;
@@ -325,6 +338,7 @@ module dwp_ring
                     row_counted_q <= row_drop;
                     if (store_now) begin
                         slot_occupied_q[row_slot_q] <= 1'b1;
+                        slot_old_q[row_slot_q]      <= 1'b0;
                         slot_complete_q[row_slot_q] <= 1'b0;
                         slot_frame_q[row_slot_q]    <= receive_frame_q;
                         slot_row_q[row_slot_q]      <= receive_row_q;
@@ -417,8 +431,10 @@ module dwp_ring
                     row_store_q     <= 1'b0;
                     row_counted_q   <= 1'b0;
                     frame_start_q   <= 1'b1;
+                    receive_alias_q <= start_alias;
+                    slot_old_q      <= '1;
                     for (int s = 0; s < RING_ROWS; s++) begin
-                        if (slot_frame_q[s] == receive_frame_q + 1'b1) begin
+                        if (!start_alias && (slot_frame_q[s] == receive_frame_q + 1'b1)) begin
                             slot_occupied_q[s] <= 1'b0;
                         end
                     end

@@ -179,6 +179,7 @@ module navsari_dwp
     logic                                     bind_valid;
     logic                                     bind_counting;
     logic                                     bind_active;
+    logic                                     bind_ahead;
     logic [FRAME_TAG_BITS-1:0]                bind_frame;
     logic                                     bind_waiting;
     logic                                     head_valid;
@@ -217,6 +218,7 @@ module navsari_dwp
         .bind_valid      (bind_valid),
         .bind_counting   (bind_counting),
         .bind_active     (bind_active),
+        .bind_ahead      (bind_ahead),
         .bind_frame      (bind_frame),
         .bind_waiting    (bind_waiting),
         .head_valid      (head_valid),
@@ -312,6 +314,7 @@ module navsari_dwp
         .bind_valid     (bind_valid),
         .bind_counting  (bind_counting),
         .bind_active    (bind_active),
+        .bind_ahead     (bind_ahead),
         .bind_frame     (bind_frame),
         .bind_waiting   (bind_waiting),
         .head_valid     (head_valid),
