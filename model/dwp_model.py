@@ -3,6 +3,7 @@
 # dwp_model.py : bit-exact reference of the tile stream and counters
 # ------------------------------------------------------------------------------
 
+import math
 from collections import OrderedDict
 from dataclasses import dataclass, field
 
@@ -254,6 +255,8 @@ class PortFrame:
     stored: dict = field(default_factory=dict)      # row number -> pixels kept (at most SRC_WIDTH)
     dropped: list = field(default_factory=list)     # rows passed and dropped at an early end
     counted: bool = False               # whether those drops are counted (set by sequence())
+    lost: dict = field(default_factory=dict)        # row number -> counted, for rows that found their
+                                                    # slot held (set by sequence())
 
     def start_window(self):
         return (self.rise + FRAME_START_EARLY, self.rise + WORD_LATE)
@@ -419,10 +422,13 @@ class OfferedTable:
     cells: list
     offer: int                          # cycle at which its beats are offered
     beat_cycles: int = 1                # core cycles in which the source offers one beat, at most
+    pause: tuple = None                 # (beats taken, cycle): cell_tvalid low after that many beats
+                                        # of the table until that cycle
     bound: int = -1                     # frame index, set by sequence()
     skipped: int = 0
     bind: tuple = (0, 0)                # window of the binding moment
     issued: list = field(default_factory=list)      # latest issue cycle of each valid cell
+    earliest: list = field(default_factory=list)    # earliest issue cycle of each valid cell
     done: tuple = (0, 0)                # window of the issue of its last cell
 
 
@@ -484,12 +490,16 @@ def _bind(frames, tables, config):
         frame = frames[table.bound]
         earliest, latest = low, high
         table.issued = []
+        table.earliest = []
         # Once both its rows are passed, a cell issues within ISSUE_PIPE core
         # cycles of the cell before it or of the passing, whichever is later,
         # plus the core cycles that its beat takes to follow the beat of the
         # cell before (one beat in table.beat_cycles core cycles, padding cells
         # included).
         beats = [position // 4 for position, cell in enumerate(table.cells) if cell["valid"]]
+        held, resume = table.pause if table.pause else (math.inf, None)
+        if held <= beats[0]:
+            raise ValueError(f"{what}: its pause comes before its first valid cell")
         issued = None
         for order, cell in enumerate(valid):
             row = cell["src_y"]
@@ -499,14 +509,28 @@ def _bind(frames, tables, config):
             behind = beats[order] - (beats[order - 1] if order else 0)
             step = max(1, behind * table.beat_cycles)
             ready = latest + (1 + ISSUE_PIPE + (behind * table.beat_cycles if order == 0 else 0)) / 2
+            if beats[order] >= held:
+                # the beats after the pause are offered from its end
+                earliest = max(earliest, resume)
+                first_after = beats[order - 1] < held
+                if first_after:
+                    ready = max(ready, resume + (1 + ISSUE_PIPE + (beats[order] - held + 1) * table.beat_cycles) / 2)
             issued = ready if issued is None else max(ready, issued + step / 2)
             table.issued.append(issued)
+            table.earliest.append(earliest)
         table.done = (earliest, table.issued[-1])
 
 
 def _count_drops(frames, tables):
     """A frame's drops at its early end count if it is bound to a table or is
-    the successor of the last bound frame at that moment (section 9).
+    the successor of the last bound frame at that moment (section 9)."""
+    for frame in frames:
+        if frame.dropped:
+            frame.counted = _drop_counted(tables, frame, frame.end_window(), frame.dropped, "ends early")
+
+
+def _drop_counted(tables, frame, window, rows, what):
+    """Whether rows of a frame dropped within the window count (section 9).
 
     A table is bound from its binding moment until its last cell has issued,
     as STATUS[1] reads (section 6), and a waiting table counts as bound
@@ -514,60 +538,53 @@ def _count_drops(frames, tables):
     has issued its last cell, while no later table has bound, still counts as
     bound; the sequence is undecided where that choice would change the
     count."""
-    for frame in frames:
-        if not frame.dropped:
+    low, high = window
+    verdicts = set()
+    # a table that reads a dropped row issues that cell after the drop,
+    # and the tables after it bind later still
+    waiting = [number for number, table in enumerate(tables) if table.bound == frame.index and any(
+        cell["valid"] and ({cell["src_y"], cell["src_y"] + 1} & set(rows)) for cell in table.cells)]
+    for bound in _tables_bound_by(tables, low, high):
+        if waiting and bound > waiting[0] + 1:
             continue
-        low, high = frame.end_window()
-        verdicts = set()
-        # a table that reads a row this early end drops issues that cell after
-        # it, and the tables after it bind later still
-        waiting = [number for number, table in enumerate(tables) if table.bound == frame.index and any(
-            cell["valid"] and ({cell["src_y"], cell["src_y"] + 1} & set(frame.dropped)) for cell in table.cells)]
-        for bound in _tables_bound_by(tables, low, high):
-            if waiting and bound > waiting[0] + 1:
-                continue
-            if bound == 0:
-                verdicts.add(False)
-                continue
-            last = tables[bound - 1]
-            states = []
-            if last.done[1] > low:
-                states.append(True)         # its last cell not yet issued
-            if last.done[0] <= high and bound - 1 not in waiting:
-                states.append(False)
-            for active in states:
-                successor = last.bound + 1 == frame.index
-                own = last.bound == frame.index
-                verdicts.add(successor or (own and active))
-                if own and not active:
-                    verdicts.add("open: the frame of a table that has issued its last cell")
-        if len(verdicts) > 1:
-            raise UndecidedSequence(f"frame {frame.index}: ends early while a table binds or finishes, so its "
-                                    f"drops may be counted or not ({verdicts})")
-        frame.counted = verdicts.pop()
+        if bound == 0:
+            verdicts.add(False)
+            continue
+        last = tables[bound - 1]
+        states = []
+        if last.done[1] > low:
+            states.append(True)         # its last cell not yet issued
+        if last.done[0] <= high and bound - 1 not in waiting:
+            states.append(False)
+        for active in states:
+            successor = last.bound + 1 == frame.index
+            own = last.bound == frame.index
+            verdicts.add(successor or (own and active))
+            if own and not active:
+                verdicts.add("open: the frame of a table that has issued its last cell")
+    if len(verdicts) > 1:
+        raise UndecidedSequence(f"frame {frame.index}: {what} while a table binds or finishes, so its drops may "
+                                f"be counted or not ({verdicts})")
+    return verdicts.pop()
 
 
 def _check_slots(frames, tables, config):
-    """Every row in range must find its slot free or released (section 9), for
-    every timing within the bounds; the model has no row dropped for want of
-    a slot."""
-    # The ring holds the six latest rows (the Requirements), so the slots
-    # follow the rows in turn across frame starts. Which rows the turn counts
-    # is the RTL's: the stored rows alone, or every row received below
-    # SRC_HEIGHT (rows under FIRST_ROW too), with the row in progress when a
-    # pixel reset cuts a frame counted or not. The model only needs which
-    # earlier rows share a slot, and a sequence must be safe in every turn.
-    for slot_of in _slot_maps(frames, config):
-        _check_slot_map(frames, tables, config, slot_of)
+    """Every row in range must find its slot free or released, or held for
+    every timing within the bounds, in which case it is dropped (section 9).
+    Returns the set of (frame, row) dropped for want of a slot."""
+    # Section 9 gives the turn: every row received below SRC_HEIGHT takes
+    # the next slot, rows under FIRST_ROW too, and the row in progress when
+    # a pixel reset cuts a frame counts or not. The model only needs which
+    # earlier rows share a slot, and both choices must give one outcome.
+    outcomes = [_check_slot_map(frames, tables, config, slot_of) for slot_of in _slot_maps(frames, config)]
+    if any(lost != outcomes[0] for lost in outcomes):
+        raise UndecidedSequence("the rows dropped for want of a slot depend on whether a row cut by a pixel "
+                                "reset takes a slot")
+    return outcomes[0]
 
 
 def _slot_maps(frames, config):
     maps = []
-    stored = {}
-    for frame in frames:
-        for number in sorted(frame.stored):
-            stored[(frame.index, number)] = len(stored) % RING_ROWS
-    maps.append(stored)
     for partial_counts in (False, True):
         received, count = {}, 0
         for frame in frames:
@@ -594,20 +611,42 @@ def _check_slot_map(frames, tables, config, slot_of):
                     reads.append((table.bound, needed, issued))
 
     occupant = [None] * RING_ROWS
+    lost = set()
     for frame in frames:
         for number in sorted(frame.stored):
             slot = slot_of[(frame.index, number)]
             arrival = frame.row(number).first + WORD_EARLY
             what = f"frame {frame.index} row {number}"
+            held = occupant[slot]
+            if held is not None and _held(tables, held, frame.row(number).first):
+                lost.add((frame.index, number))
+                continue
             for read_frame, read_row, issued in reads:
                 earlier = (read_frame, read_row) < (frame.index, number)
-                if earlier and slot_of[(read_frame, read_row)] == slot and issued + OVERWRITE >= arrival:
+                if (earlier and (read_frame, read_row) not in lost and slot_of[(read_frame, read_row)] == slot
+                        and issued + OVERWRITE >= arrival):
                     raise UndecidedSequence(f"{what}: a read of frame {read_frame} row {read_row} in slot {slot} "
                                             f"may still be in flight")
-            held = occupant[slot]
             if held is not None and not _released(frames, tables, held, frame.index, arrival):
                 raise UndecidedSequence(f"{what}: slot {slot} may still hold frame {held[0]} row {held[1]}")
             occupant[slot] = (frame.index, number)
+    return lost
+
+
+def _held(tables, held, first):
+    """Whether a stored row is still held, for every timing, when a row whose
+    first pixel comes at `first` chooses its slot: a table is bound to its
+    frame and its head cannot have passed it (section 9). A later table
+    binds only after that table's last cell, so none releases the row."""
+    frame_index, number = held
+    for table in tables:
+        if table.bound != frame_index or table.bind[1] >= first + WORD_EARLY:
+            continue
+        valid = [cell for cell in table.cells if cell["valid"]]
+        passing = [earliest for cell, earliest in zip(valid, table.earliest) if cell["src_y"] <= number]
+        if passing and passing[-1] > first + WORD_LATE:
+            return True
+    return False
 
 
 def _released(frames, tables, held, receiving, arrival):
@@ -652,7 +691,7 @@ def frame_pixels(frame, config):
     for number, values in frame.stored.items():
         pixels[number, :len(values)] = values
         defined[number, :len(values)] = True
-    for number in frame.dropped:
+    for number in list(frame.dropped) + list(frame.lost):
         defined[number, :] = True
     return pixels, defined
 
@@ -683,7 +722,18 @@ def sequence(cycles, tables, config):
     frames = receive(cycles, config)
     _bind(frames, tables, config)
     _count_drops(frames, tables)
-    _check_slots(frames, tables, config)
+    for index, number in sorted(_check_slots(frames, tables, config)):
+        frame = frames[index]
+        del frame.stored[number]
+        choice = frame.row(number).first
+        frame.lost[number] = _drop_counted(tables, frame, (choice + WORD_EARLY, choice + WORD_LATE), [number],
+                                           f"loses row {number} for want of a slot")
+    for number, table in enumerate(tables[1:], 1):
+        frame = frames[table.bound]
+        if table.bound == tables[number - 1].bound + 1 and any(
+                counted and frame.row(row).first + WORD_EARLY <= table.bind[1] for row, counted in frame.lost.items()):
+            raise ValueError(f"table {number}: its successor frame {frame.index} may have lost a counted row for want "
+                             f"of a slot before the binding, which the model does not follow")
 
     images, dropped = [], set()
     for number, table in enumerate(tables):
@@ -691,9 +741,10 @@ def sequence(cycles, tables, config):
         pixels, defined = frame_pixels(frame, config)
         check_defined(table.cells, defined, f"table {number} on frame {frame.index}")
         images.append(pixels)
-        dropped |= {(number, row) for row in frame.dropped}
+        dropped |= {(number, row) for row in list(frame.dropped) + list(frame.lost)}
     tiles, counters, left_open = run(images, [table.cells for table in tables], config, dropped)
-    counters.dropped_rows = sum(len(frame.dropped) for frame in frames if frame.counted)
+    counters.dropped_rows = (sum(len(frame.dropped) for frame in frames if frame.counted)
+                             + sum(sum(frame.lost.values()) for frame in frames))
     counters.skipped_frames = sum(table.skipped for table in tables)
     return SequenceResult(frames, tables, tiles, counters, left_open)
 

@@ -941,9 +941,13 @@ def generate(name, case, folder):
 #                  with tile_tready high, the port cycle at which CONTROL = 1
 #                  is written (all ones for none), and the microseconds
 #                  allowed after the last port cycle for its tiles
+#   pauses.hex     (only where a table pauses) 3 words a pause: table, beats
+#                  taken before cell_tvalid is held low, and the port cycle
+#                  (from the sequence's first cycle) at which the rest follows
 SEQUENCE_FILES = ("meta.hex", "names.txt", "sequences.hex", "tables.hex", "port.hex", "cells.hex", "tiles.hex")
 SETTINGS_FILE = "settings.hex"
 SETTINGS_SEQUENCES = ("faults",)
+PAUSES_FILE = "pauses.hex"
 
 
 def port_runs(cycles):
@@ -962,18 +966,41 @@ def port_runs(cycles):
     return words
 
 
+def check_bench_timing(name, case):
+    """What the bench's sequence driver can play: a paused table resumes
+    within the sequence and before the next table is offered, and every
+    frame passed over is in SKIPPED_FRAMES, at one a core cycle from the
+    binding (Ports and Registers, section 10), by the last port cycle."""
+    result = case.result
+    for number, table in enumerate(result.tables):
+        if table.pause is None:
+            continue
+        held, resume = table.pause
+        later = result.tables[number + 1:]
+        if not 0 < held < len(beats_of(table.cells)) or not table.offer < resume < len(case.cycles):
+            raise ValueError(f"{name}: table {number} pauses outside its beats or its sequence")
+        if later and later[0].offer < resume:
+            raise ValueError(f"{name}: table {number + 1} is offered while table {number} pauses")
+    skipping = [table for table in result.tables if table.skipped]
+    if skipping and max(table.bind[1] for table in skipping) + result.counters.skipped_frames / 2 > len(case.cycles):
+        raise ValueError(f"{name}: frames passed over may still be counted when the bench reads SKIPPED_FRAMES")
+
+
 def generate_sequences(name, cases, folder, config=SEQUENCE_CONFIG):
-    port, cells, tiles, tables, sequences, settings = [], [], [], [], [], []
+    port, cells, tiles, tables, sequences, settings, pauses = [], [], [], [], [], [], []
     if name in SETTINGS_SEQUENCES:
         config = cases[0].config
     for case in cases:
         result = case.result
         check_tiles(f"{name} {case.name}", result.tiles, result.left_open)
+        check_bench_timing(f"{name} {case.name}", case)
         words = port_runs(case.cycles)
         first_table = len(tables)
         first_tile = len(tiles)
         for table in result.tables:
             beats = beats_of(table.cells)
+            if table.pause is not None:
+                pauses.append((len(tables), *table.pause))
             tables.append((len(cells), len(beats), table.offer, table.bound))
             cells += beats
         tiles += dwp_model.stream(result.tiles)
@@ -1000,6 +1027,8 @@ def generate_sequences(name, cases, folder, config=SEQUENCE_CONFIG):
     elif any(case.config != config or case.enable != 1 or case.cell_gap or case.ready != 100
              or case.enable_cycle >= 0 or case.wait_us != 20 for case in cases):
         raise ValueError(f"{name}: sequences with their own settings need {SETTINGS_FILE}")
+    if pauses:
+        write_lines(folder / PAUSES_FILE, [f"{value:08x}" for entry in pauses for value in entry])
     return {"sequences": len(cases), "cycles": sum(len(case.cycles) for case in cases), "tables": len(tables),
             "tile_beats": len(tiles)}
 
@@ -1071,10 +1100,12 @@ def main():
                 if not kept.exists() or not filecmp.cmp(fresh, kept, shallow=False):
                     mismatched.append(f"{name}/{file_name}")
         for name in sequence_names:
-            for file_name in SEQUENCE_FILES + ((SETTINGS_FILE,) if name in SETTINGS_SEQUENCES else ()):
+            optional = tuple(file_name for file_name in (PAUSES_FILE,)
+                             if (target / name / file_name).exists() or (args.out / name / file_name).exists())
+            for file_name in SEQUENCE_FILES + ((SETTINGS_FILE,) if name in SETTINGS_SEQUENCES else ()) + optional:
                 fresh = target / name / file_name
                 kept = args.out / name / file_name
-                if not kept.exists() or not filecmp.cmp(fresh, kept, shallow=False):
+                if not fresh.exists() or not kept.exists() or not filecmp.cmp(fresh, kept, shallow=False):
                     mismatched.append(f"{name}/{file_name}")
         shutil.rmtree(target)
         if mismatched:

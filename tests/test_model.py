@@ -576,6 +576,11 @@ def read_sequence_case(folder):
     if (folder / gen_cases.SETTINGS_FILE).exists():
         settings = read_hex(folder / gen_cases.SETTINGS_FILE)
         assert len(settings) == 8 * meta[3]
+    pauses = {}
+    if (folder / gen_cases.PAUSES_FILE).exists():
+        pause_words = read_hex(folder / gen_cases.PAUSES_FILE)
+        assert len(pause_words) % 3 == 0
+        pauses = {pause_words[k]: (pause_words[k + 1], pause_words[k + 2]) for k in range(0, len(pause_words), 3)}
     sequences = []
     for number in range(meta[3]):
         entry = words[12 * number:12 * number + 12]
@@ -594,7 +599,8 @@ def read_sequence_case(folder):
             first, count, offer, _ = table_words[4 * index:4 * index + 4]
             cells = [geometry.unpack_cell(beats[beat] >> (64 * lane) & (2**64 - 1))
                      for beat in range(first, first + count) for lane in range(4)]
-            tables.append(dwp_model.OfferedTable(cells, offer=offer, beat_cycles=gen_cases.beat_cycles(cell_gap)))
+            tables.append(dwp_model.OfferedTable(cells, offer=offer, beat_cycles=gen_cases.beat_cycles(cell_gap),
+                                                 pause=pauses.get(index)))
         sequences.append((names[number], cycles, tables, entry, own))
     return config, sequences
 
@@ -715,6 +721,30 @@ def test_sequence_short_frames_release_by_order():
     assert result.counters.dropped_rows == 0
 
 
+def test_sequence_row_finds_its_slot_held_by_a_paused_table():
+    # Section 9: with FIRST_ROW 5 every frame stores row 5 alone, in slot 5.
+    # The table on row 5 binds to frame 0 and pauses after nine beats while
+    # frames 1 to 3 pass, so their rows 5 find slot 5 held and are dropped.
+    # Only frame 1, the successor of the bound frame, counts its drop, and
+    # all 128 samples read frame 0's row 5 (zero fractions, column k // 16).
+    config = dwp_model.Config(width=8, height=6, first_row=5)
+    port = dwp_model.PixelPort(27)
+    port.idle(gen_cases.LEAD_IN)
+    for _ in range(4):
+        port.frame([8] * 6, lead=2, gaps=16, tail=2)
+        port.idle(8)
+    port.idle(dwp_model.WORD_LATE)
+    resume = port.now()
+    port.idle(80)
+    cells = [cell(0, k, 16 * (k // 16), 5, opened=int(k == 0), closed=int(k == 127)) for k in range(128)]
+    tables = [dwp_model.OfferedTable(cells, offer=0, pause=(9, resume))]
+    result = dwp_model.sequence(port.cycles, tables, config)
+    assert [frame.lost for frame in result.frames] == [{}, {5: True}, {5: False}, {5: False}]
+    assert result.counters.dropped_rows == 1
+    row = result.frames[0].rows[5].pixels
+    assert result.tiles[0].data == [row[k // 16] for k in range(128)]
+
+
 def test_ignore_frames_before():
     port = dwp_model.PixelPort(25)
     port.idle(2)
@@ -748,11 +778,11 @@ def test_fault_stale_free_entry_forces_the_oldest_tile():
     assert (counters.overflow_tiles, counters.orphan_cells, counters.issued_samples) == (0, 0, 65 * 128)
 
 
-def test_sequence_ring_turn_counting_rows_under_first_row_is_checked_too():
-    # With FIRST_ROW 4 the turn of slots may count the rows under FIRST_ROW
-    # (received, not stored): then row 5 of the next frame lands on the slot
-    # of the frame before's row 7, which 128 cells still read. Counting the
-    # stored rows alone it would find a free slot; the model takes both.
+def test_sequence_ring_turn_counts_rows_under_first_row():
+    # Section 9: with FIRST_ROW 4 the turn of slots counts the rows under
+    # FIRST_ROW too, so row 5 of the next frame lands on the slot of the
+    # frame before's row 7, which 128 cells still read. Counting the stored
+    # rows alone it would find a free slot.
     config = dwp_model.Config(width=8, height=8, first_row=4)
     port = dwp_model.PixelPort(26)
     port.idle(gen_cases.LEAD_IN)
@@ -765,7 +795,7 @@ def test_sequence_ring_turn_counting_rows_under_first_row_is_checked_too():
     with pytest.raises(dwp_model.UndecidedSequence, match="frame 1 row 5: a read of frame 0 row 7"):
         dwp_model.sequence(port.cycles, tables, config)
     maps = dwp_model._slot_maps(dwp_model.receive(port.cycles, config), config)
-    assert maps[0][(1, 5)] == 5 and maps[1][(1, 5)] == maps[1][(0, 7)]
+    assert maps == [maps[0]] and maps[0][(1, 5)] == maps[0][(0, 7)] == 1
 
 
 # ------------------------------------------------------------------------------
