@@ -781,6 +781,64 @@ def skip_overlap_sequence(passed, seed=491):
     return fault_finish(f"skip_overlap_{passed}_frames", port, tables, config)
 
 
+# ------------------------------------------------------------------------------
+# Faults of release 1.5 with frames far apart
+# ------------------------------------------------------------------------------
+
+HELD_BEATS = 9           # beats of the held table taken before cell_tvalid falls
+
+
+def held_table_sequence(frames, seed=501):
+    """Sections 9 and 10: one tile of 128 cells on source row 5, in ground
+    raster order, offered before frame 0, to which it binds. Once HELD_BEATS
+    beats are taken the cell source holds cell_tvalid low while `frames`
+    frames of six rows pass, 8 to 40 blank cycles between rows, and then
+    sends the rest. With FIRST_ROW 5 each frame stores row 5 alone, which
+    finds its slot held by row 5 of frame 0 and is dropped, counted only in
+    frame 1, the successor. Every sample reads frame 0."""
+    config = dwp_model.Config(width=16, height=6, first_row=5)
+    generator = np.random.default_rng(seed)
+    cells = [random_cell(generator, config, 300, offset, 5, opened=int(offset == 0),
+                         closed=int(offset == dwp_model.TILE_BYTES - 1)) for offset in range(dwp_model.TILE_BYTES)]
+    port = dwp_model.PixelPort(seed)
+    port.idle(LEAD_IN)
+    offer = port.now()
+    port.idle(150)
+    for _ in range(frames + 1):
+        gaps = [int(generator.integers(8, 41)) for _ in range(config.height - 1)]
+        port.frame([config.width] * config.height, lead=2, gaps=gaps, tail=2)
+        port.idle(8)
+    port.idle(dwp_model.WORD_LATE)
+    tables = [dwp_model.OfferedTable(cells, offer=offer, pause=(HELD_BEATS, port.now()))]
+    port.idle(READ_BLANK)
+    return fault_finish(f"held_table_{frames}_frames", port, tables, config)
+
+
+def long_skip_sequence(passed, seed=511):
+    """Section 10: a table on rows 0 and 1 bound to frame 0, then `passed`
+    frames with no row, pix_frame_valid two cycles high and two low, then a
+    table that passes over all of them and a frame of two rows for it.
+    SKIPPED_FRAMES takes the frames passed over one a core cycle from the
+    binding, so the port stays idle until all of them are counted."""
+    config = dwp_model.Config(width=8, height=2, first_row=0)
+    rows = {row: config.width for row in range(config.height)}
+    port = dwp_model.PixelPort(seed)
+    port.idle(LEAD_IN)
+    port.frame([config.width] * config.height, lead=2, gaps=4, tail=2)
+    port.idle(READ_BLANK)
+    for _ in range(passed):
+        port.idle(2, frame_valid=True)
+        port.idle(2)
+    port.idle(dwp_model.WORD_LATE + 6)
+    offer = port.now()
+    port.idle(dwp_model.BIND_DELAY + 8)
+    port.frame([config.width] * config.height, lead=2, gaps=4, tail=2)
+    port.idle(max(READ_BLANK, offer + dwp_model.BIND_DELAY + passed // 2 + 2000 - port.now()))
+    tables = [dwp_model.OfferedTable(pixel_table(rows, config), offer=0),
+              dwp_model.OfferedTable(pixel_table(rows, config, tile=1), offer=offer)]
+    return fault_finish(f"skip_{passed}_frames", port, tables, config)
+
+
 def fault_sequences():
     """Inputs A and B of the release fault (section 9) meet an empty window
     at a row's store choice only in some clock phases, so each comes as
@@ -816,6 +874,8 @@ def fault_sequences():
         long_pause_sequence(150),
         long_pause_sequence(300, seed=482),
         skip_overlap_sequence(200),
+        held_table_sequence(264),
+        long_skip_sequence(32800),
     ]
 
 

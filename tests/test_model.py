@@ -826,3 +826,41 @@ def test_fault_long_pause_skips_every_frame_passed_over(passed):
     assert [(t.bound, t.skipped) for t in result.tables] == [(0, 0), (passed + 1, passed), (passed + 2, 0)]
     assert (result.counters.dropped_rows, result.counters.skipped_frames) == (6, passed)
     assert [t.index for t in result.tiles] == [0, 0, 1]
+
+
+# ------------------------------------------------------------------------------
+# Frames far apart (faults of 1.5)
+# ------------------------------------------------------------------------------
+
+def test_fault_held_table_reads_its_own_frame():
+    # Sections 9 and 10: the table binds to frame 0 and pauses after nine
+    # beats while 264 frames pass. Row 5 of each finds slot 5 held by frame
+    # 0's row 5 and is dropped, counted in frame 1 alone as the successor of
+    # the bound frame. Every sample comes from row 5 of frame 0, frame 256
+    # included in the frames passed.
+    case = gen_cases.held_table_sequence(264)
+    result = case.result
+    table = result.tables[0]
+    assert (table.bound, table.skipped) == (0, 0)
+    assert table.done[0] >= table.pause[1]
+    assert [frame.lost for frame in result.frames] == [{}, {5: True}] + [{5: False}] * 263
+    counters = result.counters
+    assert (counters.dropped_rows, counters.skipped_frames, counters.issued_samples) == (1, 0, 128)
+    row = result.frames[0].rows[5].pixels
+    expected = []
+    for cell in table.cells:
+        column, fx = cell["src_x"] >> 4, cell["src_x"] & 15
+        # y1 = min(5 + 1, SRC_HEIGHT - 1) = 5, so fy weighs row 5 twice
+        a, b = row[column], row[min(column + 1, 15)]
+        expected.append((a * (16 - fx) * 16 + b * fx * 16 + 128) >> 8)
+    assert [tile.index for tile in result.tiles] == [300] and result.tiles[0].data == expected
+
+
+def test_fault_long_skip_counts_every_frame():
+    # Section 10: frame 1, the successor, has ended when the second table
+    # binds, so it passes over frames 1 to 32,800 and waits for 32,801. Only
+    # frame 1 counts its two dropped rows (section 9).
+    result = gen_cases.long_skip_sequence(32800).result
+    assert [(t.bound, t.skipped) for t in result.tables] == [(0, 0), (32801, 32800)]
+    assert (result.counters.dropped_rows, result.counters.skipped_frames) == (2, 32800)
+    assert [t.index for t in result.tiles] == [0, 1]
