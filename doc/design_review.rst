@@ -769,17 +769,24 @@ The findings are listed below.
        cycle, as one within 64 cycles of a load does.
      - faults; the review's simulation (FIFO at most 10 of 16 words)
    * - RM-4
-     - A ring row that no later row overwrites keeps its 8-bit frame tag.
-       256 tagged frames later it binds as a row of the frame with the same
-       tag, spoils the slot base of that frame's rows and can be read in
-       place of its own row. FIRST_ROW near SRC_HEIGHT, or an early end
-       that moves the slot base, leaves such rows.
+     - A ring row keeps its 8-bit frame tag. A row that no later row
+       overwrites binds, 256 tagged frames later, as a row of the frame
+       with the same tag, spoils the slot base of that frame's rows and can
+       be read in place of its own row. FIRST_ROW near SRC_HEIGHT, or an
+       early end that moves the slot base, leaves such rows. Likewise a
+       table still issuing 256 frames after its own frame started reads
+       rows of the frame that takes its tag, and frame order taken from
+       8-bit tag differences is wrong for frames 128 or more apart.
      - Medium
-     - A frame start removes every ring row that carries the tag it hands
-       out. A table must issue its last cell before the 256th frame after
-       its own starts (Ports and Registers, section 10).
+     - Tags are compared only for equality. A frame start removes every
+       ring row that carries the tag it hands out, unless a table that has
+       not issued its last cell is bound to a frame with that tag; that
+       frame then stores no row, since no table can bind to it (Ports and
+       Registers, section 9). A row counts as older than the frame being
+       received once a frame has started after it was stored, and every
+       row counts as older than a bound frame that has not started.
      - faults (tag_wrap_first_row5_fillers_4px_rows,
-       tag_wrap_first_row3_fillers_no_rows)
+       tag_wrap_first_row3_fillers_no_rows, held_table_264_frames)
    * - RM-5
      - A cell on row 1023, which no legal table holds, has next_row 0 and
        could match row 0 of the bound frame in the wrong slot.
@@ -807,18 +814,23 @@ The findings are listed below.
        tagged frames without a table then took the long-ended successor of
        the last bound frame and waited for rows never passed, and
        SKIPPED_FRAMES and DROPPED_ROWS were counted against the wrong
-       frames.
+       frames. A lead counted in 16 bits and saturating still gave
+       SKIPPED_FRAMES only 32,767 frames at a binding after more.
      - Medium
-     - The lead is counted in 16 bits from frame starts and bindings, and
-       drops are counted for the bound frame and its successor by that
-       count. A row older than the frame being received is released unless
-       its frame is bound, since no later table can bind to it.
-     - faults (long_pause_150_frames, long_pause_300_frames)
+     - The lead is kept from frame starts and bindings, saturating at 3,
+       since the binding and the count of drops need only -1 to 2. The
+       frames passed over are counted apart from it modulo 2^32, as
+       SKIPPED_FRAMES wraps. Drops are counted for the bound frame and its
+       successor by the lead. A row older than the frame being received is
+       released unless its frame is bound, since no later table can bind
+       to it.
+     - faults (long_pause_150_frames, long_pause_300_frames,
+       skip_32800_frames)
    * - RW-1
      - A binding that skips frames while an earlier binding's skips are
        still being counted out lost that cycle's decrement, so
-       SKIPPED_FRAMES read one too many. With the 16-bit count, short
-       frames can make the two meet.
+       SKIPPED_FRAMES read one too many. With the lead counted from frame
+       starts, short frames can make the two meet.
      - Low
      - The cycle's decrement is kept when a new count is added.
      - faults (skip_overlap_200_frames)

@@ -349,7 +349,10 @@ of it reached the core, which a pixel reset leaves free. Row 0 of a frame theref
 the oldest row in the ring. A row with FIRST_ROW <= r < SRC_HEIGHT is
 written to its slot if that slot is free or released. Otherwise the row is
 dropped whole. The choice is made once per row, before its first word is
-written.
+written. A frame that starts 256 frames, or a multiple of 256, after the
+frame of a table that has not yet issued its last cell stores no row: no
+table can bind to it (section 10), and its rows are dropped and, by the rule
+below, not counted.
 
 A stored row (f, r) is released once no read of it is in flight and one of
 the conditions below holds.
@@ -400,12 +403,11 @@ listed below.
 
 The successor of a frame is the next frame that receives a tag. Frames
 ignored because enable was 0 receive no tag and are not counted as
-skipped. SKIPPED_FRAMES counts up to 32,767 frames at one binding, however
-long the cell stream has been without a table. It takes them one per core
-cycle from the binding on, so a read within that many cycles of the binding
-can show part of them. The tag has 8 bits, so a
-table must issue its last cell before the 256th frame after its own starts.
-Otherwise its cells read undefined rows. A table that waits for its frame holds its cells, so the beat
+skipped. SKIPPED_FRAMES takes the frames passed over at a binding one per
+core cycle from the binding on, so a read within that many cycles of the
+binding can show part of them. A table may stay bound for any number of
+frames, for instance while cell_tvalid or tile_tready is held low, and its
+cells still read rows of its own frame. A table that waits for its frame holds its cells, so the beat
 queue fills and cell_tready falls until the frame starts.
 
 A table waits only when it binds to the first frame that starts after its
