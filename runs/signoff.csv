@@ -2,38 +2,38 @@ name,figure,value
 navsari_dwp,bench_dropped_rows,0
 navsari_dwp,bench_resolve_lanes,3
 navsari_dwp,bench_sustained_samples_per_cycle,2.545
-navsari_dwp,cell_area_um2,589027
+navsari_dwp,cell_area_um2,591894
 navsari_dwp,core_area_um2,5.97827e+06
 navsari_dwp,die_area_um2,6.04011e+06
-navsari_dwp,excepted_endpoints,16694
+navsari_dwp,excepted_endpoints,16778
 navsari_dwp,exceptions,28
-navsari_dwp,hold_slack_ns,0.07886
+navsari_dwp,hold_slack_ns,0.107649
 navsari_dwp,max_delays_ns,77.036
 navsari_dwp,period_ns,12.345
-navsari_dwp,power_mw,104.018
-navsari_dwp,setup_slack_ns,1.01307
+navsari_dwp,power_mw,105.168
+navsari_dwp,setup_slack_ns,1.03082
 navsari_dwp,sustained_samples_per_lane,0.848333
-navsari_dwp,synth_cells,38438
-navsari_dwp,timed_endpoints,54127
-navsari_dwp,wire_length_um,3.90255e+06
+navsari_dwp,synth_cells,38572
+navsari_dwp,timed_endpoints,54379
+navsari_dwp,wire_length_um,3.90196e+06
 navsari_dwp-eco,bench_dropped_rows,0
 navsari_dwp-eco,bench_resolve_lanes,3
 navsari_dwp-eco,bench_sustained_samples_per_cycle,2.545
-navsari_dwp-eco,cell_area_um2,591361
+navsari_dwp-eco,cell_area_um2,593410
 navsari_dwp-eco,core_area_um2,5.97827e+06
 navsari_dwp-eco,die_area_um2,6.04011e+06
-navsari_dwp-eco,eco_changed_share,0.0117827
-navsari_dwp-eco,excepted_endpoints,16694
+navsari_dwp-eco,eco_changed_share,0.00767694
+navsari_dwp-eco,excepted_endpoints,16778
 navsari_dwp-eco,exceptions,28
-navsari_dwp-eco,hold_slack_ns,0.119925
+navsari_dwp-eco,hold_slack_ns,0.11911
 navsari_dwp-eco,max_delays_ns,77.036
 navsari_dwp-eco,period_ns,12.345
-navsari_dwp-eco,power_mw,104.74
-navsari_dwp-eco,setup_slack_ns,0.91956
+navsari_dwp-eco,power_mw,105.887
+navsari_dwp-eco,setup_slack_ns,0.805496
 navsari_dwp-eco,sustained_samples_per_lane,0.848333
-navsari_dwp-eco,synth_cells,38438
-navsari_dwp-eco,timed_endpoints,54127
-navsari_dwp-eco,wire_length_um,3.90648e+06
+navsari_dwp-eco,synth_cells,38572
+navsari_dwp-eco,timed_endpoints,54379
+navsari_dwp-eco,wire_length_um,3.90485e+06
 navsari_dwp-metal,bench_dropped_rows,0
 navsari_dwp-metal,bench_resolve_lanes,3
 navsari_dwp-metal,bench_sustained_samples_per_cycle,2.545
