@@ -180,25 +180,34 @@ clock pin earlier than its own registers by the insertion delay. The table
 below gives that delay for a rising edge with a 0 ns transition at the
 clock pin, from the least to the greatest register latency. It is read from
 the clock tree paths of the frozen layout's models in the hand-off views of
-R16, written by the record run of release 1.5 from a fresh clone (Release
-1.5 Frame Tag Fix, Overflow Runs and R16 and E10).
+R17, written by the record run of release 1.6 from a fresh clone (Release
+1.6 Frame Order Fix and R17 and E11).
 
 =========  ===============  ===============  ===============
 Clock      ss_100C_1v60     tt_025C_1v80     ff_n40C_1v95
 =========  ===============  ===============  ===============
-clk_core   4.16 to 4.75 ns  2.22 to 2.56 ns  1.44 to 1.69 ns
-clk_pix    0.89 to 0.91 ns  0.52 to 0.53 ns  0.36 to 0.38 ns
-clk_reg    0.26 to 0.89 ns  0.15 to 0.48 ns  0.11 to 0.33 ns
+clk_core   4.49 to 5.14 ns  2.40 to 2.74 ns  1.56 to 1.77 ns
+clk_pix    0.91 to 0.93 ns  0.52 to 0.53 ns  0.36 to 0.37 ns
+clk_reg    0.78 to 1.50 ns  0.42 to 0.79 ns  0.28 to 0.52 ns
 =========  ===============  ===============  ===============
 
-The delays of the kit-update ECO (E10) are up to 0.16 ns longer than R16's
-(clk_core 4.32 to 4.90 ns at ss_100C_1v60). The figures at ss_100C_1v60 and
+The delays of the kit-update ECO (E11) are up to 0.18 ns longer than R17's
+(clk_core 4.64 to 5.32 ns at ss_100C_1v60). The figures at ss_100C_1v60 and
 ff_n40C_1v95 are estimates (section 6.5). The upper end of clk_reg is that
 of the configuration and snapshot registers behind their clock gates. At
 ss_100C_1v60, for example, the 4.9 ns budget of the tile outputs leaves
-0.15 to 0.74 ns outside the frozen block, and 0.00 to 0.58 ns outside the
-ECO block, when the parent's clock is not advanced at the block: the parent
-must advance it by the insertion delay, as the budgets assume.
+-0.24 to 0.41 ns outside the frozen block, and -0.42 to 0.26 ns outside
+the ECO block, when the parent's clock is not advanced at the block. Such a
+parent misses the budget of the latest tile outputs by up to 0.24 ns (0.42
+ns for the ECO block), so it must advance its clock at the block by the
+insertion delay, as the budgets assume. The delays are longer than those
+of release 1.5's R16 (clk_core 4.16 to 4.75 ns, clk_reg 0.26 to 0.89 ns at
+ss_100C_1v60). The clock balance's log of R17 shows a mean latency at its
+start of 4.30 ns against R16's 4.07 (at ss, on placement parasitics), with
+the trees of the two taps west of the centre, which hold most of the slot
+CAM, the ones it leaves undelayed; it then delays every other tree to them.
+Why those trees are longer in R17's placement, and why clk_reg's tree is
+0.4 ns longer, was not traced.
 
 6.2 Abstract
 ------------
@@ -320,12 +329,15 @@ described in Ports and Registers, section 8. The full rules are given in
 Ports and Registers, sections 3, 4 and 15.
 
 Parts with earlier register maps read another ID (Ports and Registers,
-section 6). Releases 1.3 to 1.5 all read 0x44575003, so the ID does not
+section 6). Releases 1.3 to 1.6 all read 0x44575003, so the ID does not
 tell them apart. A driver that relies on frames shorter than about 64 core
 cycles, on padding cells or gaps in the cell stream, or on SRC_HEIGHT mod 6
 of 1 or 2 with little blanking, needs release 1.4 or later. One that leaves
 the cell stream without a table for 128 frames or more, or sets FIRST_ROW so
-that some ring slots take no row for 256 frames, needs release 1.5.
+that some ring slots take no row for 256 frames, needs release 1.5. One
+that keeps a table bound for 256 frames or more, for instance by holding
+cell_tvalid or tile_tready low, or leaves the cell stream without a table
+for more than 32,767 frames, needs release 1.6.
 
 8. Sign-off Status
 ==================

@@ -27,7 +27,7 @@ Item                 Name
 ===================  ==================================================
 Top module           navsari_dwp
 ECO configuration    navsari_dwp_eco
-Layouts of 1.5       R16 (frozen, with spares), E10 (kit update on R16)
+Layouts of 1.6       R17 (frozen, with spares), E11 (kit update on R17)
 Spare cells          spare_NN_CELL_K (cluster NN, cell type CELL, copy K), tie spare_NN_tie (conb_1)
 Clocks               clk_core (12.345 ns), clk_pix (24.691 ns), clk_reg (40.0 ns)
 Resets               rst_core_n, rst_pix_n, rst_reg_n (asserted low, asynchronously)
@@ -884,7 +884,7 @@ um that holds 40 or more logic cells and no cluster by density. The
 register block and the pixel ingress hold the control logic behind the
 register map and the pixel port, where late fixes are most likely, so each
 of the minor clock domains clk_reg and clk_pix has three clusters within
-100 um of the median of its registers. That gives 89 clusters on R16. On
+100 um of the median of its registers. That gives 87 clusters on R17. On
 R14 it gave 60 gates and 6 flops within 100 um of the register block
 against the range checks' need of 52 gates and one flop. The mix follows those gates,
 which are mostly two- and three-input decode and buffers for drive-1
@@ -905,11 +905,11 @@ inside a keep-out box is taken at the box's nearest edge.
 
 The fresh global route of R13 overflowed at the slot CAM's tags and open
 flags and at the second stage of the cell ingress. No spare is placed in
-the box of the middle 90% of those registers, widened by 25 um (about 410
-x 800 um at the CAM and 310 x 650 um at the cell ingress on R16), and a
+the box of the middle 90% of those registers, widened by 25 um (about 760
+x 480 um at the CAM and 290 x 600 um at the cell ingress on R17), and a
 cluster whose centre falls there is moved to the nearest edge. A change
 inside the CAM's box therefore takes spares from its edge, up to about
-205 um away on R16, where the boxes hold a third of the logic cells. Macros and the soft blockages over the side channels count as
+240 um away on R17, where the boxes hold 38% of the logic cells. Macros and the soft blockages over the side channels count as
 taken sites, so no spare lands there. The script
 finds free sites by query of each row's placed cells and blockages, and
 keeps one free site on each side of every spare, which the padding of the
@@ -938,8 +938,8 @@ need their clock pins on the tree. A spare flop that a metal ECO takes into
 use therefore stays outside the chains, and its faults are not covered by
 scan.
 
-The pool costs 1,958 spares and 89 tie cells, 18,151 um2 or 4.2% of the
-synthesized cell area (run R15; R16 has the same pool). Its inputs never switch, so it adds only leakage to the power.
+The pool costs 1,914 spares and 87 tie cells, 17,743 um2 or 4.0% of the
+synthesized cell area (run R17). Its inputs never switch, so it adds only leakage to the power.
 
 16. Metal-Only ECO
 ==================

@@ -32,7 +32,8 @@ a new layout of the RTL with revisions 2 and 3 and the fault fixes, made at
 the pinned threads of the make targets (Release 1.4 Fault Fixes and the R15
 and E9 Runs). G8 to G14f are the overflow trials of release 1.5, in copies
 of the checkout at four threads but G8, and R16 and E10 its layouts (Release
-1.5 Frame Tag Fix, Overflow Runs and R16 and E10).
+1.5 Frame Tag Fix, Overflow Runs and R16 and E10). R17 and E11 are the layouts
+of release 1.6 (Release 1.6 Frame Order Fix and R17 and E11).
 
 .. list-table::
    :header-rows: 1
@@ -577,6 +578,30 @@ of the checkout at four threads but G8, and R16 and E10 its layouts (Release
      - 50,413
      - 0 (1.19% changed)
      - release15.rst
+   * - R17
+     - ``e77aa87``
+     - GDS, whole sign-off
+     - +1.031 / 0 (sign-off)
+     - met
+     - +0.108
+     - 21 routed afresh
+     - 0
+     - 591,894
+     - 50,670
+     - 0 (0%)
+     - release16.rst
+   * - E11
+     - R17 with the kit update
+     - ECO to GDS, whole sign-off
+     - +0.806 / 0 (sign-off)
+     - met
+     - +0.119
+     - 25 routed afresh
+     - 0
+     - 593,410
+     - 51,062
+     - 0 (0.77% changed)
+     - release16.rst
 
 RTL freeze
 ==========

@@ -13,29 +13,32 @@ taken by ECO on the frozen routed database.
 
 ![Routed layout: ring macros along the north edge, staging macros along the south edge, logic and its wiring between them](doc/images/navsari_dwp_routed.png)
 
-The picture is the routed frozen layout of run R16, with its spare-cell
+The picture is the routed frozen layout of run R17, with its spare-cell
 pool, drawn by `flow/layout_image.tcl` with `LAYOUT_VIEW=routing
 LAYOUT_WIDTH=800`. Its global-route congestion map is
 `doc/images/navsari_dwp_congestion.png`.
 
-**Release 1.5 is the signed-off release, at commit `45e6b6b`, on the
-frozen layout R16 and its kit-update ECO E10.** Both were judged from a
-fresh clone of `45e6b6b` with an empty build folder and HOME and
-`SIGNOFF_ARGS=--release`: SIGNOFF PASS navsari_dwp (30 passed) and
-SIGNOFF PASS navsari_dwp-eco (31 passed), with their own checks and the hand-off check (Release Runs,
-Release 1.5). runs/signoff.csv was written by the record run of both from a
-fresh clone of `3625372`.
+**Release 1.6 is built on the frozen layout R17 and its kit-update ECO
+E11.** The record run of both, from a fresh clone of `e77aa87` with an
+empty build folder and HOME and `SIGNOFF_ARGS=--record`, gave SIGNOFF PASS
+navsari_dwp (29 passed) and SIGNOFF PASS navsari_dwp-eco (30 passed), with
+their own checks and the hand-off check, and wrote runs/signoff.csv
+(Release 1.6 Frame Order Fix and R17 and E11).
 
-The RTL of release 1.5 holds register map 0x44575003 (Ports and
-Registers, section 6). Against release 1.4 it removes every ring row whose
-frame tag a frame start hands out again, and counts the receiver's lead
-over the bound frame in 16 bits, so rows and bindings stay right however
-many frames pass (Design Review, RM-4, RM-8, RW-1 and RW-2). The layout
-meets the global-route overflow target again (Release 1.5 Frame Tag Fix,
-Overflow Runs and R16 and E10). The bench run faults holds 22 sequences,
-five of them for the frame tag, which fail on the RTL of release 1.4.
+The RTL of release 1.6 holds register map 0x44575003 (Ports and
+Registers, section 6). It never takes the order of two frames from their
+8-bit tags, which it compares only for equality. A frame that gets the tag
+of a frame whose table is still issuing stores no row, and no table can
+bind to it. Ring rows are older than the frame being received by a flag set
+at frame starts. The issue stage's lead over the bound frame saturates,
+and the frames passed over at a binding are counted modulo 2^32. Rows and
+bindings therefore stay right however many frames pass, and SKIPPED_FRAMES
+counts every frame passed over (Design Review, RM-4 and RM-8). The bench
+run faults holds 24 sequences, two of them for these faults, which fail on
+the RTL of release 1.5.
 
-Release 1.4 (`7aa3c87`, layouts R15 and E9) is the previous release.
+Release 1.5 (`45e6b6b`, layouts R16 and E10) is the previous release.
+Release 1.4 is at `7aa3c87` (layouts R15 and E9).
 Release 1.3, at commit `3aea6db`, was signed off on the second metal-only
 ECO M2 of release 1.2's layouts. The metal-only ECOs
 M1 and M2 and what builds them (`eco/rev2/`, `eco/rev3/`,
@@ -48,15 +51,15 @@ does the proof of release 1.1's clock gates against the RTL of release
 Releases 1.2 (`677a8f5`), 1.1 (`58fbda1`) and 1.0.1 (`41b058b`) are each
 built by their own checkout.
 
-The frozen layout carries 89 clusters of 22 spare cells (inverters,
+The frozen layout carries 87 clusters of 22 spare cells (inverters,
 buffers, two- and three-input gates, AOI/OAI, a mux and two flops, all of
-drive 2), 1,958 spares and 89 tie cells, 18,151 um2, placed after detailed placement by logic density
+drive 2), 1,914 spares and 87 tie cells, 17,743 um2, placed after detailed placement by logic density
 with every input tied low and none among the slot CAM's congested
-registers (Specification, section 15). E10 keeps every spare.
+registers (Specification, section 15). E11 keeps every spare.
 
-![Spare pool on E10's routed layout: the 89 clusters, none taken](doc/images/navsari_dwp_spares.png)
+![Spare pool on E11's routed layout: the 87 clusters, none taken](doc/images/navsari_dwp_spares.png)
 
-The spare-pool picture is drawn from E10's routed DEF by
+The spare-pool picture is drawn from E11's routed DEF by
 `flow/spare_image.py` (`make spares-image`).
 
 ## Targets and results
@@ -64,56 +67,56 @@ The spare-pool picture is drawn from E10's routed DEF by
 The targets are the specification's (Requirements, sections 1 to 4, 8 and
 exit criteria), with the power goals, the port-register skew, the
 global-route overflow and the floorplan that release 1.1 added, and the
-spare-cell pool and ECO targets of release 1.2. The figures of R16 and E10
-come from the record run of release 1.5 from a fresh clone (Release 1.5
-Frame Tag Fix, Overflow Runs and R16 and E10), and those of E9 from the
-runs of release 1.4 (Release 1.4 Fault Fixes and the R15 and E9 Runs).
+spare-cell pool and ECO targets of release 1.2. The figures of R17 and E11
+come from the record run of release 1.6 from a fresh clone (Release 1.6
+Frame Order Fix and R17 and E11), and those of E10 from the record run of
+release 1.5 (Release 1.5 Frame Tag Fix, Overflow Runs and R16 and E10).
 Setup, hold, power and IR drop rest on the SRAM's typical-only model and
 are estimates.
 
-| Target | Limit | 1.5 frozen (R16) | 1.5 kit update (E10) | 1.4 kit update (E9) | Source |
-|---|---|---|---|---|---|---|
-| Power on the workload, ss_100C_1v60 | at most 135.6 mW frozen, 136.4 mW for the ECO | 104.0 mW | 104.7 mW | 104.6 mW | sign-off power and goals (estimate) |
+| Target | Limit | 1.6 frozen (R17) | 1.6 kit update (E11) | 1.5 kit update (E10) | Source |
+|---|---|---|---|---|---|
+| Power on the workload, ss_100C_1v60 | at most 135.6 mW frozen, 136.4 mW for the ECO | 105.2 mW | 105.9 mW | 104.7 mW | sign-off power and goals (estimate) |
 | Sustained throughput, far-field densest six rows | >= 0.625 samples per lane per cycle | 2.545 per cycle at 3 lanes, 0.848 per lane | same RTL | 2.545, 0.848 | bench workload run |
 | Dropped rows on the workload | 0 | 0 | same RTL | 0 | bench workload run |
 | Resolve lanes | 3 to 5 | 3 | 3 | 3 | Choice of the lane count |
-| Cells | about 36,000 | 38,438 synthesized, 49,819 placed | 50,413 placed | 50,453 placed | sign-off size, placement |
-| Starting utilization, outline | 46%, die at most 6,040,113 um2 | 45.39%, die 4,254.08 x 1,419.84 um | same outline | same outline | `make check-limits`, sign-off goals |
-| Setup, func, ss_100C_1v60, 5% OCV, 3% uncertainty | >= 0 | +1.013 ns (estimate) | +0.920 ns (estimate) | +1.353 ns | sign-off slack |
-| Hold, func, ff_n40C_1v95 (ss, tt) | >= 0 | +0.079 ns (+0.275, +0.170) (estimate) | +0.120 ns (+0.349, +0.206) (estimate) | +0.137 ns (+0.410, +0.225) | sign-off slack |
-| Setup and hold, shift, ss / ff | >= 0 | +16.687 / +0.079 ns | +16.767 / +0.120 ns | +16.988 / +0.137 ns | sign-off slack |
-| Port budgets; port-register skew of clk_core, ss | as specified; at most 0.370 ns (3% of the period) | met; 0.149 ns (tt 0.074, ff 0.049) | met; 0.154 ns (tt 0.090, ff 0.059) | met; 0.193 ns | sign-off sdc, clocks |
-| Clock slew at registers, typical | <= 150 ps | 100.1 ps | 104.4 ps | 104.1 ps | sign-off clocks |
-| Static IR drop per rail at ss, fed at the met5 strap ends | 3% | VDD 0.28% (4.48 mV), VSS 0.27% (4.37 mV) | VDD 0.28% (4.50 mV), VSS 0.28% (4.44 mV) | VDD 0.28%, VSS 0.28% | sign-off ir (estimate) |
-| SRAM address and mask slew, ss | 0.5 ns (view copy) | 0.317 ns | 0.331 ns | 0.310 ns | `make check-sram-slew` (tool: sign-off judges 1.5 ns) |
-| Hold buffers | < 8% of cell area | 1.57% (2,030) | 1.94% (2,612) | 1.90% (2,423) | `make check-limits`, `make check-eco` |
+| Cells | about 36,000 | 38,572 synthesized, 50,670 placed | 51,062 placed | 50,413 placed | sign-off size, placement |
+| Starting utilization, outline | 46%, die at most 6,040,113 um2 | 45.42%, die 4,254.08 x 1,419.84 um | same outline | same outline | `make check-limits`, sign-off goals |
+| Setup, func, ss_100C_1v60, 5% OCV, 3% uncertainty | >= 0 | +1.031 ns (estimate) | +0.806 ns (estimate) | +0.920 ns | sign-off slack |
+| Hold, func, ff_n40C_1v95 (ss, tt) | >= 0 | +0.108 ns (+0.390, +0.208) (estimate) | +0.119 ns (+0.442, +0.235) (estimate) | +0.120 ns (+0.349, +0.206) | sign-off slack |
+| Setup and hold, shift, ss / ff | >= 0 | +16.723 / +0.108 ns | +16.804 / +0.119 ns | +16.767 / +0.120 ns | sign-off slack |
+| Port budgets; port-register skew of clk_core, ss | as specified; at most 0.370 ns (3% of the period) | met; 0.180 ns (tt 0.100, ff 0.070) | met; 0.217 ns (tt 0.119, ff 0.074) | met; 0.154 ns | sign-off sdc, clocks |
+| Clock slew at registers, typical | <= 150 ps | 104.7 ps | 109.8 ps | 104.4 ps | sign-off clocks |
+| Static IR drop per rail at ss, fed at the met5 strap ends | 3% | VDD 0.28% (4.53 mV), VSS 0.28% (4.45 mV) | VDD 0.28% (4.56 mV), VSS 0.28% (4.52 mV) | VDD 0.28%, VSS 0.28% | sign-off ir (estimate) |
+| SRAM address and mask slew, ss | 0.5 ns (view copy) | 0.302 ns | 0.315 ns | 0.331 ns | `make check-sram-slew` (tool: sign-off judges 1.5 ns) |
+| Hold buffers | < 8% of cell area | 2.11% (2,658) | 2.36% (3,045) | 1.94% (2,612) | `make check-limits`, `make check-eco` |
 | Banned instances | 0 after the ECO | 0 (no drive-1 AOI/OAI, no delay cells) | 0 | 0 | `make check-limits`, `make check-eco` |
-| Instances changed by the ECO | < 10% of placed |  | 1.19% by the own check (594 added, none resized); 1.18% by the sign-off goal | 0.51%, 0.64% | `make check-eco`, sign-off goals |
-| Macros, pins, outline | equal to R13's; the ECO's equal to its frozen layout's | equal to R15's, rebuilt from `7d26274` (`scripts/compare_floorplan.py`) | sign-off frozen: 0 changes | sign-off frozen: 0 changes | `make check-eco`, sign-off frozen |
-| Global-route overflow, routed afresh | not above 37 tracks | 6 tracks | 5 tracks | 101 tracks (missed) | `make check-overflow` |
+| Instances changed by the ECO | < 10% of placed |  | 0.77% by the own check (392 added, none resized); 0.77% by the sign-off goal | 1.19%, 1.18% | `make check-eco`, sign-off goals |
+| Macros, pins, outline | equal to R13's; the ECO's equal to its frozen layout's | equal to R16's, rebuilt from `45e6b6b` (`scripts/compare_floorplan.py`) | sign-off frozen and `make check-eco`: 0 changes | sign-off frozen: 0 changes | `make check-eco`, sign-off frozen |
+| Global-route overflow, routed afresh | not above 37 tracks | 21 tracks | 25 tracks | 5 tracks | `make check-overflow` |
 | Router DRC, antennas | clean | 0, clean | 0, clean | 0, clean | sign-off routing, antenna |
 | DRC (KLayout deck), LVS | clean | 3 of 3, 10 of 10 (density not checked) | 3 of 3, 10 of 10 (density not checked) | 3 of 3, 10 of 10 | sign-off drc, lvs |
-| Scan shift through every chain | all chains | 8 chains, 8,927 flops, 0 wrong | 8 chains, 8,927 flops, 0 wrong | 8 chains, 0 wrong | `make check-scan`, `make check-eco` |
+| Scan shift through every chain | all chains | 8 chains, 8,969 flops, 0 wrong | 8 chains, 8,969 flops, 0 wrong | 8 chains, 0 wrong | `make check-scan`, `make check-eco` |
 | No unknown control output after reset | none | none, each domain alone | same RTL | none | `make check-xreset` |
-| Mutants caught, general and control draw | 85% of 30, 70% of 20 | 29 of 30, 19 of 20 | same RTL and bench | 30 of 30, 19 of 20 | sign-off mutants |
-| Line and branch coverage | (recorded) | 99.19%, 98.15% | same RTL and bench | 99.19%, 98.11% | sign-off coverage |
-| Spare-cell pool | count, mix, ties, spread and keep-outs of the Specification, section 15 | 89 clusters, 1,958 spares and 89 ties, 18,151 um2 | every spare kept | every spare kept | floorplan check in CI, `make check-eco` |
+| Mutants caught, general and control draw | 85% of 30, 70% of 20 | 30 of 30, 18 of 20 | same RTL and bench | 29 of 30, 19 of 20 | sign-off mutants |
+| Line and branch coverage | (recorded) | 99.20%, 97.95% | same RTL and bench | 99.19%, 98.15% | sign-off coverage |
+| Spare-cell pool | count, mix, ties, spread and keep-outs of the Specification, section 15 | 87 clusters, 1,914 spares and 87 ties, 17,743 um2 | every spare kept | every spare kept | floorplan check in CI, `make check-eco` |
 
-The power groups of R11, R13, R14, R15 and R16 are given below, in mW, from the
+The power groups of R11, R13, R14, R15, R16 and R17 are given below, in mW, from the
 sign-off runs (Sign-off of R13 and E7, Sign-off of R14, E8 and M1, and for
-R15 and R16 their runs with `--record`, split by `scripts/power_breakdown.py`). The macros' Liberty part is the saving of release 1.1's
+R15, R16 and R17 their runs with `--record`, split by `scripts/power_breakdown.py`). The macros' Liberty part is the saving of release 1.1's
 port clock gates, and rests on the model's flat energy for each clock edge.
 The spare pool adds leakage only.
 
-| Group | R11 (1.0.1) | R13 (1.1) | R14 (1.2) | R15 (1.4) | R16 (1.5) |
-|---|---|---|---|---|---|
-| Clock network | 19.01 | 15.10 | 15.15 | 14.62 | 14.64 |
-| Registers | 27.22 | 17.07 | 17.25 | 17.03 | 16.93 |
-| Combinational logic | 4.21 | 3.75 | 3.90 | 3.70 | 3.50 |
-| Macros, Liberty (clock pins) | 35.81 | 4.46 | 4.60 | 4.60 | 4.45 |
-| Macros, fixed 8 mW each | 64.00 | 64.00 | 64.00 | 64.00 | 64.00 |
-| Leakage | 0.49 | 0.48 | 0.49 | 0.49 | 0.49 |
-| Total | 150.74 | 104.86 | 104.90 | 103.94 | 104.02 |
+| Group | R11 (1.0.1) | R13 (1.1) | R14 (1.2) | R15 (1.4) | R16 (1.5) | R17 (1.6) |
+|---|---|---|---|---|---|---|
+| Clock network | 19.01 | 15.10 | 15.15 | 14.62 | 14.64 | 15.63 |
+| Registers | 27.22 | 17.07 | 17.25 | 17.03 | 16.93 | 17.05 |
+| Combinational logic | 4.21 | 3.75 | 3.90 | 3.70 | 3.50 | 3.54 |
+| Macros, Liberty (clock pins) | 35.81 | 4.46 | 4.60 | 4.60 | 4.45 | 4.45 |
+| Macros, fixed 8 mW each | 64.00 | 64.00 | 64.00 | 64.00 | 64.00 | 64.00 |
+| Leakage | 0.49 | 0.48 | 0.49 | 0.49 | 0.49 | 0.50 |
+| Total | 150.74 | 104.86 | 104.90 | 103.94 | 104.02 | 105.17 |
 
 ## Known weaknesses
 
@@ -125,21 +128,25 @@ The spare pool adds leakage only.
   (Power Breakdown of R11, Clock Gating and Power Runs).
 - The overflow target is met by room that the placement makes at the slot
   CAM (padding and the placer's swelling), not by a change of the CAM. Over
-  three placement draws of the same settings the trials gave 4 to 11
-  tracks, so a change that moves the placement moves the figure (Release
-  1.5 Frame Tag Fix, Overflow Runs and R16 and E10).
+  three placement draws of the same settings the trials of release 1.5
+  gave 4 to 11 tracks, and the placement of release 1.6's RTL gives 21 on
+  R17 and 25 on E11, in a band of met2 and met3 at the west edge of the
+  logic beside the slot CAM's stamps, so a change that moves the placement
+  moves the figure (Release 1.5 Frame Tag Fix, Overflow Runs and R16 and
+  E10; Release 1.6 Frame Order Fix and R17 and E11).
 - The slot CAM's tags and stamps (1,472 registers) and the pixel FIFO storage
   (544 registers at clk_pix) are not gated. Behind gates the tags raised the
   global-route overflow at the CAM by about 50 tracks, and clk_pix has no
   balance step for its gated storage.
-- The CAM's spare keep-out box on R16 is about 410 x 800 um, and the two
-  boxes hold a third of the logic cells, which take spares from their edge,
-  up to about 205 um away. The spread target therefore counts the logic
-  outside the boxes (95% within 112 um against 175 um); over all logic 95%
-  lie within 189 um.
+- The CAM's spare keep-out box on R17 is about 760 x 480 um, and the two
+  boxes hold 38% of the logic cells, which take spares from their edge,
+  up to about 240 um away. The spread target therefore counts the logic
+  outside the boxes (95% within 113 um against 175 um); over all logic 95%
+  lie within 192 um, and the farthest logic cell lies 430 um from a
+  cluster against the limit of 450.
 - The port tree lies at the mean of all registers, where R11's lay 0.17 ns
   before it, so the inputs of the cell stream take hold buffers at ff:
-  hold buffers are 1.57% of cell area on R16 against 0.52% on R11.
+  hold buffers are 2.11% of cell area on R17 against 0.52% on R11.
 - The 16 macro port gates join the register tree after it is built, so the
   tree builder's slew and skew bounds do not cover them. A leaf that takes
   one is raised to drive 4. The macro clock pins are not registers and are
@@ -152,23 +159,25 @@ The spare pool adds leakage only.
   sign-off command holds the macro pins that its configuration lists to
   the constraints' limit, and the constraints can't set a limit on a macro
   pin, so sign-off judges them at 1.5 ns. `make check-sram-slew` stands in
-  and reads the sign-off run's slew reports against 0.5 ns (worst 0.317 ns
-  on R16 and 0.331 ns on E10 at ss; the command's note that it holds the
-  listed pins to the constraints' limits was seen again in release 1.5's
-  runs). A metal-only ECO routes without
+  and reads the sign-off run's slew reports against 0.5 ns (worst 0.302 ns
+  on R17 and 0.315 ns on E11 at ss). In release 1.6 the row was tried
+  again: the command (1.6d) still notes that it holds the 176 listed pins
+  to the constraints' limits, and set_max_transition still refuses a macro
+  pin or instance (STA-0100). A metal-only ECO routes without
   repair, and only that check would judge its nets.
 - tile_tready reaches the output hold enable and the drain FIFO pop before
   a flop, as a registered AXI4-Stream master needs; its budget is met.
-- The rtl check proves all but 72 of 27,254 compare points (the lanes'
+- The rtl check proves all but 72 of 27,476 compare points (the lanes'
   results), which rest on 20,000 random cycles.
-- Two mutants stay uncaught in release 1.5's draw. u_drain.push_q without
-  its reset (survivor 30 of the general draw) is one that no port can show
-  in functional use, as MU-5 found, since capture_q clears it before the
-  core reset ends; the bench's rst_core reset lands at beat 4 of a tile's
-  drain read and passes with it hand-applied. The ring's occupied bit set
-  on every pixel word rather than the first of a row (survivor 101 of the
-  control draw) is of the kind of MU-6, but was not traced to a port or
-  shown unobservable. Mutant 13's test of release 1.1's draw
+- Two mutants of the control draw stay uncaught in release 1.6's draw;
+  the general draw catches all 30. Bit 2 of the issue stage's lead
+  increment stuck at 0 (survivor 95) changes the lead only below -1, which
+  only a table with no valid cell reaches, and Ports and Registers,
+  section 3.2, rules such a table out; the lead's saturation at -4 is
+  likewise the one branch of dwp_issue.sv that the bench does not reach.
+  The ring's occupied bit set on every pixel word rather than the first of
+  a row (survivor 101) is of the kind of MU-6, but was not traced to a
+  port or shown unobservable. Mutant 13's test of release 1.1's draw
   still rests on today's latencies, but its 17 trials sweep the pixel reset
   across the window in which the specification decides the answer, and
   each must be decisive (MU-1). The workload run holds the sustained figure
@@ -178,13 +187,19 @@ The spare pool adds leakage only.
 - The early-end count's fix (RM-1), the wrap of a cell's next row (RM-5)
   and the count of drops in the frame-start cycle of a waiting table (RW-2)
   are held by the reviews' own simulations and by reasoning, not by a bench
-  run. Frames are told apart by an 8-bit tag, so a table must issue its
-  last cell before the 256th frame after its own starts (Ports and
-  Registers, section 10); the bench does not run a table that long.
+  run. The bench holds a table across 264 frames, so one tag wrap, and
+  passes over 32,800 frames at one binding; longer runs are held by the
+  design's reasoning (Design Review, RM-4 and RM-8) and by the issue
+  stage's assertions that tie the lead and the count of passed frames to
+  the tags.
 - The reference model still keeps the rows of the successor of the last
   bound frame, which Ports and Registers, section 9, releases once a later
   frame has started. The model is the stricter of the two, so the bench's
-  inputs never rely on that release.
+  inputs never rely on that release. A row dropped because its slot is
+  held is decided by the model only where the table bound to the holder's
+  frame cannot yet have passed that row; other held cases are refused as
+  undecided, as is a later table that binds to a successor which has lost
+  a counted row for want of a slot.
 - The reuse of a recent configuration copy means that a write landing
   within about 1 us before the start of a frame that follows a frame
   shorter than 64 core cycles may miss that frame (Ports and Registers,
@@ -213,19 +228,21 @@ The spare pool adds leakage only.
   The routed netlists, with the clock tree's and the repairs' buffers, are
   judged by it only in the whole sign-off runs, since CI does not route.
 - The ECO's own timer reads setup at ss lower than the sign-off command
-  (+0.634 against +0.920 ns on E10). The ECO takes the kit update once; its
+  (+0.611 against +0.806 ns on E11). The ECO takes the kit update once; its
   extraction reads 6.5% more capacitance than the sign-off extractor on
   both rule sets, mostly at the vias, so its repair margins rest on the
   lower figure (ECO Timing Against Sign-off).
 - The ECO's branch that would replace a delay cell by a buffer never ran,
-  since the frozen design holds no delay cell. On R16 the ECO resizes
-  nothing either, since the layout holds no drive-1 AOI/OAI cell, so its
-  resizing branch did not run in release 1.5.
-- The clock insertion delay of clk_core at ss is 4.16 to 4.75 ns on R16
-  and 4.32 to 4.90 ns on E10 (integration notes, Use of the Views). The port
-  budgets count from the block's registers, so a parent whose clock is not
-  advanced at the block leaves the tile outputs 0.15 to 0.74 ns (R16) or
-  0.00 to 0.58 ns (E10) of their 4.9 ns budget.
+  since the frozen design holds no delay cell. On R16 and R17 the ECO
+  resizes nothing either, since the layouts hold no drive-1 AOI/OAI cell,
+  so its resizing branch did not run in releases 1.5 and 1.6.
+- The clock insertion delay of clk_core at ss is 4.49 to 5.14 ns on R17
+  and 4.64 to 5.32 ns on E11, about 0.35 ns more than on R16 (integration
+  notes, Use of the Views); why the trees came out longer in R17's
+  placement was not traced. The port budgets count from the block's
+  registers, so a parent whose clock is not advanced at the block misses
+  the 4.9 ns budget of the latest tile outputs by up to 0.24 ns (R17) or
+  0.42 ns (E11), and must advance its clock by the insertion delay.
 - The hand-off constraints give each port delay against a register clock
   pin inside the block, so they serve timing of the block's own netlist.
   The parent times the block from its Liberty models, whose arcs include
@@ -298,7 +315,7 @@ exactly. The times below are those of the release run of 1.5.
 
 | Part | Threads | Time |
 |---|---|---|
-| `make eco`: synthesis, R16, the kit update and E10 to GDS | 8, 4 | 3.7 min |
+| `make eco`: synthesis, R17, the kit update and E11 to GDS | 8, 4 | 3.7 min |
 | `make signoff SIGNOFF_ARGS=--release`: both layouts in turn with their own checks, the hand-off beside it | 8, 4 | 73.8 min |
 
 ## Tools
@@ -336,6 +353,8 @@ README says so under Known weaknesses with a line that starts with
 - `runs/release15.rst` (Release 1.5 Frame Tag Fix, Overflow Runs and R16
   and E10): the bench before the fix, the overflow trials, the slew steps at
   the test ports and the sign-off runs of R16 and E10
+- `runs/release16.rst` (Release 1.6 Frame Order Fix and R17 and E11): the
+  bench before the fix, the fix, and the sign-off runs of R17 and E11
 - `runs/release.rst`: the release runs (Release Runs)
 - `eco/rev2/`, `eco/rev3/`: revisions 2 and 3 as patches of release 1.3's
   RTL, model and bench, and their gate changes from spare types, which run
