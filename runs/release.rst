@@ -6,6 +6,30 @@
 Release Runs
 =============
 
+Release 1.6
+===========
+
+Release 1.6 was judged from a fresh clone of commit ``298cd30`` with an
+empty build folder, a link to a new empty folder under the machine's cache,
+and an empty HOME. ``make eco`` synthesized and built R17, the kit update
+and E11 in 3.9 min. ``make signoff SIGNOFF_ARGS=--release`` then ran the
+whole sign-off run of R17 and of E11 with the release bars and their own
+checks in 96.8 min, with CI on another clone beside it for its first
+24 min, and ``make handoff handoff-check`` ran beside it and passed 70 of
+70. The verdicts were:
+
+::
+
+    SIGNOFF PASS navsari_dwp: 30 passed; not applicable: lock, frozen, levels, faults
+    SIGNOFF PASS navsari_dwp-eco: 31 passed; not applicable: lock, levels, faults
+
+The record check passed 19 of 19 on R17 and 20 of 20 on E11 against
+runs/signoff.csv, written by the run with ``--record`` from a fresh clone
+of ``e77aa87`` (Release 1.6 Frame Order Fix and R17 and E11). ``make
+check-overflow`` in the same clone gave 21 tracks on R17 and 25 on E11,
+against 37. CI (``.ci/run`` on a fresh clone with an empty HOME) passed on
+``e77aa87`` in 23.4 min and on ``298cd30`` in 24.3 min.
+
 Release 1.5
 ===========
 

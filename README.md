@@ -18,12 +18,14 @@ pool, drawn by `flow/layout_image.tcl` with `LAYOUT_VIEW=routing
 LAYOUT_WIDTH=800`. Its global-route congestion map is
 `doc/images/navsari_dwp_congestion.png`.
 
-**Release 1.6 is built on the frozen layout R17 and its kit-update ECO
-E11.** The record run of both, from a fresh clone of `e77aa87` with an
-empty build folder and HOME and `SIGNOFF_ARGS=--record`, gave SIGNOFF PASS
-navsari_dwp (29 passed) and SIGNOFF PASS navsari_dwp-eco (30 passed), with
-their own checks and the hand-off check, and wrote runs/signoff.csv
-(Release 1.6 Frame Order Fix and R17 and E11).
+**Release 1.6 is the signed-off release, at commit `298cd30`, on the
+frozen layout R17 and its kit-update ECO E11.** Both were judged from a
+fresh clone of `298cd30` with an empty build folder and HOME and
+`SIGNOFF_ARGS=--release`: SIGNOFF PASS navsari_dwp (30 passed) and
+SIGNOFF PASS navsari_dwp-eco (31 passed), with their own checks and the
+hand-off check (Release Runs, Release 1.6). runs/signoff.csv was written
+by the record run of both from a fresh clone of `e77aa87` (Release 1.6
+Frame Order Fix and R17 and E11).
 
 The RTL of release 1.6 holds register map 0x44575003 (Ports and
 Registers, section 6). It never takes the order of two frames from their
@@ -311,12 +313,12 @@ release bars: nothing may be open, and the main figures must lie within 2%
 of `runs/signoff.csv`. After a change that moves those figures,
 `SIGNOFF_ARGS=--record` renews the file first (the two options can't be
 combined). Each part runs at a pinned thread count, so its results repeat
-exactly. The times below are those of the release run of 1.5.
+exactly. The times below are those of the release run of 1.6.
 
 | Part | Threads | Time |
 |---|---|---|
-| `make eco`: synthesis, R17, the kit update and E11 to GDS | 8, 4 | 3.7 min |
-| `make signoff SIGNOFF_ARGS=--release`: both layouts in turn with their own checks, the hand-off beside it | 8, 4 | 73.8 min |
+| `make eco`: synthesis, R17, the kit update and E11 to GDS | 8, 4 | 3.9 min |
+| `make signoff SIGNOFF_ARGS=--release`: both layouts in turn with their own checks, the hand-off beside it | 8, 4 | 96.8 min, with CI beside it for its first 24 min |
 
 ## Tools
 
